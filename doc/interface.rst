@@ -1,0 +1,376 @@
+Prase-CHE interface
+===================
+
+This document gives everything that can be seen at the ports and registers of
+``prase_che``. A testbench can be written from it alone, together with the
+numerics in the specification (section "Numerics"). All buses are little
+endian and signed values are two's complement.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 120 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - fabric reset, active low, asserted asynchronously and released
+       synchronously to ``hclk`` by the fabric
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - both 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5
+     - shift clock
+     - scan chains 0 to 4; ``scan_out`` reads 0 in the RTL
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1
+     - ``core_clk``
+     - a beat moves on a rising edge where both are 1
+   * - ``in_data``
+     - in
+     - 96
+     - ``core_clk``
+     - four elements; element ``k`` has I in bits ``24k+11:24k`` and Q in
+       bits ``24k+23:24k+12``, 12 bits each
+   * - ``in_pilot``
+     - in
+     - 4
+     - ``core_clk``
+     - bit ``k`` marks element ``k`` as a pilot
+   * - ``in_first``, ``in_last``
+     - in
+     - 1
+     - ``core_clk``
+     - first and last beat of a window
+   * - ``in_tag``
+     - in
+     - 8
+     - ``core_clk``
+     - window tag, read on the first beat
+   * - ``out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - one output beat, no back pressure
+   * - ``out_llr``
+     - out
+     - 64
+     - ``core_clk``
+     - four LLR pairs; slot ``k`` has the I LLR in bits ``16k+7:16k`` and
+       the Q LLR in bits ``16k+15:16k+8``, 8 bits each
+   * - ``out_first``, ``out_last``
+     - out
+     - 1
+     - ``core_clk``
+     - first and last beat of a window
+   * - ``out_tag``
+     - out
+     - 8
+     - ``core_clk``
+     - the window's tag, on every beat
+   * - ``out_offset``, ``out_rate``, ``out_snr``
+     - out
+     - 16
+     - ``core_clk``
+     - window results, valid with ``out_last``, held until the next
+       window's last beat
+   * - ``ahb_*``
+     - in, out
+     - AMBA 3 AHB-Lite
+     - ``hclk``
+     - 32-bit slave with a 12-bit address, and ``ahb_irq``
+
+Every output changes only on a rising edge of its clock, and none depends
+combinationally on an input.
+
+Window input
+------------
+
+A window is a sequence of beats from one beat with ``in_first`` to one
+beat with ``in_last``. It carries ``L`` elements, element ``e`` being
+element ``e mod 4`` of beat ``e / 4``. ``L`` comes from the descriptor, so
+a window has ``ceil(L/4)`` beats and the last beat may be partly filled. Its
+unused elements are ignored. ``in_first`` and ``in_last`` are both set on
+the beat of a one-beat window.
+
+Each window needs a descriptor, pushed earlier through the ``DESC``
+register. The tracker holds up to two. The descriptor is taken when the
+window's first beat is accepted.
+
+``in_ready`` is 0 in these cases, and 1 otherwise:
+
+* the core is in reset (``core_rst_n`` low, or fewer than three
+  ``core_clk`` edges since its release);
+* no window is open and no descriptor is pending;
+* the next beat is the window's last (by count) and the engine is still
+  processing the previous window;
+* the writer's row buffer is full, which happens only with allocations of
+  fewer than 12 tones, where one beat makes up to four rows.
+
+Beats that arrive while no window is open and that don't carry
+``in_first`` are accepted and discarded.
+
+Window markers and tags
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The beat count, not ``in_last``, ends a window. A window is dropped, and
+reported with a cause in ``ERRINFO``, in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Case
+     - What follows
+   * - 1 missing last
+     - the beat that completes the count has no ``in_last``
+     - beats are discarded up to the next ``in_first``
+   * - 2 early last
+     - ``in_last`` comes before the count is complete
+     - beats are discarded up to the next ``in_first``
+   * - 3 second first
+     - ``in_first`` comes before the count is complete
+     - the beat with ``in_first`` starts the next window
+   * - 4 tag behind
+     - the first beat's ``in_tag`` is behind the descriptor's tag
+     - the window is discarded up to the next ``in_first``, and the
+       descriptor stays at the head of the queue
+   * - 5 tag ahead
+     - the first beat's ``in_tag`` is ahead of the descriptor's tag
+     - the descriptor is discarded, and the same beat is compared with the
+       next descriptor (or waits, with ``in_ready`` low, for one)
+
+Tags are compared as 8-bit serial numbers. With ``d = (in_tag - tag) mod
+256``, the window is ahead when ``d`` is 1 to 127 and behind when ``d`` is
+128 to 255. A dropped window consumes its descriptor (causes 1, 2 and 3).
+For cause 3 the new window is checked against the next descriptor as any
+first beat is. So a lost tail costs exactly one window, and the pairing of
+windows and descriptors is restored by the tags after a missing window or
+descriptor.
+
+Output
+------
+
+Outputs appear only for windows that ran. One beat leaves per row of the
+final E pass, rows in order. A row holds the elements of one group (see
+the specification, section "Rows and groups"): for 12-tone windows each
+beat holds four consecutive elements, as on the input. For 6-tone windows
+a group takes two beats (four elements, then two), and for 3-tone and
+single-tone windows one beat each, with the group's elements in the
+lowest slots. Unused slots carry LLR 0.
+
+``out_first`` marks the window's first beat and ``out_last`` its last.
+The last beat comes up to 64 cycles after the one before it, because it
+waits for the SNR. ``out_offset``, ``out_rate`` and ``out_snr`` are valid
+with ``out_last`` and hold until the next window's last beat.
+
+Latency and throughput
+----------------------
+
+The window latency counts from the rising edge that accepts a window's last
+beat to the rising edge at which its first output beat has ``out_valid``.
+It depends only on the descriptor. For a full window of 2,048 elements,
+12 tones and four iterations it must be at most ``16384/LANES + 400``
+cycles, 4,496 with four lanes.
+
+With full windows offered back to back, consecutive windows start (their
+last beats are accepted) at most ``16384/LANES + 904`` cycles apart, 5,000
+with four lanes.
+
+Registers
+---------
+
+The slave answers 32-bit transfers (``ahb_hsize`` = 2) at word addresses.
+A transfer of another size, or to an address not listed, gets the two-cycle
+ERROR response and has no effect. Writes to read-only fields are ignored.
+Reads of write-only fields return the value shown. A transfer can start in
+the first ``hclk`` cycle after ``hresetn`` is released and is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50434845
+     - constant
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] interrupt on ``RESULT``, [1] on ``ERROR``, [2] on ``REPUSH``,
+       [3] on ``OVERRUN``
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0x20
+     - [0] ``RESULT``, a result arrived (W1C); [1] ``ERROR``, a window or
+       descriptor was dropped (W1C); [2] ``REPUSH``, the core was reset and
+       the queue is empty (W1C); [3] ``OVERRUN``, a result arrived while
+       ``RESULT`` was set, or a report was lost (W1C); [5:4] ``CREDITS``,
+       free queue entries (RO); [6] ``CORE_RESET``, the core is in reset
+       (RO); [7] ``BUSY``, the engine is processing a window (RO)
+   * - 0x00C
+     - ``DESC``
+     - WO, RO
+     - 0
+     - write: commit one descriptor; read: the last committed descriptor
+   * - 0x010
+     - ``RES0``
+     - RO
+     - 0
+     - [15:0] offset, [31:16] rate of the last result. A read also copies
+       the result's other fields into ``RES1``
+   * - 0x014
+     - ``RES1``
+     - RO
+     - 0
+     - [15:0] SNR, [23:16] tag, [31:24] result count, as copied by the last
+       read of ``RES0``
+   * - 0x018
+     - ``ERRINFO``
+     - RO
+     - 0
+     - [7:0] tag of the last drop, [10:8] its cause, [23:16] count of drops
+
+``ahb_irq`` is 1 while any ``STATUS`` bit from 0 to 3 is set together with
+its ``CTRL`` enable. It is driven from a register.
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 10:0
+     - ``length_m1``
+     - ``L - 1``, with ``L`` from 1 to 2,048 elements
+   * - 12:11
+     - ``tones``
+     - tones per group: 0 for 12, 1 for 6, 2 for 3, 3 for 1
+   * - 15:13
+     - ``span_m1``
+     - groups per symbol minus 1 (resource blocks of the allocation)
+   * - 16
+     - ``bpsk``
+     - 1 for BPSK, 0 for QPSK
+   * - 18:17
+     - ``iterations_m1``
+     - iterations minus 1
+   * - 22:19
+     - ``llr_shift``
+     - LLR scaling, see the specification
+   * - 23
+     - reserved
+     - written as 0
+   * - 31:24
+     - ``tag``
+     - the window's expected ``in_tag``
+
+A write to ``DESC`` is answered with ERROR, and nothing is queued, when
+``CREDITS`` is 0, when ``CORE_RESET`` is 1, or when the descriptor needs
+more than 256 groups (``ceil(L/tones) > 256``). Otherwise the descriptor is
+committed. While the previous commit is still crossing to ``core_clk`` the
+write is held with ``ahb_hreadyout`` low, for at most 8 ``hclk`` cycles.
+``CREDITS`` falls by one at the commit and rises by one when the core takes
+the descriptor or drops it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A descriptor commit in the same cycle as a window's first beat
+     - The beat sees the queue as it was before the commit. If the queue was
+       empty, ``in_ready`` stays low until the descriptor has crossed, and
+       the window then takes it.
+   * - A descriptor commit while a window runs
+     - The running window keeps its own descriptor. The new one waits in
+       the queue.
+   * - A ``DESC`` write while a previous commit is crossing
+     - Wait states, then the commit completes as usual.
+   * - A read of ``RES0`` in the cycle a new result arrives
+     - The read returns the previous result and copies its other fields to
+       ``RES1``. The new result is in ``RES0`` from the next cycle.
+   * - Reading ``RES0`` then ``RES1`` across a new result
+     - ``RES1`` still returns the fields of the result that ``RES0``
+       returned.
+   * - A W1C of ``RESULT`` in the cycle a new result sets it
+     - The bit stays set.
+   * - A result arriving while ``RESULT`` is set
+     - ``RES0`` is replaced and ``OVERRUN`` is set.
+   * - ``core_rst_n`` asserted during a beat transfer
+     - The beat is not taken (``in_ready`` falls with the reset). The open
+       window and both queued descriptors are lost, and ``REPUSH`` is set
+       once the core side is released.
+   * - ``core_rst_n`` asserted while ``out_valid`` beats leave
+     - ``out_valid`` falls at once. The window is lost and no result is
+       reported.
+   * - A ``DESC`` write while ``core_rst_n`` is low, or before the release
+       has reached ``hclk``
+     - ERROR, nothing queued. ``CORE_RESET`` reads 1 over the same span.
+   * - ``hresetn`` asserted while a window runs
+     - The window completes on the ``out_`` ports. Its result is not
+       reported on AHB. Queued descriptors are flushed, so the next window
+       waits with ``in_ready`` low for a new descriptor.
+   * - ``hresetn`` asserted while a commit crosses
+     - The commit is lost, whatever phase it has reached. The core never
+       takes a partly cleared descriptor.
+
+Resets
+------
+
+Both resets are asserted asynchronously. Each must stay low for at least
+8 ``hclk`` cycles and 20 ``core_clk`` cycles (160 ns), with both clocks
+running, so that every synchronizer in both domains sees it.
+
+After ``core_rst_n`` alone, the core domain returns to its reset state: no
+window, empty queue, both sample pairs free, ``in_ready`` and ``out_valid``
+0. The registers keep their values, ``CREDITS`` returns to 2, and
+``REPUSH`` is set when the release reaches ``hclk``.
+
+After ``hresetn`` alone, every register returns to its reset value and the
+queue is flushed. The core finishes the window that it is running and the
+window that it is loading, since both took their descriptors at their first
+beats, and then waits for a new descriptor.
+
+In ``test_mode`` the reset synchronizers pass their reset input straight
+through.

@@ -1,0 +1,557 @@
+Prase-CHE specification
+=======================
+
+Prase-CHE is the expectation-maximization channel tracker of the gateway
+receiver. It takes one user's window of up to 2,048 resource elements from
+the front end, alternates M and E passes over it, and sends soft LLRs with
+the window's frequency offset, Doppler rate and SNR to the decoder. The
+chip carries four trackers, one per gateway carrier. Each is one hard block
+in IHP SG13G2, closed at 120 MHz.
+
+What is seen at the ports and registers is in the interface document. This
+document says how the tracker works inside, with the numerics that the
+reference model and the RTL share bit for bit, and the floorplan and
+clocking that the layout follows.
+
+Operation
+---------
+
+A window arrives as beats of four elements, each a 12-bit I/Q pair with a
+pilot flag. The input writer stores it in one pair of sample banks while
+the engine processes the previous window in the other pair. When the
+window's last beat is accepted the engine starts on it, running
+``K`` iterations (``K`` from the descriptor, four in normal use). An
+iteration is an M pass followed by an E pass.
+
+* The M pass correlates every element with its reference, which is the
+  fixed pilot symbol for pilots and the previous E pass's soft symbol
+  (posterior) for data. The accumulator sums the products per group, and
+  the estimate unit turns each group sum into a least-squares channel and
+  a phase, writes them to the channel store, and fits a phase line across
+  the window. In the first M pass only pilots have a reference.
+* After the M pass the estimate unit solves the fit: the frequency offset,
+  the Doppler rate, the phase at the window start and the channel
+  amplitude. This takes the gap ``G``.
+* The E pass derotates every element by its group's channel and forms its
+  LLR and its posterior, which goes to the posterior store. A group with no
+  reference in the M pass (a data group in the first iteration) uses the
+  fitted channel, generated on the fly by the phasor generator. From the
+  second iteration on every group uses the fitted channel.
+
+The last E pass also sends its LLRs to the output stage and sums the power
+and error terms for the SNR. The window results leave with the last output
+beat.
+
+Rows and groups
+---------------
+
+A group is the occupied tones of one symbol within one resource block, and
+it is the unit of the least-squares channel estimate. The descriptor gives
+its size ``n`` (12, 6, 3 or 1 tones) and the groups per symbol ``s``
+(``span_m1 + 1``). Group ``g`` holds elements ``n*g`` to ``n*g + n - 1``,
+and the last group may be short. Group ``g`` belongs to symbol
+``t = floor(g / s)``. A window holds at most 256 groups, so ``L`` is at
+most 2,048, 1,536, 768 and 256 for 12, 6, 3 and 1 tones.
+
+The writer stores a window as rows of four slots. A group starts a new row
+and takes ``ceil(m/4)`` rows for its ``m`` elements, filling slots from 0.
+So 12-tone groups fill three rows, 6-tone groups two (four and two
+elements), and 3-tone and single-tone groups one row each. Unused slots
+are stored with their valid bit 0. A full 12-tone window takes 512 rows,
+the most that a pair holds.
+
+.. list-table:: Slot format, 32 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - I
+   * - 23:12
+     - Q
+   * - 24
+     - pilot
+   * - 25
+     - valid
+   * - 31:26
+     - zero
+
+Row ``r`` of pair ``p`` is word ``r`` of bank ``2p`` (slot 0 in bits 31:0,
+slot 1 in bits 63:32) and word ``r`` of bank ``2p+1`` (slots 2 and 3). Pair
+0 is banks 0 and 1, pair 1 banks 2 and 3. The writer uses pair 0 for the
+first window after reset and alternates.
+
+The posterior store holds row ``r``'s four posteriors in word ``r``, slot
+``k`` in bits ``16k+15:16k`` (I in the low byte, Q in the high byte). The
+channel store holds group ``g`` in word ``g``:
+
+.. list-table:: Channel word, 64 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ``h_i``, least-squares channel, I
+   * - 31:16
+     - ``h_q``
+   * - 47:32
+     - ``angle``, phase of the group sum
+   * - 48
+     - ``has_ref``, the group had a reference
+   * - 63:49
+     - zero
+
+Lanes
+~~~~~
+
+``LANES`` lanes process the slots of one row. With four lanes a row takes
+one cycle. With two or three lanes it takes two cycles (sub-beats 0 and 1),
+and lane ``i`` takes slot ``LANES*sub + i``, a slot of 4 or more being
+empty. Elaboration stops with an error for five or six lanes, which need a
+third bank per window and a second posterior macro that this version does
+not build. The count was set at 4 from the first synthesis (see runs/).
+
+Numerics
+--------
+
+Every operation below is on integers. ``>>>`` is an arithmetic shift right
+(rounding toward minus infinity), ``trunc(a/b)`` rounds toward zero, and
+``sat_w(x)`` clamps to ``[-(2^(w-1)-1), 2^(w-1)-1]``, which is symmetric.
+``usat_w(x)`` clamps to ``[0, 2^w - 1]``. Angles are in turns: a 16-bit
+angle counts ``2^-16`` turn and wraps.
+
+M pass, per slot
+~~~~~~~~~~~~~~~~
+
+For a valid slot with sample ``y = (y_i, y_q)``, the reference ``s`` is
+``(127, 0)`` for a pilot, ``(0, 0)`` for data in the first iteration, and
+the stored posterior ``(p_i, p_q)`` for data otherwise. Then::
+
+   m_i = y_i*s_i + y_q*s_q        21 bits
+   m_q = y_q*s_i - y_i*s_q        21 bits
+   q   = s_i*s_i + s_q*s_q        16 bits, unsigned
+
+An empty slot gives zeros.
+
+Group sums
+~~~~~~~~~~
+
+For each group, ``C = sum(m)`` (24 bits each part) and ``Q = sum(q)`` (19
+bits, unsigned), over the group's slots.
+
+Estimate stream, per group
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Groups arrive in order. For each:
+
+1. ``has_ref = (Q != 0)``.
+2. Least-squares channel: ``h_i = sat_16(trunc(128*C_i / Q))`` and
+   ``h_q = sat_16(trunc(128*C_q / Q))`` when ``has_ref``, else 0.
+3. Angle by CORDIC vectoring of ``(C_i, C_q)``, in 27-bit registers:
+
+   * if ``C_i < 0``: ``x = -C_i``, ``y = -C_q``, ``z = 32768``; else
+     ``x = C_i``, ``y = C_q``, ``z = 0``;
+   * for ``j`` = 0 to 15: if ``y >= 0`` then ``x, y, z = x + (y >>> j),
+     y - (x >>> j), z + A[j]``, else ``x, y, z = x - (y >>> j),
+     y + (x >>> j), z - A[j]``, with ``z`` kept mod 65536;
+   * ``angle = z``, and ``mag = x`` (27 bits, about 1.6468 times ``|C|``).
+
+   ``A`` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1,
+   1, 0 (``round(65536*atan(2^-j)/(2*pi))``).
+4. The group contributes to the fit when ``has_ref`` and ``C != 0``.
+5. Unwrapped phase ``u`` (24 bits, wrapping): the pass's first
+   contributing group takes ``u = angle`` sign-extended from 16 bits. Each
+   later one takes ``u = u_prev + d``, where ``d`` is ``angle - u_prev`` in
+   16 bits, read as signed.
+6. For a contributing group at symbol ``t``, in half ``h`` (``b`` when
+   ``t >= tm``, else ``a``, with ``tm = floor(T/2)`` and ``T`` the window's
+   symbols): ``n_h += 1``, ``St_h += t``, ``Stt_h += t*t``,
+   ``Su_h += u``, ``Stu_h += t*u``, and for the amplitude ``X += mag``,
+   ``Qs += Q``.
+7. Channel word ``g`` is written with ``h_i``, ``h_q``, ``angle`` and
+   ``has_ref``.
+
+All sums start from zero at every M pass.
+
+Solve, in the gap
+~~~~~~~~~~~~~~~~~
+
+The line fit of ``u`` against ``t`` over a set of groups with sums
+``n``, ``St``, ``Stt``, ``Su``, ``Stu`` is::
+
+   D = n*Stt - St*St
+   N = n*Stu - St*Su
+   slope = sat_24(trunc(256*N / D))   when n >= 2 and D > 0, else absent
+
+The slope counts ``2^-24`` turn per symbol. With ``n``, ``St`` and so on
+summed over both halves:
+
+* offset ``w`` = the slope over the whole window, or 0 when absent;
+* ``w_a`` and ``w_b`` = the slopes over each half;
+* rate ``r = sat_16(trunc(32*(w_b - w_a) / T))`` when both are present and
+  ``T >= 4``, else 0, in ``2^-28`` turn per symbol squared;
+* phase ``f = trunc((256*Su - w*St) / n)`` mod ``2^24`` when ``n >= 1``,
+  else 0, in ``2^-24`` turn;
+* amplitude ``a = usat_15(trunc(755*X / (16*Qs)))`` when ``Qs > 0``,
+  else 0. The factor ``755/16`` is ``128/1.6468^2``, so that the rotated
+  amplitude below comes out in the units of ``h``.
+
+The window results are ``offset = sat_16(w >>> 4)``, in ``2^-20`` turn per
+symbol, and ``rate = r``, both from the last iteration's solve.
+
+Phasor generator, in the E pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fitted phase of symbol ``t``, in ``2^-29`` turn and mod ``2^29``, is::
+
+   P(t) = 32*f + 32*w*t + r*(t - tm)^2
+
+The generator steps it with ``P(0) = 32*f + r*tm^2``,
+``D(0) = 32*w + r*(1 - 2*tm)``, ``P(t+1) = P(t) + D(t)`` and
+``D(t+1) = D(t) + 2*r``, all mod ``2^29``, which is exact. The model
+channel of symbol ``t`` is the CORDIC rotation of ``(a, 0)`` by
+``b = P(t) >>> 13`` (the top 16 bits), in 18-bit registers:
+
+* with ``b`` read as signed 16 bits: if ``b >= 16384`` or ``b < -16384``
+  then ``x = -a``, ``z = b - 32768`` (wrapped to signed 16 bits), else
+  ``x = a``, ``z = b``; and ``y = 0``;
+* for ``j`` = 0 to 15: if ``z >= 0`` then ``x, y, z = x - (y >>> j),
+  y + (x >>> j), z - A[j]``, else ``x, y, z = x + (y >>> j),
+  y - (x >>> j), z + A[j]``;
+* the model channel is ``(sat_16(x), sat_16(y))``.
+
+E pass, per slot
+~~~~~~~~~~~~~~~~
+
+In the first iteration the group's channel ``h`` is the stored
+``(h_i, h_q)`` when ``has_ref``, else the model channel of the group's
+symbol. In later iterations every group takes the model channel. A group's
+own least-squares channel is decision directed from the second iteration
+on, and using it would lock the previous decisions in place. In the model,
+with 12-tone QPSK windows at 6 dB, that rule raised the bit error rate from
+0.0235 after the first iteration to 0.0271 after the fourth, while this
+rule lowers it to 0.0231 (ideal 0.0230). runs/ keeps the comparison. With ``k = 8 + llr_shift``::
+
+   z_i = y_i*h_i + y_q*h_q             29 bits
+   z_q = y_q*h_i - y_i*h_q
+   l_i = sat_8(z_i >>> k)
+   l_q = sat_8(z_q >>> k) for QPSK, 0 for BPSK
+   p_i = clamp(2*l_i, -c, c)           c = 90 for QPSK, 127 for BPSK
+   p_q = clamp(2*l_q, -c, c)
+
+``(l_i, l_q)`` is the slot's LLR pair and ``(p_i, p_q)`` its posterior,
+written in every E pass. An empty slot gives zeros in both.
+
+SNR, in the last E pass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each valid slot the decision ``x`` is ``(127, 0)`` for a pilot; for
+QPSK data ``(90*sg(z_i), 90*sg(z_q))``; for BPSK data ``(127*sg(z_i), 0)``,
+with ``sg(v)`` = 1 for ``v >= 0`` and -1 otherwise. Then::
+
+   e_i = sat_16(y_i - ((h_i*x_i - h_q*x_q) >>> 7))
+   e_q = sat_16(y_q - ((h_q*x_i + h_i*x_q) >>> 7))
+   N  += e_i*e_i + e_q*e_q             43 bits
+   P  += y_i*y_i + y_q*y_q             35 bits
+
+``snr = usat_16(trunc(256*(P - N) / N))`` when ``N > 0`` and ``P > N``;
+65,535 when ``N = 0``; 0 otherwise. It is a linear ratio with 8 fraction
+bits.
+
+Pass schedule and cycle budget
+------------------------------
+
+With four lanes a pass over a full window issues 512 row steps, one a
+cycle. The row steps of a pass flow through this pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - sequencer lead for the phasor generator (``LEAD``)
+     - 12
+   * - store read and capture at the macro pins
+     - 2
+   * - lane (``LANE_LAT``)
+     - 6
+   * - accumulator tree to group sums, or posterior and LLR gather
+     - 4
+
+The fill ``F`` of one pass is about 24 cycles. After each M pass the
+estimate stream drains (about 20 cycles) and the solve runs, which together
+make the gap ``G``, budgeted at 130 cycles. After each E pass the sequencer
+waits for the last posterior write before the next M pass reads. A window
+of four iterations therefore takes about ``4096 + 8F + 4G`` = 4,808 cycles
+against the 5,000 allowed. Its latency, from the last accepted beat to the
+first output beat, is about ``3584 + 8F + 4G + W`` = 4,300 cycles against
+4,496, with ``W`` (about 4 cycles) for the writer's last row. The exact
+figures are the testbench's ``FIGURE window_cycles`` and
+``FIGURE latency_cycles``, and runs/ keeps them.
+
+Every stage has a fixed latency, so the latency depends on the descriptor
+only.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Job
+   * - control
+     - ``u_control``
+     - AHB slave and registers (``hclk``), descriptor queue, crossings,
+       reset synchronizers, pass sequencer
+   * - input writer
+     - ``u_input_writer``
+     - takes beats, checks markers and tags, packs rows, writes the
+       loading pair
+   * - sample store
+     - ``u_sample_store``
+     - four banks, row capture, slot selection per lane
+   * - posterior store
+     - ``u_posterior_store``
+     - one bank, read in M, gathered and written in E
+   * - channel store
+     - ``u_channel_store``
+     - one bank, written by the estimate unit in M, read in E, channel
+       selection (stored channel in the first iteration, else the model)
+   * - lanes
+     - ``g_lane[i].u_lane``
+     - one complex multiplier for both passes, posterior and LLR, SNR terms
+   * - accumulator tree
+     - ``u_accumulator``
+     - group sums in M, power and error sums in the last E
+   * - estimate unit
+     - ``u_estimate``
+     - per-group divider, CORDIC angle, regression and solve, phasor
+       generator, SNR divider
+   * - output stage
+     - ``u_output``
+     - row gather, east ports, window results
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The types are in ``prase_pkg``. Every unit registers its outputs. Times
+are in cycles from the sequencer's ``token``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Time
+     - Meaning
+   * - ``token_lead``
+     - sequencer, estimate
+     - ``-LEAD``
+     - the row step, ``LEAD`` cycles early
+   * - ``token``
+     - sequencer, stores
+     - 0
+     - the row step; reads are issued on sub-beat 0 (samples, posteriors
+       in M after the first iteration) and on the first row of a group
+       (channel word in E)
+   * - ``row_token``, ``lane_slot``, ``lane_post``
+     - stores, lanes
+     - 2
+     - the row step, each lane's slot and posterior
+   * - ``h_model``
+     - estimate, channel store
+     - 2
+     - model channel for ``row_token``'s symbol (E pass)
+   * - ``h_e``
+     - channel store, lanes
+     - 2
+     - the channel that the E pass uses, ``{h_q, h_i}``: the stored one
+       when ``has_ref`` in the first iteration, else ``h_model``
+   * - ``lane_token`` and lane outputs
+     - accumulator and lanes, onward
+     - ``2 + LANE_LAT``
+     - the row step and each lane's results
+   * - ``group_sum``
+     - accumulator, estimate
+     - later
+     - one group's sums, valid for one cycle
+   * - ``solve_done``
+     - estimate, sequencer
+     - later
+     - one-cycle pulse when the fit of the last M pass is ready
+   * - ``window_power``, ``window_noise``
+     - accumulator, estimate
+     - later
+     - SNR sums of the last E pass, with ``window_sums_valid``
+   * - ``result_*``
+     - estimate, output
+     - later
+     - offset, rate and SNR, with a one-cycle ``result_valid``
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` clocks every unit but the AHB slave and its registers, which
+run on ``hclk``. The two are asynchronous.
+
+Each reset is synchronized into both domains. In its own domain
+``core_rst_n`` clears asynchronously and is released through a two-flop
+synchronizer. ``hresetn`` clears the slave and registers asynchronously
+and is released by the fabric. In the other domain each reset passes a
+two-flop synchronizer, for assertion and release alike, and acts as a
+synchronous clear of that domain's handshake ends and, in the core, of the
+descriptor queue. Every toggle crossing has three flops ahead of its edge
+detector, one more than the reset's path, and the clear has priority over
+a detected edge. So when one domain's end is cleared, the other end is
+cleared no later than it could see the toggle change, and no transfer is
+taken from a cleared toggle.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - descriptor, 32 bits
+     - ``hclk`` to core
+     - toggle request, three-flop synchronizer, bus held until the
+       acknowledge
+   * - descriptor acknowledge
+     - core to ``hclk``
+     - toggle, three-flop synchronizer
+   * - pop count, 2 bits
+     - core to ``hclk``
+     - Gray code, three-flop synchronizer
+   * - report (result or drop), 60 bits
+     - core to ``hclk``
+     - toggle request, three-flop synchronizer, bus held until the
+       acknowledge; a report made while one is in flight is counted as lost
+   * - report acknowledge
+     - ``hclk`` to core
+     - toggle, three-flop synchronizer
+   * - engine busy
+     - core to ``hclk``
+     - two-flop synchronizer, status only
+   * - core reset, ``hresetn``
+     - each to the other domain
+     - two-flop synchronizer, assertion and release
+
+The minimum reset length of 160 ns (8 ``hclk`` cycles, 20 ``core_clk``
+cycles) covers the other domain's reset synchronizer (3 cycles at most), the
+clearing of its end, and the three-flop path back.
+
+Test
+~~~~
+
+Every flip-flop is a scan flip-flop. Chains 0 to 3 hold the ``core_clk``
+flops, balanced, and chain 4 the ``hclk`` flops, so no chain crosses a
+clock. In ``test_mode`` the reset synchronizers pass their reset inputs
+through, and the SRAMs' ``A_MEN`` is held low. In ``shift`` mode both clock
+ports carry the 20 MHz tester clock. Clock gates (``sg13g2_slgcp_1``
+behind ``prase_clock_gate``) take ``scan_en`` on their test enable.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Instance
+     - Macro
+   * - sample store
+     - ``u_sample_store.u_bank[0..3]``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+   * - posterior store
+     - ``u_posterior_store.u_sram``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+   * - channel store
+     - ``u_channel_store.u_sram``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+
+The wrappers tie ``A_DLY`` high and the BIST inputs low, drive ``A_MEN``
+only for an access, and capture every ``A_DOUT`` bit in a register with no
+logic ahead of it. The read data arrives 6.4 to 6.6 ns after the clock at
+the slow corner, which leaves ``8.333 - 0.25 - 1.05*6.47 - 0.34 = 0.95`` ns
+for the wire and skew into that register (0.34 ns being the setup of
+``sg13g2_sdfrbpq_1``).
+
+Floorplan
+---------
+
+Utilization counts the cells of the scan-inserted netlist and the macros
+over the core area, as the placer and the sign-off figure do. The macros
+take ``5 * 784.48 * 191.34 + 784.48 * 118.78 = 843,700`` um2. With the cell
+area ``A_c`` of the first synthesis, the core is ``(A_c + 843,700) / 0.52``
+and is 1.6:1 west to east. The core lies 20 um inside the die on each side.
+runs/ records the cell area and the outline it gives.
+
+The macros stand in two columns against the west and east core edges, in
+three rows, R0 or MX only, so that their Metal4 supply pins stay upright.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West column
+     - East column
+     - Pins face
+   * - south, on the core edge
+     - bank 0
+     - bank 1
+     - north (MX)
+   * - middle
+     - bank 2
+     - bank 3
+     - south (R0)
+   * - north, on the core edge
+     - posterior store
+     - channel store
+     - south (R0)
+
+The columns leave a spine between them, and the rows leave two channels:
+the lane channel between the south and middle rows, and the estimate
+channel below the north row. Lanes 0 and 1 sit under the west banks and 2
+and 3 under the east banks, the input writer at the lane channel's west
+mouth beside the ``in_`` pins, and the output stage at its east mouth
+beside the ``out_`` pins. The estimate unit and the accumulator's last
+stages sit in the estimate channel, and the control unit in the spine's
+north segment under the ``ahb_`` pins.
+
+Signals cross a macro only on Metal5 and west to east, so every path
+between the channels goes through the spine. These are the signals that
+cross it, each registered at both ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+   * - ``lane_post`` (posterior store to lanes)
+     - 64
+     - north to south
+   * - ``h_e`` (channel to lanes)
+     - 32
+     - north to south
+   * - ``lane_m_i``, ``lane_m_q``, ``lane_energy``, ``lane_power``,
+       ``lane_noise`` into the first accumulator stage, then one row sum
+     - 21 + 21 + 19 + 26 + 34 = 121
+     - south to north
+   * - ``lane_post_new`` (lanes to posterior store)
+     - 64
+     - south to north
+   * - ``token`` and ``row_token`` (sequencer to the south banks)
+     - 32
+     - north to south
+   * - writer rows to banks 2 and 3
+     - 128
+     - within the lane channel
+
+The power grid has Metal1 rails, Metal5 stripes (dense over the macros to
+cross their Metal4 supply pins, sparse over the channels) and TopMetal1
+stripes across the core. The block's supply pins are its TopMetal1
+stripes, and the chip joins them from TopMetal2. Signals route on Metal2 to
+Metal5.
