@@ -50,7 +50,8 @@ it is the unit of the least-squares channel estimate. The descriptor gives
 its size ``n`` (12, 6, 3 or 1 tones) and the groups per symbol ``s``
 (``span_m1 + 1``). Group ``g`` holds elements ``n*g`` to ``n*g + n - 1``,
 and the last group may be short. Group ``g`` belongs to symbol
-``t = floor(g / s)``. A window holds at most 256 groups, so ``L`` is at
+``t = floor(g / s)``. A window has ``G = ceil(L/n)`` groups and
+``T = ceil(G/s)`` symbols. A window holds at most 256 groups, so ``L`` is at
 most 2,048, 1,536, 768 and 256 for 12, 6, 3 and 1 tones.
 
 The writer stores a window as rows of four slots. A group starts a new row
@@ -158,11 +159,18 @@ Groups arrive in order. For each:
 
    ``A`` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1,
    1, 0 (``round(65536*atan(2^-j)/(2*pi))``).
-4. The group contributes to the fit when ``has_ref`` and ``C != 0``.
-5. Unwrapped phase ``u`` (24 bits, wrapping): the pass's first
-   contributing group takes ``u = angle`` sign-extended from 16 bits. Each
-   later one takes ``u = u_prev + d``, where ``d`` is ``angle - u_prev`` in
-   16 bits, read as signed.
+4. The group can contribute to the fit when ``has_ref`` and ``C != 0``.
+5. Unwrapped phase ``u`` (24 bits, wrapping). In the first iteration the
+   pass's first contributing group takes ``u = angle`` sign-extended from
+   16 bits, and each later one ``u = u_prev + d``, where ``d`` is
+   ``angle - u_prev`` in 16 bits, read as signed. In later iterations the
+   previous solve predicts ``V(t) = (32*f + 32*w*t + r*(t - tm)^2) >>> 13``,
+   kept to 24 bits (the phasor generator's polynomial, carried mod
+   ``2^37`` so that whole turns survive), and ``d`` is ``angle - V(t)`` in 16
+   bits, read as signed. The group then contributes only when
+   ``|d| < 8192`` (an eighth of a turn), with ``u = V(t) + d``. The gate
+   keeps wrong decisions, which turn a group's angle by a quarter or half
+   turn, out of the fit.
 6. For a contributing group at symbol ``t``, in half ``h`` (``b`` when
    ``t >= tm``, else ``a``, with ``tm = floor(T/2)`` and ``T`` the window's
    symbols): ``n_h += 1``, ``St_h += t``, ``Stt_h += t*t``,

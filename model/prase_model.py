@@ -13,6 +13,7 @@ MAX_GROUPS = 256
 PILOT_REFERENCE = (127, 0)
 NO_REFERENCE = (0, 0)
 PHASE_BITS = 29
+GATE = 8192  # a contributing group's angle within 1/8 turn of the previous fit
 
 # Drop causes
 MISSING_LAST = 1
@@ -288,7 +289,8 @@ class FitSums:
 class EstimateStream:
     """Per-group estimate and fit sums of one M pass."""
 
-    def __init__(self, symbols):
+    def __init__(self, symbols, prior=None):
+        self.prior = prior
         self.symbols = symbols
         self.middle = symbols // 2
         self.half_a = FitSums()
@@ -302,16 +304,24 @@ class EstimateStream:
         h_i, h_q = least_squares(c_i, c_q, q)
         angle, magnitude = cordic_vector(c_i, c_q)
 
-        if has_ref and (c_i or c_q):
+        if not (has_ref and (c_i or c_q)):
+            return ChannelWord(h_i, h_q, angle, has_ref)
+        if self.prior is None:
             if self.unwrapped is None:
                 self.unwrapped = wrap(angle, 16)
             else:
                 step = wrap(angle - self.unwrapped, 16)
                 self.unwrapped = wrap(self.unwrapped + step, 24)
-            half = self.half_b if t >= self.middle else self.half_a
-            half.add(t, self.unwrapped)
-            self.magnitude += magnitude
-            self.energy += q
+        else:
+            predicted = predicted_phase(self.prior, t)
+            step = wrap(angle - predicted, 16)
+            if abs(step) >= GATE:
+                return ChannelWord(h_i, h_q, angle, has_ref)
+            self.unwrapped = wrap(predicted + step, 24)
+        half = self.half_b if t >= self.middle else self.half_a
+        half.add(t, self.unwrapped)
+        self.magnitude += magnitude
+        self.energy += q
 
         return ChannelWord(h_i, h_q, angle, has_ref)
 
@@ -375,6 +385,12 @@ def phasor(fit, symbols):
         yield phase
         phase = (phase + step) & mask
         step = (step + 2 * fit.rate) & mask
+
+
+def predicted_phase(fit, t):
+    """The previous fit's phase of symbol t, unwrapped, in 2^-16 turn and 24 bits."""
+    whole = 32 * fit.phase + 32 * fit.offset * t + fit.rate * (t - fit.middle) ** 2
+    return wrap(whole >> (PHASE_BITS - 16), 24)
 
 
 def fitted_phase(fit, t):
@@ -478,7 +494,7 @@ def run_window(desc, elements):
         last = iteration == desc.iterations - 1
 
         # M pass
-        stream = EstimateStream(desc.symbols)
+        stream = EstimateStream(desc.symbols, None if first else iterations[-1].fit)
         channel = []
         for g in range(desc.groups):
             c_i = c_q = q = 0
