@@ -1,0 +1,334 @@
+// Estimate unit: channel and phase of each M pass group, the line fit and its
+// solve, the phase generator of the E pass, and the window SNR
+//
+// Groups come at most every other cycle, so the divider takes a group's I
+// part on its group_sum cycle and its Q part on the next, and the CORDIC core
+// runs two iterations a cycle on half as many stages. The core vectors group
+// sums in the M pass and rotates the model channel in the E pass, which never
+// overlap. The channel word leaves 10 cycles after group_sum, solve_done 116
+// cycles after the pass's last group_sum, h_model LEAD + 2 cycles after
+// token_lead, and result_valid 18 cycles after window_sums_valid.
+
+module prase_estimate
+  import prase_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  input  window_config_t config_window,
+
+  // M pass
+  input  group_sum_t     group_sum,
+  output logic           chan_wr_en,
+  output logic [7:0]     chan_wr_group,
+  output channel_word_t  chan_wr_data,
+  output logic           solve_done,
+
+  // E pass
+  input  row_token_t     token_lead,
+  output logic [31:0]    h_model,
+
+  // window results
+  input  logic [34:0]    window_power,
+  input  logic [42:0]    window_noise,
+  input  logic           window_sums_valid,
+  output logic           result_valid,
+  output logic [15:0]    result_offset,
+  output logic [15:0]    result_rate,
+  output logic [15:0]    result_snr
+);
+
+  localparam int STREAM = 9;
+  localparam int INFO_STAGES = 5;
+
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic       has_ref;
+    logic       candidate;
+    logic [7:0] group;
+    logic [7:0] symbol;
+  } group_info_t;
+
+  // clock gates
+  logic work_clk;
+  logic work_enable;
+  logic stream_busy;
+  logic fit_busy;
+  logic phasor_busy;
+  logic cordic_busy;
+  logic snr_clk;
+  logic snr_busy;
+
+  assign work_enable = group_sum.valid || stream_busy || fit_busy || phasor_busy || cordic_busy;
+
+  prase_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (work_enable),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  prase_clock_gate u_snr_gate (
+    .clk         (clk),
+    .enable      (snr_busy),
+    .test_enable (scan_en),
+    .gated_clk   (snr_clk)
+  );
+
+  // group arrival
+  // The valid chain times the stream. The sums themselves are needed only
+  // on the cycle after group_sum, so their register loads every cycle.
+  logic [STREAM:1]    valid;
+  logic signed [23:0] held_corr_i;
+  logic signed [23:0] held_corr_q;
+  logic [18:0]        held_energy;
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      held_corr_i <= '0;
+      held_corr_q <= '0;
+      held_energy <= '0;
+    end else begin
+      valid <= {valid[STREAM-1:1], group_sum.valid};
+      held_corr_i <= group_sum.corr_i;
+      held_corr_q <= group_sum.corr_q;
+      held_energy <= group_sum.energy;
+    end
+  end
+
+  assign stream_busy = valid != '0;
+
+  // group information, kept two cycles a register
+  group_info_t info [1:INFO_STAGES];
+  group_info_t arriving;
+
+  always_comb begin
+    arriving.first = group_sum.group == '0;
+    arriving.last = group_sum.pass_last;
+    arriving.has_ref = group_sum.energy != '0;
+    arriving.candidate = arriving.has_ref && (group_sum.corr_i != '0 || group_sum.corr_q != '0);
+    arriving.group = group_sum.group;
+    arriving.symbol = group_sum.symbol;
+  end
+
+  for (genvar s = 1; s <= INFO_STAGES; s++) begin : g_info
+    logic info_clk;
+    logic take;
+
+    if (s == 1) begin : g_first
+      assign take = group_sum.valid;
+    end else begin : g_later
+      assign take = valid[2*s - 2];
+    end
+
+    prase_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gated_clk   (info_clk)
+    );
+
+    always_ff @(posedge info_clk or negedge rst_n) begin
+      if (!rst_n) info[s] <= '0;
+      else info[s] <= (s == 1) ? arriving : info[s-1];
+    end
+  end
+
+  // least-squares channel, I part then Q part
+  logic signed [15:0] h;
+  logic signed [15:0] h_first;
+  logic [18:0]        energy;
+
+  prase_group_divider u_group_divider (
+    .clk        (work_clk),
+    .rst_n      (rst_n),
+    .corr       (group_sum.valid ? group_sum.corr_i : held_corr_q),
+    .energy     (group_sum.valid ? group_sum.energy : held_energy),
+    .h          (h),
+    .energy_out (energy)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) h_first <= '0;
+    else h_first <= h;
+  end
+
+  // shared CORDIC: vectoring of the held sums, or rotation for the phasor
+  logic               rotate_start;
+  logic [14:0]        rotate_amplitude;
+  logic [15:0]        rotate_angle;
+  logic               cordic_start;
+  logic               fold;
+  logic signed [25:0] x_raw;
+  logic signed [25:0] y_raw;
+  logic signed [25:0] x_in;
+  logic signed [25:0] y_in;
+  logic [15:0]        z_in;
+  logic               cordic_done;
+  logic               cordic_rotated;
+  logic signed [25:0] x_out;
+  logic signed [25:0] y_out;
+  logic [15:0]        z_out;
+
+  // Vectoring folds the left half plane over with z at half a turn, and
+  // rotation folds an angle outside a quarter turn with x negated.
+  always_comb begin
+    if (rotate_start) begin
+      fold = rotate_angle[15] != rotate_angle[14];
+      x_raw = 26'(rotate_amplitude);
+      y_raw = '0;
+      z_in = {rotate_angle[15] ^ fold, rotate_angle[14:0]};
+    end else begin
+      fold = held_corr_i[23];
+      x_raw = 26'(held_corr_i);
+      y_raw = 26'(held_corr_q);
+      z_in = {fold, 15'b0};
+    end
+    x_in = fold ? -x_raw : x_raw;
+    y_in = fold ? -y_raw : y_raw;
+  end
+
+  assign cordic_start = valid[1] || rotate_start;
+
+  prase_cordic_vector u_cordic (
+    .clk     (work_clk),
+    .rst_n   (rst_n),
+    .start   (cordic_start),
+    .rotate  (rotate_start),
+    .x_in    (x_in),
+    .y_in    (y_in),
+    .z_in    (z_in),
+    .busy    (cordic_busy),
+    .done    (cordic_done),
+    .rotated (cordic_rotated),
+    .x_out   (x_out),
+    .y_out   (y_out),
+    .z_out   (z_out)
+  );
+
+  // channel word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_wr_en <= 1'b0;
+      chan_wr_group <= '0;
+      chan_wr_data <= '0;
+    end else begin
+      chan_wr_en <= valid[STREAM];
+      chan_wr_group <= info[INFO_STAGES].group;
+      chan_wr_data.spare <= '0;
+      chan_wr_data.has_ref <= info[INFO_STAGES].has_ref;
+      chan_wr_data.angle <= z_out;
+      chan_wr_data.h_q <= h;
+      chan_wr_data.h_i <= h_first;
+    end
+  end
+
+  // iteration of the M pass
+  logic first_iteration;
+  logic last_iteration;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_iteration <= 1'b1;
+      last_iteration <= 1'b0;
+    end else if (token_lead.valid && !token_lead.pass_e) begin
+      first_iteration <= token_lead.first_iter;
+      last_iteration <= token_lead.last_iter;
+    end
+  end
+
+  // fit and solve
+  logic signed [23:0] offset;
+  logic signed [15:0] rate;
+  logic [14:0]        amplitude;
+  logic [31:0]        phase_start;
+  logic [30:0]        phase_step;
+  logic [23:0]        predicted;
+
+  prase_regression u_regression (
+    .clk             (work_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .symbols         (config_window.symbols),
+    .first_iteration (first_iteration),
+    .group_valid     (valid[STREAM]),
+    .group_first     (info[INFO_STAGES].first),
+    .group_last      (info[INFO_STAGES].last),
+    .group_candidate (info[INFO_STAGES].candidate),
+    .group_symbol    (info[INFO_STAGES].symbol),
+    .group_angle     (z_out),
+    .group_magnitude (x_out[24:0]),
+    .group_energy    (energy),
+    .predicted       (predicted),
+    .busy            (fit_busy),
+    .done            (solve_done),
+    .offset          (offset),
+    .rate            (rate),
+    .amplitude       (amplitude),
+    .phase_start     (phase_start),
+    .phase_step      (phase_step)
+  );
+
+  // offset and rate of the last iteration's solve
+  logic signed [19:0] offset_coarse;
+
+  assign offset_coarse = offset[23:4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_offset <= '0;
+      result_rate <= '0;
+    end else if (solve_done && last_iteration) begin
+      if (offset_coarse > 20'sd32767) result_offset <= 16'h7fff;
+      else if (offset_coarse < -20'sd32767) result_offset <= 16'h8001;
+      else result_offset <= offset_coarse[15:0];
+      result_rate <= rate;
+    end
+  end
+
+  // phase generator
+  // In the M pass it moves with the group two cycles before the unwrap,
+  // when the previous group's information still stands in the last stage.
+  logic group_load;
+  logic group_step;
+
+  assign group_load = valid[STREAM-2] && info[INFO_STAGES-1].first;
+  assign group_step = valid[STREAM-2] && !info[INFO_STAGES-1].first
+                    && info[INFO_STAGES-1].symbol != info[INFO_STAGES].symbol;
+
+  prase_phasor u_phasor (
+    .clk              (work_clk),
+    .rst_n            (rst_n),
+    .token_lead       (token_lead),
+    .amplitude        (amplitude),
+    .rate             (rate),
+    .phase_start      (phase_start),
+    .phase_step       (phase_step),
+    .group_load       (group_load),
+    .group_step       (group_step),
+    .predicted        (predicted),
+    .busy             (phasor_busy),
+    .rotate_start     (rotate_start),
+    .rotate_amplitude (rotate_amplitude),
+    .rotate_angle     (rotate_angle),
+    .rotate_done      (cordic_done && cordic_rotated),
+    .rotate_x         (x_out),
+    .rotate_y         (y_out),
+    .h_model          (h_model)
+  );
+
+  // window SNR
+  prase_snr_divider u_snr (
+    .clk    (snr_clk),
+    .rst_n  (rst_n),
+    .start  (window_sums_valid),
+    .power  (window_power),
+    .noise  (window_noise),
+    .busy   (snr_busy),
+    .done   (result_valid),
+    .snr    (result_snr)
+  );
+
+endmodule
