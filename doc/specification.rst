@@ -297,6 +297,14 @@ first output beat, is about ``3584 + 8F + 4G + W`` = 4,300 cycles against
 figures are the testbench's ``FIGURE window_cycles`` and
 ``FIGURE latency_cycles``, and runs/ keeps them.
 
+A group takes at least two cycles in every pass. With four lanes a group of
+one row (3 tones or 1 tone, or a short last group) is preceded by one empty
+cycle, in which the sequencer issues no row step. So group sums reach the estimate unit at
+most every other cycle, and the phasor generator needs a new symbol at most
+every other cycle, which lets both run their CORDIC and divider steps on
+half as much hardware. A pass over 256 one-row groups still takes 512
+cycles, no more than a full window's.
+
 Every stage has a fixed latency, so the latency depends on the descriptor
 only.
 
