@@ -105,12 +105,17 @@ channel store holds group ``g`` in word ``g``:
 Lanes
 ~~~~~
 
-``LANES`` lanes process the slots of one row. With four lanes a row takes
-one cycle. With two or three lanes it takes two cycles (sub-beats 0 and 1),
-and lane ``i`` takes slot ``LANES*sub + i``, a slot of 4 or more being
-empty. Elaboration stops with an error for five or six lanes, which need a
-third bank per window and a second posterior macro that this version does
-not build. The count was set at 4 from the first synthesis (see runs/).
+``LANES`` lanes process the slots of one row. The block is built with two
+lanes. The first synthesis counted the cells, and two lanes come nearest the
+planned 31,000 cells (run r02). The RTL also builds with three and four.
+
+With four lanes a row takes one cycle and lane ``i`` takes slot ``i``. With
+two or three lanes a row takes two cycles (sub-beats 0 and 1). With two,
+lane ``i`` takes slots ``2i`` and ``2i+1``, so lane 0 reads only the pair's
+west bank and lane 1 only its east bank. With three, lane ``i`` takes slot
+``3*sub + i``, and a slot of 4 or more is empty. Elaboration stops with an
+error for five or six lanes, which need a third bank per window and a second
+posterior macro that this version does not build.
 
 Numerics
 --------
@@ -269,8 +274,9 @@ bits.
 Pass schedule and cycle budget
 ------------------------------
 
-With four lanes a pass over a full window issues 512 row steps, one a
-cycle. The row steps of a pass flow through this pipeline:
+A pass over a full window issues 512 row steps with four lanes and 1,024
+sub-beats with two, one a cycle. The row steps of a pass flow through this
+pipeline:
 
 .. list-table::
    :header-rows: 1
@@ -282,20 +288,41 @@ cycle. The row steps of a pass flow through this pipeline:
    * - store read and capture at the macro pins
      - 2
    * - lane (``LANE_LAT``)
-     - 6
+     - 7
    * - accumulator tree to group sums, or posterior and LLR gather
      - 4
 
-The fill ``F`` of one pass is about 24 cycles. After each M pass the
-estimate stream drains (about 20 cycles) and the solve runs, which together
-make the gap ``G``, budgeted at 130 cycles. After each E pass the sequencer
-waits for the last posterior write before the next M pass reads. A window
-of four iterations therefore takes about ``4096 + 8F + 4G`` = 4,808 cycles
-against the 5,000 allowed. Its latency, from the last accepted beat to the
-first output beat, is about ``3584 + 8F + 4G + W`` = 4,300 cycles against
-4,496, with ``W`` (about 4 cycles) for the writer's last row. The exact
-figures are the testbench's ``FIGURE window_cycles`` and
-``FIGURE latency_cycles``, and runs/ keeps them.
+The fill ``F`` of one pass is about 25 cycles. After each M pass the
+estimate stream drains and the solve runs, 116 cycles from the last group
+sum to ``solve_done``, which with the lead and the fill make the gap ``G``
+of about 140 cycles. After each E pass the sequencer waits 25 cycles for the
+last posterior write before the next M pass reads. With ``P`` the cycles of
+one pass (``4096/LANES`` over a full window), a window of four iterations
+takes about ``8P + 4G + 4*25``, and its latency, from the last accepted beat
+to the first output beat, about ``7P + 4G + 3*25 + W``, with ``W`` (about 4
+cycles) for the writer's last row.
+
+.. list-table:: Full 12-tone windows, four iterations (testbench run ``sustained``)
+   :header-rows: 1
+
+   * - Lanes
+     - Window spacing
+     - Limit
+     - Latency
+     - Limit
+   * - 2
+     - 8,866
+     - 9,096
+     - 7,839
+     - 8,592
+   * - 4
+     - 4,762
+     - 5,000
+     - 4,246
+     - 4,496
+
+The four-lane figures are from the RTL with a six-cycle lane; the seven-cycle
+lane adds 8 cycles to each.
 
 A group takes at least two cycles in every pass. With four lanes a group of
 one row (3 tones or 1 tone, or a short last group) is preceded by one empty
@@ -466,7 +493,9 @@ flops, balanced, and chain 4 the ``hclk`` flops, so no chain crosses a
 clock. In ``test_mode`` the reset synchronizers pass their reset inputs
 through, and the SRAMs' ``A_MEN`` is held low. In ``shift`` mode both clock
 ports carry the 20 MHz tester clock. Clock gates (``sg13g2_slgcp_1``
-behind ``prase_clock_gate``) take ``scan_en`` on their test enable.
+behind ``prase_clock_gate``) take ``scan_en`` on their test enable, except
+the stores' capture gates, which take ``test_mode`` and so stay open
+throughout test.
 
 Memories
 --------
@@ -529,8 +558,9 @@ three rows, R0 or MX only, so that their Metal4 supply pins stay upright.
 
 The columns leave a spine between them, and the rows leave two channels:
 the lane channel between the south and middle rows, and the estimate
-channel below the north row. Lanes 0 and 1 sit under the west banks and 2
-and 3 under the east banks, the input writer at the lane channel's west
+channel below the north row. Lane 0 sits under the west banks and lane 1
+under the east banks, each beside the bank half that it reads, the input
+writer at the lane channel's west
 mouth beside the ``in_`` pins, and the output stage at its east mouth
 beside the ``out_`` pins. The estimate unit and the accumulator's last
 stages sit in the estimate channel, and the control unit in the spine's
@@ -547,17 +577,17 @@ cross it, each registered at both ends:
      - Width
      - Direction
    * - ``lane_post`` (posterior store to lanes)
-     - 64
+     - 16 per lane
      - north to south
    * - ``h_e`` (channel to lanes)
      - 32
      - north to south
-   * - ``lane_m_i``, ``lane_m_q``, ``lane_energy``, ``lane_power``,
-       ``lane_noise`` into the first accumulator stage, then one row sum
-     - 21 + 21 + 19 + 26 + 34 = 121
+   * - lane results, summed over the lanes at the spine's south mouth into
+       one row word, and its control bits
+     - 64 + 21
      - south to north
    * - ``lane_post_new`` (lanes to posterior store)
-     - 64
+     - 16 per lane
      - south to north
    * - ``token`` and ``row_token`` (sequencer to the south banks)
      - 32

@@ -190,7 +190,8 @@ module prase_accumulator
   // The window sums are kept in two parts, and the carry out of the low part
   // enters the high part a cycle later, to keep the adds short. The last
   // carry is taken up in the cycle after the last beat, before
-  // window_sums_valid.
+  // window_sums_valid. The beat and start only choose among finished sums, so
+  // they stay off the carry paths.
   localparam int POWER_LOW = 18;
   localparam int NOISE_LOW = 22;
 
@@ -205,6 +206,20 @@ module prase_accumulator
   logic [NOISE_LOW-1:0]    noise_low;
   logic [42-NOISE_LOW:0]   noise_high;
   logic                    noise_carry;
+
+  logic [POWER_LOW:0]      power_low_next;
+  logic [34-POWER_LOW:0]   power_high_next, power_high_field;
+  logic [NOISE_LOW:0]      noise_low_next;
+  logic [42-NOISE_LOW:0]   noise_high_next, noise_high_field;
+
+  assign power_high_field = (35-POWER_LOW)'(spine_power[POWER_W-1:POWER_LOW]);
+  assign noise_high_field = (43-NOISE_LOW)'(spine_noise[NOISE_W-1:NOISE_LOW]);
+  assign power_low_next   = (POWER_LOW+1)'(power_low) + (POWER_LOW+1)'(spine_power[0 +: POWER_LOW]);
+  assign noise_low_next   = (NOISE_LOW+1)'(noise_low) + (NOISE_LOW+1)'(spine_noise[0 +: NOISE_LOW]);
+  assign power_high_next  = power_high + (35-POWER_LOW)'(power_carry)
+                          + (spine_window_beat ? power_high_field : '0);
+  assign noise_high_next  = noise_high + (43-NOISE_LOW)'(noise_carry)
+                          + (spine_window_beat ? noise_high_field : '0);
 
   always_ff @(posedge tree_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,22 +254,16 @@ module prase_accumulator
       end
       group_done <= spine_group_beat && spine_end;
 
-      if (spine_window_beat && spine_start) begin
-        {power_carry, power_low} <= {1'b0, spine_power[0 +: POWER_LOW]};
-        power_high               <= (35-POWER_LOW)'(spine_power[POWER_W-1:POWER_LOW]);
-        {noise_carry, noise_low} <= {1'b0, spine_noise[0 +: NOISE_LOW]};
-        noise_high               <= (43-NOISE_LOW)'(spine_noise[NOISE_W-1:NOISE_LOW]);
-      end else if (spine_window_beat || window_done) begin
-        {power_carry, power_low} <= (POWER_LOW+1)'(power_low)
-                                  + (POWER_LOW+1)'(spine_window_beat ? spine_power[0 +: POWER_LOW] : '0);
-        power_high               <= power_high + (35-POWER_LOW)'(power_carry)
-                                  + (spine_window_beat
-                                     ? (35-POWER_LOW)'(spine_power[POWER_W-1:POWER_LOW]) : '0);
-        {noise_carry, noise_low} <= (NOISE_LOW+1)'(noise_low)
-                                  + (NOISE_LOW+1)'(spine_window_beat ? spine_noise[0 +: NOISE_LOW] : '0);
-        noise_high               <= noise_high + (43-NOISE_LOW)'(noise_carry)
-                                  + (spine_window_beat
-                                     ? (43-NOISE_LOW)'(spine_noise[NOISE_W-1:NOISE_LOW]) : '0);
+      // low parts on beats only, high parts also on the carry after the last
+      if (spine_window_beat) begin
+        power_low <= spine_start ? spine_power[0 +: POWER_LOW] : power_low_next[POWER_LOW-1:0];
+        noise_low <= spine_start ? spine_noise[0 +: NOISE_LOW] : noise_low_next[NOISE_LOW-1:0];
+      end
+      if (spine_window_beat || window_done) begin
+        power_carry <= spine_window_beat && !spine_start && power_low_next[POWER_LOW];
+        noise_carry <= spine_window_beat && !spine_start && noise_low_next[NOISE_LOW];
+        power_high  <= spine_window_beat && spine_start ? power_high_field : power_high_next;
+        noise_high  <= spine_window_beat && spine_start ? noise_high_field : noise_high_next;
       end
       window_done <= spine_window_beat && spine_end;
     end

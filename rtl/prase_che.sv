@@ -3,7 +3,7 @@
 module prase_che
   import prase_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // core clock, reset and test
   input  logic         core_clk,

@@ -8,9 +8,9 @@
 // LANE_LAT cycles after its inputs, and the clock stops while the pipeline
 // holds no row step.
 //
-// Each stage holds one step: the products, their sums and the decision
-// terms, the LLR and decision error, the squares, and the sums of squares on
-// the output register.
+// Each stage holds one step: the products and squares, their sums and the
+// decision terms, the LLR and decision error, the partial squares of the
+// error, their first sum, and the outputs.
 
 module prase_lane
   import prase_pkg::*;
@@ -37,10 +37,11 @@ module prase_lane
   // clock gate
   logic lane_clk;
   logic busy;
-  logic in_valid, product_valid, sum_valid, decision_valid, square_valid, out_valid;
+  logic in_valid, product_valid, sum_valid, decision_valid, square_valid, total_valid;
+  logic out_valid;
 
   assign busy = token.valid || in_valid || product_valid || sum_valid || decision_valid
-              || square_valid || out_valid;
+              || square_valid || total_valid || out_valid;
 
   prase_clock_gate u_clock_gate (
     .clk         (clk),
@@ -108,7 +109,9 @@ module prase_lane
     end
   end
 
-  // stage 2, products and decision operands
+  // stage 2, products, squares and decision operands
+  // The squares serve the reference energy in an M pass and the sample power
+  // in the last E pass.
   // The decision x is a sign pair times 90 (QPSK data) or a sign times 127
   // (pilot, BPSK), so x*h is plus or minus one of two terms, 90*(h_q-h_i) and
   // 90*(h_i+h_q), or 127*h_i and 127*h_q. Each term t is kept as t >>> 7 with
@@ -126,21 +129,24 @@ module prase_lane
     return wide + ~high + 17'(value[6:0] == '0);
   endfunction
 
+  logic signed [11:0] square_operand_i, square_operand_q;
   logic               quadrature;
   logic signed [16:0] diff_b, sum_b;
 
-  assign quadrature = !in_pilot && !in_bpsk;
-  assign diff_b     = 17'(in_b_q) - 17'(in_b_i);
-  assign sum_b      = 17'(in_b_i) + 17'(in_b_q);
+  assign square_operand_i = in_pass_e ? (in_snr ? in_y_i : '0) : in_b_i[11:0];
+  assign square_operand_q = in_pass_e ? (in_snr ? in_y_q : '0) : in_b_q[11:0];
+  assign quadrature       = !in_pilot && !in_bpsk;
+  assign diff_b           = 17'(in_b_q) - 17'(in_b_i);
+  assign sum_b            = 17'(in_b_i) + 17'(in_b_q);
 
   logic               product_pass_e, product_snr, product_pilot, product_quadrature, product_bpsk;
   logic [3:0]         product_shift;
   logic signed [27:0] product_ii, product_qq, product_qi, product_iq;
+  logic [22:0]        product_square_i, product_square_q;
   logic signed [11:0] product_y_i, product_y_q;
   logic signed [16:0] product_term_p, product_term_q;
   logic               product_rest_p, product_rest_q;
 
-  // In an M pass the term registers carry the reference, for its energy.
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid      <= 1'b0;
@@ -154,6 +160,8 @@ module prase_lane
       product_qq         <= '0;
       product_qi         <= '0;
       product_iq         <= '0;
+      product_square_i   <= '0;
+      product_square_q   <= '0;
       product_y_i        <= '0;
       product_y_q        <= '0;
       product_term_p     <= '0;
@@ -172,6 +180,8 @@ module prase_lane
       product_qq         <= in_y_q * in_b_q;
       product_qi         <= in_y_q * in_b_i;
       product_iq         <= in_y_i * in_b_q;
+      product_square_i   <= 23'(square_operand_i * square_operand_i);
+      product_square_q   <= 23'(square_operand_q * square_operand_q);
       product_y_i        <= in_snr ? in_y_i : '0;
       product_y_q        <= in_snr ? in_y_q : '0;
       if (in_snr) begin
@@ -180,15 +190,15 @@ module prase_lane
         product_rest_p <= quadrature ? diff_b[5:0] != '0 : in_b_i[6:0] != '0;
         product_rest_q <= quadrature ? sum_b[5:0] != '0 : in_b_q[6:0] != '0;
       end else begin
-        product_term_p <= in_pass_e ? '0 : 17'(in_b_i);
-        product_term_q <= in_pass_e ? '0 : 17'(in_b_q);
+        product_term_p <= '0;
+        product_term_q <= '0;
         product_rest_p <= 1'b0;
         product_rest_q <= 1'b0;
       end
     end
   end
 
-  // stage 3, complex product and decision terms
+  // stage 3, complex product, square sum and decision terms
   logic signed [22:0] times_45_p, times_45_q;
 
   assign times_45_p = 23'(product_term_p) * 23'sd45;
@@ -197,11 +207,11 @@ module prase_lane
   logic               sum_pass_e, sum_snr, sum_pilot, sum_quadrature, sum_bpsk;
   logic [3:0]         sum_shift;
   logic signed [28:0] sum_z_i, sum_z_q;
-  logic signed [11:0] sum_square_i, sum_square_q;
+  logic [23:0]        sum_square;
+  logic signed [11:0] sum_y_i, sum_y_q;
   logic signed [16:0] sum_floor_p, sum_floor_q;
   logic               sum_rest_p, sum_rest_q;
 
-  // square operands: the sample in the last E pass, the reference in M
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid      <= 1'b0;
@@ -213,8 +223,9 @@ module prase_lane
       sum_shift      <= '0;
       sum_z_i        <= '0;
       sum_z_q        <= '0;
-      sum_square_i   <= '0;
-      sum_square_q   <= '0;
+      sum_square     <= '0;
+      sum_y_i        <= '0;
+      sum_y_q        <= '0;
       sum_floor_p    <= '0;
       sum_floor_q    <= '0;
       sum_rest_p     <= 1'b0;
@@ -229,13 +240,9 @@ module prase_lane
       sum_shift      <= product_shift;
       sum_z_i        <= 29'(product_ii) + 29'(product_qq);
       sum_z_q        <= 29'(product_qi) - 29'(product_iq);
-      if (product_pass_e) begin
-        sum_square_i <= product_y_i;
-        sum_square_q <= product_y_q;
-      end else begin
-        sum_square_i <= 12'(product_term_p);
-        sum_square_q <= 12'(product_term_q);
-      end
+      sum_square     <= 24'(product_square_i) + 24'(product_square_q);
+      sum_y_i        <= product_y_i;
+      sum_y_q        <= product_y_q;
       if (product_quadrature) begin
         sum_floor_p <= times_45_p[22:6];
         sum_floor_q <= times_45_q[22:6];
@@ -297,34 +304,32 @@ module prase_lane
   logic               decision_pass_e, decision_bpsk;
   logic [20:0]        decision_m_i, decision_m_q;
   logic [15:0]        decision_llr;
-  logic signed [11:0] decision_square_i, decision_square_q;
+  logic [23:0]        decision_square;
   logic signed [15:0] decision_error_i, decision_error_q;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      decision_valid    <= 1'b0;
-      decision_pass_e   <= 1'b0;
-      decision_bpsk     <= 1'b0;
-      decision_m_i      <= '0;
-      decision_m_q      <= '0;
-      decision_llr      <= '0;
-      decision_square_i <= '0;
-      decision_square_q <= '0;
-      decision_error_i  <= '0;
-      decision_error_q  <= '0;
+      decision_valid   <= 1'b0;
+      decision_pass_e  <= 1'b0;
+      decision_bpsk    <= 1'b0;
+      decision_m_i     <= '0;
+      decision_m_q     <= '0;
+      decision_llr     <= '0;
+      decision_square  <= '0;
+      decision_error_i <= '0;
+      decision_error_q <= '0;
     end else begin
-      decision_valid    <= sum_valid;
-      decision_pass_e   <= sum_pass_e;
-      decision_bpsk     <= sum_bpsk;
-      decision_m_i      <= sum_pass_e ? '0 : sum_z_i[20:0];
-      decision_m_q      <= sum_pass_e ? '0 : sum_z_q[20:0];
-      decision_llr      <= sum_pass_e ? {llr_q, llr_i} : '0;
-      decision_square_i <= sum_square_i;
-      decision_square_q <= sum_square_q;
+      decision_valid   <= sum_valid;
+      decision_pass_e  <= sum_pass_e;
+      decision_bpsk    <= sum_bpsk;
+      decision_m_i     <= sum_pass_e ? '0 : sum_z_i[20:0];
+      decision_m_q     <= sum_pass_e ? '0 : sum_z_q[20:0];
+      decision_llr     <= sum_pass_e ? {llr_q, llr_i} : '0;
+      decision_square  <= sum_square;
       if (sum_snr) begin
-        decision_error_i <= error_of(sum_square_i, swap ? sum_floor_q : sum_floor_p,
+        decision_error_i <= error_of(sum_y_i, swap ? sum_floor_q : sum_floor_p,
                                      swap ? sum_rest_q : sum_rest_p, negative_i);
-        decision_error_q <= error_of(sum_square_q, swap ? sum_floor_p : sum_floor_q,
+        decision_error_q <= error_of(sum_y_q, swap ? sum_floor_p : sum_floor_q,
                                      swap ? sum_rest_p : sum_rest_q, negative_q);
       end else begin
         decision_error_i <= '0;
@@ -333,14 +338,23 @@ module prase_lane
     end
   end
 
-  // stage 5, squares
-  // The energy of the reference in an M pass and the power of the sample in
-  // the last E pass share one pair of squares.
+  // stage 5, partial squares of the error
+  // With e = 256*h + l, h the signed high byte and l the unsigned low byte,
+  // e*e = {h*h, l*l} + (h*l << 9), since l*l is below 2^16.
+  logic signed [7:0]  error_high_i, error_high_q;
+  logic signed [8:0]  error_low_i, error_low_q;
+
+  assign error_high_i = decision_error_i[15:8];
+  assign error_high_q = decision_error_q[15:8];
+  assign error_low_i  = $signed({1'b0, decision_error_i[7:0]});
+  assign error_low_q  = $signed({1'b0, decision_error_q[7:0]});
+
   logic               square_pass_e, square_bpsk;
   logic [20:0]        square_m_i, square_m_q;
   logic [15:0]        square_llr;
   logic [23:0]        square_sum;
-  logic [29:0]        square_error_i, square_error_q;
+  logic [30:0]        square_outer_i, square_outer_q;
+  logic signed [16:0] square_cross;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -351,8 +365,9 @@ module prase_lane
       square_m_q     <= '0;
       square_llr     <= '0;
       square_sum     <= '0;
-      square_error_i <= '0;
-      square_error_q <= '0;
+      square_outer_i <= '0;
+      square_outer_q <= '0;
+      square_cross   <= '0;
     end else begin
       square_valid   <= decision_valid;
       square_pass_e  <= decision_pass_e;
@@ -360,14 +375,48 @@ module prase_lane
       square_m_i     <= decision_m_i;
       square_m_q     <= decision_m_q;
       square_llr     <= decision_llr;
-      square_sum     <= 24'(decision_square_i) * 24'(decision_square_i)
-                      + 24'(decision_square_q) * 24'(decision_square_q);
-      square_error_i <= 30'(32'(decision_error_i) * 32'(decision_error_i));
-      square_error_q <= 30'(32'(decision_error_q) * 32'(decision_error_q));
+      square_sum     <= decision_square;
+      square_outer_i <= {15'(error_high_i * error_high_i), 16'(error_low_i * error_low_i)};
+      square_outer_q <= {15'(error_high_q * error_high_q), 16'(error_low_q * error_low_q)};
+      square_cross   <= 17'(error_high_i * error_low_i) + 17'(error_high_q * error_low_q);
     end
   end
 
-  // stage 6, posterior and outputs
+  // stage 6, first sum of the error squares
+  // The sums are taken modulo 2^31, which the noise of at most 2*32767^2
+  // never reaches.
+  logic               total_pass_e, total_bpsk;
+  logic [20:0]        total_m_i, total_m_q;
+  logic [15:0]        total_llr;
+  logic [23:0]        total_sum;
+  logic [30:0]        total_outer;
+  logic signed [16:0] total_cross;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_valid  <= 1'b0;
+      total_pass_e <= 1'b0;
+      total_bpsk   <= 1'b0;
+      total_m_i    <= '0;
+      total_m_q    <= '0;
+      total_llr    <= '0;
+      total_sum    <= '0;
+      total_outer  <= '0;
+      total_cross  <= '0;
+    end else begin
+      total_valid  <= square_valid;
+      total_pass_e <= square_pass_e;
+      total_bpsk   <= square_bpsk;
+      total_m_i    <= square_m_i;
+      total_m_q    <= square_m_q;
+      total_llr    <= square_llr;
+      total_sum    <= square_sum;
+      total_outer  <= square_outer_i + square_outer_q;
+      total_cross  <= square_cross;
+    end
+  end
+
+  // stage 7, posterior and outputs
   function automatic logic signed [7:0] clamp_posterior(input logic signed [7:0] value,
                                                         input logic bpsk);
     logic signed [8:0] doubled;
@@ -392,15 +441,15 @@ module prase_lane
       power     <= '0;
       noise_sum <= '0;
     end else begin
-      out_valid <= square_valid;
-      m_i       <= square_m_i;
-      m_q       <= square_m_q;
-      energy    <= square_pass_e ? '0 : square_sum[15:0];
-      llr       <= square_llr;
-      post_new  <= square_pass_e ? {clamp_posterior(square_llr[15:8], square_bpsk),
-                                    clamp_posterior(square_llr[7:0], square_bpsk)} : '0;
-      power     <= square_pass_e ? square_sum : '0;
-      noise_sum <= 31'(square_error_i) + 31'(square_error_q);
+      out_valid <= total_valid;
+      m_i       <= total_m_i;
+      m_q       <= total_m_q;
+      energy    <= total_pass_e ? '0 : total_sum[15:0];
+      llr       <= total_llr;
+      post_new  <= total_pass_e ? {clamp_posterior(total_llr[15:8], total_bpsk),
+                                   clamp_posterior(total_llr[7:0], total_bpsk)} : '0;
+      power     <= total_pass_e ? total_sum : '0;
+      noise_sum <= total_outer + {22'(total_cross), 9'd0};
     end
   end
 

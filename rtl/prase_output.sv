@@ -57,8 +57,8 @@ module prase_output
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (int'(lane_token.sub) == slot / LANES)
-        row_llr[slot*16 +: 16] = lane_llr[(slot % LANES)*16 +: 16];
+      if (int'(lane_token.sub) == slot_sub(LANES, slot))
+        row_llr[slot*16 +: 16] = lane_llr[slot_lane(LANES, slot)*16 +: 16];
       else
         row_llr[slot*16 +: 16] = gathered[slot*16 +: 16];
     end

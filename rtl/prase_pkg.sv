@@ -11,7 +11,19 @@ package prase_pkg;
   // LEAD: sequencer lead of the phasor generator over the store reads
   // LANE_LAT: lane input register to lane output register
   localparam int LEAD = 12;
-  localparam int LANE_LAT = 6;
+  localparam int LANE_LAT = 7;
+
+  // lane and sub-beat that carry slot k of a row
+  // Two lanes take one bank each, lane 0 the west bank (slots 0 and 1) and
+  // lane 1 the east bank (slots 2 and 3), so that no lane reads across the
+  // spine. Three and four lanes take slot LANES*sub + lane.
+  function automatic int slot_lane(int lanes, int slot);
+    return lanes == 2 ? slot / 2 : slot % lanes;
+  endfunction
+
+  function automatic int slot_sub(int lanes, int slot);
+    return lanes == 2 ? slot % 2 : slot / lanes;
+  endfunction
 
   // descriptor, as written to the DESC register
   typedef struct packed {

@@ -39,8 +39,8 @@ module prase_posterior_store
       write      <= 1'b0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (gather && int'(lane_token.sub) == slot / LANES)
-          write_word[slot*16 +: 16] <= lane_post_new[(slot % LANES)*16 +: 16];
+        if (gather && int'(lane_token.sub) == slot_sub(LANES, slot))
+          write_word[slot*16 +: 16] <= lane_post_new[slot_lane(LANES, slot)*16 +: 16];
       end
       if (gather) write_row <= lane_token.row;
       write <= gather && lane_token.sub_last;
@@ -112,10 +112,17 @@ module prase_posterior_store
 
   // slot selection
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_post
-    logic [4:0] slot_index;
+    logic [15:0] chosen;
 
-    assign slot_index = 5'(LANES) * 5'(sub_row) + 5'(lane);
-    assign lane_post[lane*16 +: 16] = slot_index < 5'(SLOTS) ? read_word[slot_index[1:0]*16 +: 16] : '0;
+    always_comb begin
+      chosen = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_lane(LANES, slot) == lane && int'(sub_row) == slot_sub(LANES, slot))
+          chosen = read_word[slot*16 +: 16];
+      end
+    end
+
+    assign lane_post[lane*16 +: 16] = chosen;
   end
 
   a_port_conflict : assert property (

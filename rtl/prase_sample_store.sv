@@ -4,7 +4,8 @@
 // the other pair, one row on each row step's first sub-beat. Every read word is
 // captured straight off the macro pins, and a capture register is clocked only
 // in the cycle after its bank was read, so a second sub-beat reuses the row. The
-// lanes then take their slots from the captured pair.
+// lanes then take their slots from the captured pair. With two lanes, each lane
+// reads only the bank of its own column.
 
 module prase_sample_store
   import prase_pkg::*;
@@ -111,10 +112,17 @@ module prase_sample_store
   assign pair_row = row_token.pair ? row_word[255:128] : row_word[127:0];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_slot
-    logic [4:0] slot_index;
+    logic [31:0] chosen;
 
-    assign slot_index = 5'(LANES) * 5'(row_token.sub) + 5'(lane);
-    assign lane_slot[lane*32 +: 32] = slot_index < 5'(SLOTS) ? pair_row[slot_index[1:0]*32 +: 32] : '0;
+    always_comb begin
+      chosen = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_lane(LANES, slot) == lane && int'(row_token.sub) == slot_sub(LANES, slot))
+          chosen = pair_row[slot*32 +: 32];
+      end
+    end
+
+    assign lane_slot[lane*32 +: 32] = chosen;
   end
 
   // the writer only fills the pair that the engine is not reading
