@@ -12,7 +12,7 @@ THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 DESIGN_JSON ?= design.json
 SDC_FILE ?= constraints/prase_che.sdc
-LANES ?= 4
+LANES ?= 2
 
 BUILD_DIR ?= build/prase_che
 SYNTH_DIR = $(BUILD_DIR)/synth
@@ -53,7 +53,7 @@ $(BUILD_DIR)/synth_lanes%/cells_by_unit.txt: tools/synth.tcl $(SDC_FILE) $(DESIG
 
 LANE_COUNTS = $(BUILD_DIR)/synth_lanes2/cells_by_unit.txt \
               $(BUILD_DIR)/synth_lanes3/cells_by_unit.txt \
-              $(SYNTH_DIR)/cells_by_unit.txt
+              $(BUILD_DIR)/synth_lanes4/cells_by_unit.txt
 
 lane-counts: $(BUILD_DIR)/cells_by_lanes.txt
 
@@ -65,7 +65,7 @@ $(BUILD_DIR)/cells_by_lanes.txt: $(LANE_COUNTS)
 	    if (!(unit in seen)) { seen[unit] = 1; order[++rows] = unit } \
 	    cells[unit, column] += $$2; \
 	    if (unit == "total") logic[column] = $$2 - $$4 - $$5 } \
-	  END { printf "%-16s %10s %10s %10s\n", "unit", "LANES=2", "LANES=3", "LANES=$(LANES)"; \
+	  END { printf "%-16s %10s %10s %10s\n", "unit", "LANES=2", "LANES=3", "LANES=4"; \
 	    for (row = 1; row <= rows; row++) \
 	      printf "%-16s %10d %10d %10d\n", order[row], cells[order[row], 1], cells[order[row], 2], cells[order[row], 3]; \
 	    printf "%-16s %10d %10d %10d\n", "total_logic", logic[1], logic[2], logic[3] }' $^ > $@
