@@ -1,0 +1,59 @@
+# Testbench: Verilator builds and runs, from the top of the repository
+
+VERILATOR ?= verilator
+BENCH_DIR ?= build/bench
+BENCH_THREADS ?= 4
+BENCH_PERIOD ?= 8.333
+BENCH_DESIGN ?= design.json
+
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS = $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               tb/models/sg13g2_slgcp_1.v
+BENCH_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BENCH_DESIGN))
+BENCH_BODY = tb/prase_che_bench.svh tb/prase_che_runs.svh
+BENCH_FLAGS = --binary --timing -Wno-fatal -j $(BENCH_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -Itb
+
+BENCH_MAIN = $(BENCH_DIR)/main/prase_che_tb
+BENCH_LANES3 = $(BENCH_DIR)/lanes3/prase_che_lanes3_tb
+
+.PHONY: bench bench-lanes3 bench-build
+
+bench-build: $(BENCH_MAIN)
+
+$(BENCH_MAIN): tb/prase_che_tb.sv $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_DESIGN)
+	mkdir -p $(@D)
+	$(VERILATOR) $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) $< --top-module prase_che_tb \
+	  -Mdir $(@D)/obj -o ../$(@F) > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
+
+$(BENCH_LANES3): tests/lanes/prase_che_lanes3_tb.sv $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_DESIGN)
+	mkdir -p $(@D)
+	$(VERILATOR) $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) $< --top-module prase_che_lanes3_tb \
+	  -Mdir $(@D)/obj -o ../$(@F) > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
+
+# Every run of design.json, as sign-off runs them, with its time and last
+# line. A run fails on BENCH FAIL or on any last line but BENCH PASS.
+define bench_runs
+	@status=0; total=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(2)/$$name.log; \
+	  start=$$(date +%s%N); \
+	  $(1) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  total=$$(( total + took )); \
+	  last=$$(grep -v "^- " $$log | tail -n 1); \
+	  printf '%-28s %6d ms  %s\n' "$$name" "$$took" "$$last"; \
+	  if grep -q '^BENCH FAIL' $$log || [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
+	done < <($(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN)); \
+	printf '%-28s %6d ms\n' "all runs" "$$total"; \
+	exit $$status
+endef
+
+bench: $(BENCH_MAIN)
+	$(call bench_runs,$(BENCH_MAIN),$(BENCH_DIR)/main)
+
+# the same runs on the design built with three lanes
+bench-lanes3: $(BENCH_LANES3)
+	$(call bench_runs,$(BENCH_LANES3),$(BENCH_DIR)/lanes3)
