@@ -1,0 +1,41 @@
+# Prase-CHE: model, testbench, synthesis, layout and sign-off
+# Run from the repository root. build/ may be a link to a cache folder.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG ?= signoff/prase_che.toml
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+
+include tools/tools.mk
+include model/model.mk
+include tb/bench.mk
+include tools/simulator.mk
+include flow/flow.mk
+
+.PHONY: all ci check-function check-flow early signoff
+
+all: place
+
+# the README's test command: what continuous integration runs
+ci: check-function check-flow
+
+# testbench, coverage and mutants on the RTL, through the sign-off command
+check-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+# the flow through global placement, its equivalence with the RTL, and the
+# early sign-off of the placed design
+check-flow: place
+	$(MAKE) equiv NETLIST=$(PLACE_NETLIST)
+	$(MAKE) early
+
+early: $(PLACE_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF)
+
+# every check of the sign-off command on the routed design
+signoff:
+	$(SIGNOFF) run $(CONFIG)

@@ -1,0 +1,95 @@
+# Clock tree steps and figures
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc late_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# Macro clock pins hung earlier on a built tree. Each pin's own leaf buffer
+# moves up the tree to the net whose arrival comes nearest to its present
+# arrival less the lead, on a driver that can take one more load. Returns one
+# line for each macro.
+proc hang_macro_clocks_early {pin lead fanout_limit} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {![is_macro $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set clock_pin [$inst findITerm $pin]
+    set leaf_net [$clock_pin getNet]
+    set leaf [net_driver $leaf_net]
+    if {$leaf eq "" || [net_load_count $leaf_net] != 1} {
+      flow_fail "$name/$pin has no clock leaf of its own"
+    }
+    set buffer [$leaf getInst]
+    set input [$buffer findITerm A]
+    if {$input eq "NULL"} {
+      flow_fail "$name/$pin is driven by [[$buffer getMaster] getName], not a buffer"
+    }
+    set before [late_arrival $name/$pin]
+    set target [expr {[late_arrival [$buffer getName]/A] - $lead}]
+
+    # candidates up the tree, with the arrival at their loads
+    set best [$input getNet]
+    set best_error [expr {abs([late_arrival [$buffer getName]/A] - $target)}]
+    set net [$input getNet]
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set upper [[$driver getInst] findITerm A]
+      if {$upper eq "NULL"} {
+        break
+      }
+      set net [$upper getNet]
+      set arrival [late_arrival [[$driver getInst] getName]/A]
+      if {[net_driver $net] ne "" && [net_load_count $net] < $fanout_limit
+          && abs($arrival - $target) < $best_error} {
+        set best $net
+        set best_error [expr {abs($arrival - $target)}]
+      }
+      if {$arrival < $target} {
+        break
+      }
+    }
+    if {$best ne [$input getNet]} {
+      $input disconnect
+      $input connect $best
+    }
+    lappend lines [list $name [$buffer getName] [$best getName] $before]
+  }
+  return $lines
+}
+
+# insertion delay and skew at the registers, each corner alone
+proc report_clock_figures {clocks corners} {
+  foreach corner $corners {
+    foreach clock $clocks {
+      puts "clock $clock at $corner: mean arrival at the registers [format %.3f [mean_clock_arrival $clock $corner]] ns"
+    }
+    report_clock_latency -scenes $corner -digits 3
+    report_clock_skew -scenes $corner -digits 3
+    report_clock_skew -hold -scenes $corner -digits 3
+  }
+}

@@ -1,0 +1,116 @@
+# Steps that every layout stage shares
+
+proc flow_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flow: $name is not set"
+  }
+  return $::env($name)
+}
+
+proc flow_fail {message} {
+  puts "FLOW-FAIL: $message"
+  error $message
+}
+
+# views
+proc read_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib $::libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_wire_values {} {
+  if {$::rc_script ne "" && [file exists $::rc_script]} {
+    source $::rc_script
+  } else {
+    puts "flow: no wire values given, the router's defaults from the technology apply"
+  }
+}
+
+# The SDC must match what it names. Messages from read_sdc are caught, and
+# any object that it looked for and did not find stops the stage.
+proc read_constraints {sdc} {
+  set ::free_test_pins 1
+  sta::redirect_string_begin
+  set status [catch {read_sdc $sdc} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$status} {
+    flow_fail "SDC $sdc does not load: $message"
+  }
+  set misses {}
+  foreach line [split $text \n] {
+    if {[regexp {not found|matches nothing|matched nothing|names nothing|is dropped|no match|no objects} $line]} {
+      lappend misses $line
+    }
+  }
+  if {[llength $misses]} {
+    flow_fail "[llength $misses] constraints of $sdc match nothing:\n[join $misses \n]"
+  }
+}
+
+proc read_netlist {netlist} {
+  read_views
+  read_verilog $netlist
+  link_design $::design
+}
+
+proc read_stage {stage} {
+  read_views
+  read_db [stage_path $stage odb]
+}
+
+proc stage_path {stage suffix} {
+  return [file join $::results $stage $::design.$suffix]
+}
+
+proc save_stage {stage} {
+  file mkdir [file join $::results $stage]
+  write_db [stage_path $stage odb]
+  write_def [stage_path $stage def]
+}
+
+# reports
+proc report_to {file body} {
+  sta::redirect_file_begin $file
+  set status [catch {uplevel 1 $body} message]
+  sta::redirect_file_end
+  if {$status} {
+    error $message
+  }
+}
+
+proc report_stage {stage} {
+  set folder [file join $::results $stage]
+  file mkdir $folder
+  report_to $folder/area.rpt {
+    report_design_area
+  }
+  report_to $folder/timing.rpt {
+    report_tns -digits 3
+    report_wns -digits 3
+    report_worst_slack -max -digits 3
+    report_checks -path_delay max -group_path_count 10 -corner slow -digits 3 -fields {slew cap fanout}
+    report_checks -path_delay min -group_path_count 5 -corner fast -digits 3
+  }
+}
+
+proc micron {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc from_dbu {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc snap_near {value step} {
+  return [expr {round($value / $step) * $step}]
+}

@@ -1,0 +1,64 @@
+# prase_che clock trees and timing repair
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/prase_che/setup.tcl
+foreach part {common design checks clocks} {
+  source $flow_dir/lib/$part.tcl
+}
+set results [flow_setting RESULTS]
+set sdc [flow_setting SDC]
+set_thread_count $threads
+
+read_stage place
+read_constraints $sdc
+read_wire_values
+set_dont_use $dont_use
+
+# limits before the tree
+# The placement left the long nets of resets and enables, and the scan
+# enable tree's fanout of 16, to this repair.
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+
+# clock trees
+# The tree's root stands by the core_clk pin in the spine's south segment,
+# and hclk's by its pin in the north segment.
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew
+set macro_clocks [hang_macro_clocks_early $macro_clock_pin $macro_clock_lead $clock_fanout]
+global_connect
+detailed_placement
+
+# propagated clocks
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints $sdc
+estimate_parasitics -placement
+
+set figures [file join $results clock clock.rpt]
+file mkdir [file dirname $figures]
+report_to $figures {
+  foreach line $macro_clocks {
+    lassign $line macro leaf net before
+    puts [format "%-28s leaf %s on %s, clock %.3f ns before, %.3f ns now (slow)" \
+      $macro $leaf $net $before [late_arrival $macro/$macro_clock_pin]]
+  }
+  report_clock_figures {core_clk hclk} $corners
+}
+
+# setup at the slow corner, hold at both
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+check_placement
+check_supply_pins
+
+estimate_parasitics -placement
+check_constrained_endpoints
+report_stage clock
+report_to [file join $results clock clock_repaired.rpt] {
+  report_clock_figures {core_clk hclk} $corners
+}
+save_stage clock

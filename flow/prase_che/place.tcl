@@ -1,0 +1,66 @@
+# prase_che placement: scan swap, grid, global placement, chains, legal rows
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/prase_che/setup.tcl
+foreach part {common design checks scan} {
+  source $flow_dir/lib/$part.tcl
+}
+set results [flow_setting RESULTS]
+set_thread_count $threads
+
+read_stage floorplan
+
+# scan twins
+# The swap comes before the grid, as the tools' own scan replacement crashes
+# on this kit once a grid is built. The constraints are read after it, since
+# an exception that names a register would be dropped with the register
+# that it replaces.
+swap_scan_registers $scan_twins $scan_enable
+read_constraints [flow_setting SDC]
+read_wire_values
+set_dont_use $dont_use
+
+# power grid
+source $flow_dir/prase_che/grid.tcl
+check_supply_pins
+
+# global placement
+# The scan enable is left to its own tree below, so the placer's repairs
+# keep off it.
+set_dont_touch [get_nets $scan_enable]
+global_placement -timing_driven -density $place_density
+unset_dont_touch [get_nets $scan_enable]
+save_stage global_place
+
+# scan chains by location, then the scan enable tree
+set chains [stitch_scan_chains $scan_chain_clocks $scan_in_port $scan_out_port \
+  $sync_first_stages $scan_out_buffer]
+buffer_tree $scan_enable $scan_enable_buffer $scan_enable_fanout
+set chain_file [open [file join $results global_place scan_chains.txt] w]
+foreach chain $chains clock $scan_chain_clocks {
+  puts $chain_file "chain $clock [llength $chain]"
+  foreach name $chain {
+    puts $chain_file "  $name"
+  }
+}
+close $chain_file
+
+# legal rows
+global_connect
+detailed_placement
+check_placement
+check_supply_pins
+check_macros $macro_orientations
+
+# timing, set-up at the slow corner and hold at the fast one
+estimate_parasitics -placement
+check_constrained_endpoints
+report_stage place
+
+save_stage place
+write_verilog [stage_path place v]
+
+# congestion estimate
+# A global route after the stage is saved; the routing stage judges it for
+# real, so overflow is reported here and does not stop the stage.
+global_route -allow_congestion -verbose -congestion_report_file [file join $results place congestion.rpt]

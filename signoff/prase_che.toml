@@ -1,0 +1,62 @@
+# Prase-CHE base stepping, sign-off configuration
+
+include = "signoff/prase_che.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/prase_che/synth/prase_che.v"
+def = "build/prase_che/final/prase_che.def"
+gds = "build/prase_che/final/prase_che.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prase_che.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prase_che.sdc"]
+
+# the fabric releases hresetn on an hclk edge, so it has the AHB budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+# shift mode: the functional ports keep their functional budgets
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff = 40
+
+[[timing.port]]
+name = "hresetn"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement"
+
+[power]
+workload = "test=sustained"
