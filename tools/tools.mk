@@ -30,7 +30,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 
 SYNTH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" SIGNOFF_MODE=func
 
-.PHONY: synth cells-by-unit lane-counts equiv tool-versions
+.PHONY: synth cells-by-unit lane-counts equiv tool-versions tools-present
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -110,6 +110,11 @@ equiv: $(NETLIST) $(SYNTH_NETLIST) $(DESIGN_JSON) $(RTL_FILES) tools/equiv.yaml.
 	  tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -n 20 equiv.log; echo "equivalence exit $$status"; exit $$status
+
+# the four tools must be installed: a missing one fails the build
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
 
 # versions for tools/README.rst
 tool-versions:
