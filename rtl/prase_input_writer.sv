@@ -93,6 +93,7 @@ module prase_input_writer
   logic [7:0]  tag_distance;
   logic        gearbox_space;
   logic        gearbox_space_next;
+  logic        gearbox_settled;
   logic        gearbox_done;
   logic        handing_over;
   logic        engine_ok;
@@ -243,13 +244,17 @@ module prase_input_writer
   assign beat_sure = !beat_first_next && (!open_next || gearbox_space_next);
 
   // an open window: the admitted beat may be the last by count
+  // The last beat also waits until the gearbox has written every row that it
+  // can and takes nothing in, so that what is left for the last beat's rows
+  // follows from the descriptor alone and the window starts a fixed number
+  // of cycles after the last beat, whatever the input gaps.
   assign ready_open = !(beat_valid_next && beats_left_next == 10'd1)
                       && ((beat_valid_next ? beats_left_next != 10'd2 : beats_left_next != 10'd1)
-                          || (engine_free && !claimed_next));
+                          || (engine_free && !claimed_next && !beat_valid_next && gearbox_settled));
 
   // no window: a descriptor must be pending, and a one-beat window needs the engine
   assign ready_idle = desc_valid && !desc_pop && !pop_next
-                      && (desc_head.length_m1 >= 11'd4 || (engine_free && !claimed_next));
+                      && (desc_head.length_m1 >= 11'd4 || (engine_free && !claimed_next && gearbox_settled));
 
   assign in_ready_next = (!beat_valid_next || beat_sure)
                          && (open_next ? ready_open : ready_idle);
@@ -310,6 +315,7 @@ module prase_input_writer
     .append_elements (beat_elements),
     .space           (gearbox_space),
     .space_next      (gearbox_space_next),
+    .settled         (gearbox_settled),
     .active          (gearbox_active),
     .pair            (pair),
     .wr_en           (wr_en),

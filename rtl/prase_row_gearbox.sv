@@ -32,6 +32,7 @@ module prase_row_gearbox
   input  logic [99:0]  append_elements,
   output logic         space,
   output logic         space_next,
+  output logic         settled,
   output logic         active,
 
   // loading pair
@@ -92,6 +93,7 @@ module prase_row_gearbox
 
   assign space = count <= 4'd4;
   assign space_next = flush || (kept + (append ? {1'b0, append_count} : 4'd0)) <= 4'd4;
+  assign settled = !emit && !append;
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
