@@ -14,9 +14,13 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include tools/simulator.mk
+include tools/checks.mk
 include flow/flow.mk
+include flow/checks/checks.mk
 
-.PHONY: all ci check-function check-flow early signoff
+.DEFAULT_GOAL := all
+
+.PHONY: all ci check-function check-flow early signoff checks check-cases
 
 all: place
 
@@ -35,6 +39,11 @@ check-flow: place
 
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF)
+
+# the project's own checks: no unknown control output after reset, a shift
+# through every chain, hold-buffer share and utilization; and their bad inputs
+checks: xcheck scan-shift area-figures
+check-cases: xcheck-cases scan-cases layout-cases
 
 # every check of the sign-off command on the routed design
 signoff:
