@@ -40,11 +40,17 @@ check-flow: place
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF)
 
-# the project's own checks: no unknown control output after reset, a shift
-# through every chain, hold-buffer share and utilization; and their bad inputs
-checks: xcheck scan-shift area-figures
+# the project's own checks on the routed design: no unknown control output
+# after reset, a shift through every chain, hold-buffer share, utilization,
+# insertion delay and skew; and their bad inputs
+checks: gds
+	$(MAKE) xcheck
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) layout-figures FIGURES_DEF=$(FINAL_DEF)
 check-cases: xcheck-cases scan-cases layout-cases
 
-# every check of the sign-off command on the routed design
-signoff:
+# every level from the RTL to GDS and the hand-off views, then every check of
+# the sign-off command and the project's own checks
+signoff: gds handoff
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) checks

@@ -29,20 +29,23 @@ PLACE_DEF = $(LAYOUT_DIR)/place/prase_che.def
 CLOCK_DB = $(LAYOUT_DIR)/clock/prase_che.odb
 FINAL_DB = $(LAYOUT_DIR)/final/prase_che.odb
 FINAL_DEF = $(LAYOUT_DIR)/final/prase_che.def
+FINAL_NETLIST = $(LAYOUT_DIR)/final/prase_che.v
 FINAL_GDS = $(LAYOUT_DIR)/final/prase_che.gds
 HANDOFF_DIR = $(LAYOUT_DIR)/handoff
 HANDOFF_LIBS = $(HANDOFF_DIR)/prase_che_slow.lib $(HANDOFF_DIR)/prase_che_fast.lib
 
-# kit views for the GDS
+# views for the GDS: the cells' layouts from the kit, the LEFs that the DEF
+# was made with from the flow's platform
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-GDS_TECH ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_TECH ?= $(FLOW_PLATFORM)/sg13g2.lyt
 GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
-GDS_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-           $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-           $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-           $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+GDS_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef \
+           $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+           $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+           $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 STAGE_ENV = RESULTS=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS)
@@ -107,12 +110,13 @@ $(CLOCK_DB): $(LAYOUT_DIR)/clock/key $(PLACE_DB)
 	head -n 3 $(LAYOUT_DIR)/clock/timing.rpt
 	grep -h "^clock \|^u_" $(LAYOUT_DIR)/clock/clock.rpt
 
-# The routing stage runs for long, so it leaves a note of each step's figures
-# in route/figures.txt as it goes.
+# The routing stage leaves a note of each step's figures in route/figures.txt
+# as it goes. A route with violations keeps its DEF for a look, but not the
+# database that stands for the stage.
 $(FINAL_DB): $(LAYOUT_DIR)/route/key $(CLOCK_DB)
 	rm -f $@
 	$(STAGE_ENV) $(PNR_RUN) $(FLOW_BLOCK)/route.tcl > $(LAYOUT_DIR)/route/route.log 2>&1 \
-	  || { tail -n 30 $(LAYOUT_DIR)/route/route.log; exit 1; }
+	  || { rm -f $@; cat $(LAYOUT_DIR)/route/figures.txt; tail -n 30 $(LAYOUT_DIR)/route/route.log; exit 1; }
 	cat $(LAYOUT_DIR)/route/figures.txt
 
 # The GDS takes the cells' and SRAMs' layouts from the kit, and the layers and

@@ -1,21 +1,42 @@
 # Checks that stop a stage
 
 # every endpoint timed
+# Once port delays have a reference pin, the timer lists an input port that
+# drives nothing (ahb_htrans[0], which the slave never reads) as an endpoint
+# of its own. Such ports carry no path and are named, not failed.
 proc check_constrained_endpoints {} {
   sta::redirect_string_begin
   check_setup -unconstrained_endpoints -verbose
   set text [sta::redirect_string_end]
   set endpoints {}
+  set idle {}
   foreach line [split $text \n] {
     set line [string trim $line]
-    if {$line ne "" && ![regexp {^(Warning|Unconstrained|\[)} $line]} {
+    if {$line eq "" || [regexp {^(Warning|Unconstrained|\[)} $line]} {
+      continue
+    }
+    if {[is_idle_input $line]} {
+      lappend idle $line
+    } else {
       lappend endpoints $line
     }
   }
-  if {[regexp -nocase {unconstrained} $text] || [llength $endpoints]} {
+  if {[llength $endpoints] || ([regexp -nocase {unconstrained} $text] && ![llength $idle])} {
     flow_fail "unconstrained endpoints:\n$text"
   }
+  if {[llength $idle]} {
+    puts "check: inputs that drive nothing, not timed: [join $idle {, }]"
+  }
   puts "check: every endpoint is constrained"
+}
+
+proc is_idle_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
 }
 
 # macros legal: placed and fixed, inside the core, on the grid, in an allowed

@@ -82,11 +82,43 @@ proc hang_macro_clocks_early {pin lead fanout_limit} {
   return $lines
 }
 
-# insertion delay and skew at the registers, each corner alone
+# Insertion delay and spread at the flip-flops' clock pins: late arrivals
+# (the slow corner) and early ones (the fast corner). Macros and clock gates
+# are left out, as the timer's own skew report counts the gates' pins.
+proc register_arrivals {clock} {
+  set late {}
+  set early {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[is_macro $inst] || [string match *lgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  set count [llength $late]
+  if {$count == 0} {
+    flow_fail "no register clock pin of $clock"
+  }
+  set lines {}
+  foreach side {late early} values [list $late $early] {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+    lappend lines [format "clock %s %s: %d registers, insertion %.3f to %.3f ns, mean %.3f, spread %.3f ns" \
+      $clock $side $count $low $high $mean [expr {$high - $low}]]
+  }
+  return $lines
+}
+
 proc report_clock_figures {clocks corners} {
+  foreach clock $clocks {
+    puts [join [register_arrivals $clock] \n]
+  }
   foreach corner $corners {
     foreach clock $clocks {
-      puts "clock $clock at $corner: mean arrival at the registers [format %.3f [mean_clock_arrival $clock $corner]] ns"
+      puts [format "clock %s %s: mean arrival for the port budgets %.3f ns" \
+        $clock $corner [mean_clock_arrival $clock $corner]]
     }
     report_clock_latency -scenes $corner -digits 3
     report_clock_skew -scenes $corner -digits 3

@@ -22,9 +22,39 @@ proc read_views {} {
   define_corners {*}$::corners
   foreach corner $::corners {
     foreach lib $::libs($corner) {
-      read_liberty -corner $corner $lib
+      read_liberty -corner $corner [liberty_in_units $lib]
     }
   }
+}
+
+# The SRAMs' views give the output pins' max_capacitance as a quoted number
+# in farads ("6.4e-14"), where the library counts in picofarads, so the timer
+# reads a limit of nothing. Such a view is read from a copy in the build
+# folder with the value in the library's unit.
+proc liberty_in_units {lib} {
+  set source [open $lib]
+  set text [read $source]
+  close $source
+  set pattern {max_capacitance(\s*):\s*"([0-9.]+[eE]-1[0-9])"}
+  if {![regexp $pattern $text]} {
+    return $lib
+  }
+  set fixed ""
+  set start 0
+  foreach {whole gap value} [regexp -all -inline -indices $pattern $text] {
+    set farads [string range $text {*}$value]
+    append fixed [string range $text $start [expr {[lindex $whole 0] - 1}]]
+    append fixed "max_capacitance : [format %.6g [expr {$farads * 1e12}]]"
+    set start [expr {[lindex $whole 1] + 1}]
+  }
+  append fixed [string range $text $start end]
+  set folder [file join $::results views]
+  file mkdir $folder
+  set copy [file join $folder [file tail $lib]]
+  set target [open $copy w]
+  puts -nonewline $target $fixed
+  close $target
+  return $copy
 }
 
 proc read_wire_values {} {

@@ -14,17 +14,18 @@ read_constraints $sdc
 read_wire_values
 set_dont_use $dont_use
 
-# limits before the tree
+# port buffers and limits before the tree
 # The placement left the long nets of resets and enables, and the scan
 # enable tree's fanout of 16, to this repair.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
 
 # clock trees
-# The tree's root stands by the core_clk pin in the spine's south segment,
-# and hclk's by its pin in the north segment.
+# The core_clk pin lies on the south edge, so the tree's root stands in the
+# spine's south segment.
 clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew
 set macro_clocks [hang_macro_clocks_early $macro_clock_pin $macro_clock_lead $clock_fanout]
 global_connect

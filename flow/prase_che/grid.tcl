@@ -25,10 +25,12 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # Rail and stripe overlap along the whole core, and one via array there puts
 # metal on Metal2 to Metal4 across the full width, which leaves no vertical
 # track over that row (the overflow of the first placement). Split cuts give
-# single vias every 7.2 um instead, one track lost in fifteen.
+# single vias every 7.2 um instead, one track lost in fifteen. A single cut
+# is legal only on a stripe narrower than 1.4 um (MINIMUMCUT 2 above that),
+# so these stripes are 1.2 um wide.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -spacing 1.58 -pitch 98.28 -offset 52.92
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -spacing 2.58 -pitch 98.28 -offset 52.92
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.0
 add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 7.2 Metal3 7.2 Metal4 7.2}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

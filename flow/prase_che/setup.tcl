@@ -2,18 +2,22 @@
 
 set design prase_che
 
-# kit
-if {[info exists ::env(PDK_ROOT)]} {
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# kit views
+# The flow's platform holds the kit's views in the versions that synthesis
+# and sign-off read. The kit's newer technology LEF names its via rules
+# otherwise (viaTop1Array for viagen56), so a DEF made with it does not load
+# against the platform's.
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 } else {
-  set kit /opt/pdk/ihp-sg13g2/libs.ref
+  set platform /opt/orfs/flow/platforms/ihp-sg13g2
 }
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set macro_lefs {}
 foreach master $macro_masters {
-  lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
+  lappend macro_lefs $platform/lef/$master.lef
 }
 
 # corners
@@ -25,17 +29,15 @@ set corner_cells(fast) sg13g2_stdcell_fast_1p32V_m40C
 set corner_macros(slow) slow_1p08V_125C
 set corner_macros(fast) fast_1p32V_m55C
 foreach corner $corners {
-  set libs($corner) [list $kit/sg13g2_stdcell/lib/$corner_cells($corner).lib]
+  set libs($corner) [list $platform/lib/$corner_cells($corner).lib]
   foreach master $macro_masters {
-    lappend libs($corner) $kit/sg13g2_sram/lib/${master}_$corner_macros($corner).lib
+    lappend libs($corner) $platform/lib/${master}_$corner_macros($corner).lib
   }
 }
 
-# the kit's wire values, as the platform gives them
-set rc_script ""
-if {[info exists ::env(FLOW_HOME)]} {
-  set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-}
+# the kit's wire values and extraction rules, as the platform gives them
+set rc_script $platform/setRC.tcl
+set extraction_rules $platform/rcx_patterns.rules
 
 # cells the optimizer leaves alone
 # The clock gate sg13g2_slgcp_1 stays where the RTL instantiated it.
@@ -155,14 +157,11 @@ set hold_margin 0.1
 
 # routing
 # Metal2 is crowded by pin access, so the global router leaves it and Metal3
-# more room than the upper layers.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# more room than the upper layers. At 0.65 on Metal2 one gcell edge stayed
+# over its adjusted capacity.
+set route_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set extraction_rules ""
-if {[info exists ::env(FLOW_HOME)]} {
-  set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-}
 
 # power
 set power_net VDD

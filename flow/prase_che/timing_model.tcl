@@ -1,0 +1,39 @@
+# prase_che timing model of one corner
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/prase_che/setup.tcl
+foreach part {common design checks} {
+  source $flow_dir/lib/$part.tcl
+}
+set results [flow_setting RESULTS]
+set corner [flow_setting CORNER]
+set handoff [file join $results handoff]
+set_thread_count $threads
+
+# Only this corner's libraries are loaded: with both, the fast model takes
+# the slow corner's clock-to-output.
+if {$corner ni $corners} {
+  flow_fail "no corner $corner"
+}
+set corners [list $corner]
+read_stage final
+
+# The driving cells of the ports are left out, as the model would count the
+# clock port's driver into every arc; the chip gives its own.
+set source [open [flow_setting SDC]]
+set text [read $source]
+close $source
+set model_sdc [file join $handoff ${design}_model.sdc]
+set target [open $model_sdc w]
+foreach line [split $text \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $target $line
+  }
+}
+close $target
+set ::clock_tree_built 1
+read_constraints $model_sdc
+read_wire_values
+
+read_spef [file join $handoff ${design}_$corner.spef]
+write_timing_model -corner $corner -library_name ${design}_$corner [file join $handoff ${design}_$corner.lib]
