@@ -52,6 +52,28 @@ name = "hresetn"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 
+# scan ports: the tester takes 40% of the chain's period each way
+# (core_clk chains 3.333 ns in func, the hclk chain 8 ns; 20 ns in shift)
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.333]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.333]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

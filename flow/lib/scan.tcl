@@ -369,7 +369,8 @@ proc buffer_tree {net_name buffer_master fanout} {
       set name "${net_name}_tree_${level}_$count"
       incr count
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # a net may not share its name with a cell in the written netlist
+      set net [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm X] connect $net
       set x 0
       set y 0
