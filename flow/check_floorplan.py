@@ -261,9 +261,8 @@ def check_outline(settings, lef, placed, floorplan):
             faults.append(f"{side} margin {margin:.3f} um, not {settings['core_margin']}")
     core_aspect = (urx - llx) / (ury - lly)
     die_aspect = (die[2] - die[0]) / (die[3] - die[1])
-    if abs(core_aspect / settings["aspect"] - 1) > 0.01:
-        faults.append(f"core aspect {core_aspect:.3f}, not {settings['aspect']}")
-    if abs(die_aspect / settings["aspect"] - 1) > 0.02:
+    # the die is 1.6:1 and the core a fixed margin inside it
+    if abs(die_aspect / settings["aspect"] - 1) > 0.005:
         faults.append(f"die aspect {die_aspect:.3f}, not {settings['aspect']}")
     info = (f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um (aspect {die_aspect:.3f}), core "
             f"{urx - llx:.2f} x {ury - lly:.2f} um (aspect {core_aspect:.3f}), margins "

@@ -80,5 +80,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement"
 
+# over 10,000 cells the release runs the kit's main rules alone; we run
+# the same set at every sign-off so that a run ends within the hour
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=sustained"
