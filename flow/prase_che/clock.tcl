@@ -19,7 +19,17 @@ set_dont_use $dont_use
 # enable tree's fanout of 16, to this repair.
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
+
+# Timing repair may remap a gate onto a port's own net and so bypass its
+# buffer, so the nets between the ports and their buffers stay as they are.
+set port_nets {}
+foreach port [get_ports -filter "direction != inout"] {
+  if {[get_name $port] ni [list core_clk hclk $power_net $ground_net]} {
+    lappend port_nets [get_nets -of_objects $port]
+  }
+}
+set_dont_touch $port_nets
 global_connect
 detailed_placement
 

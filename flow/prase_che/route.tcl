@@ -81,7 +81,11 @@ foreach bterm [$block getBTerms] {
   set diode [odb::dbInst_create $block $diode_master port_diode_$diode_count]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  # the port's net is held against repair since the clock stage
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
   incr diode_count
 }
 puts "antenna: $diode_count port diodes"
@@ -99,7 +103,7 @@ estimate_parasitics -global_routing
 note_figures global_route
 
 # repairs on global routes
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect

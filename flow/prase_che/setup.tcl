@@ -155,6 +155,11 @@ set macro_clock_lead 0.3
 set setup_margin 0.05
 set hold_margin 0.1
 
+# slew margin of the limit repairs, in percent
+# Extraction after routing read clock gates' test enable pins up to 6% over
+# the placement estimate (1.272 ns against 1.2).
+set slew_margin 20
+
 # routing
 # Metal2 is crowded by pin access, so the global router leaves it and Metal3
 # more room than the upper layers. At 0.65 on Metal2 one gcell edge stayed
