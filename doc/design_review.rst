@@ -25,8 +25,9 @@ that covers the case and its state now.
        accumulator stage at the spine's south mouth, crossing signals listed
        in the specification (section "Floorplan").
      - Trial global route of the first placement (run r03): 16,366
-       overflow on the vertical layers at the macro columns' inner ends.
-       Open.
+       overflow on the vertical layers, caused by the grid's via arrays
+       rather than the spine's width (r04). With split cuts the routed design
+       has no overflow and no router marker (r04, r05).
    * - R2
      - The lane channel held 24,270 of 33,400 cells at 66% placement
        density, against the 70% bin cap that the ECO's legalization needs.
@@ -105,9 +106,9 @@ that covers the case and its state now.
      - minor
      - 0.95 ns left after the scan flop's 0.34 ns setup, capture register at
        the macro pins.
-     - Slow-corner read paths of the placed timing report. Open: judged
-       after the clock tree, since the early SRAM clock is part of the
-       budget.
+     - Routed timing: the SRAM read path has 1.16 ns of slack with the SRAM
+       clocks 0.26 to 0.41 ns early, and hold into the SRAM inputs 0.057 ns
+       (r04).
    * - R13
      - Die and core can't both be 1.6:1.
      - minor
@@ -131,7 +132,8 @@ that covers the case and its state now.
        as a synchronous clear, toggles one stage longer than the reset
        path.
      - Testbench run ``reset_lengths`` passes. The crossing check of the
-       sign-off run is still to come.
+       sign-off run found the configuration without crossing entries (r05);
+       the entries were added after it.
    * - S3
      - After a broken window the pairing of windows and descriptors could
        slip by one for good.

@@ -529,9 +529,13 @@ Floorplan
 Utilization counts the cells of the scan-inserted netlist and the macros
 over the core area, as the placer and the sign-off figure do. The macros
 take ``5 * 784.48 * 191.34 + 784.48 * 118.78 = 843,700`` um2. With the cell
-area ``A_c`` of the first synthesis, the core is ``(A_c + 843,700) / 0.52``
-and is 1.6:1 west to east. The core lies 20 um inside the die on each side.
-runs/ records the cell area and the outline it gives.
+area ``A_c`` of the netlist, the core is ``(A_c + 843,700) / 0.52``. The
+die is 1.6:1 west to east and the core lies 20 um inside it on each side,
+so the core is slightly wider than 1.6:1.
+
+The outline is fixed at RTL freeze from the frozen netlist's 772,363 um2 of
+cells with scan flops: die 2,282.08 x 1,427.26 um (3.257 mm2), core
+2,242.08 x 1,387.26 um (3.110 mm2), 51.96% (run r05).
 
 The macros stand in two columns against the west and east core edges, in
 three rows, R0 or MX only, so that their Metal4 supply pins stay upright.

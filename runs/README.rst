@@ -25,3 +25,39 @@ Layout figures are at the slow corner unless the record says otherwise.
      -
      -
      - ``r01-channel-rule.rst``
+   * - r02
+     - synthesis, lane count
+     -
+     -
+     -
+     -
+     -
+     - 840,029 (two lanes, 43,565 cells)
+     - ``r02-first-synthesis.rst``
+   * - r03
+     - global placement, trial global route
+     - +0.231 (ideal clocks)
+     - 0
+     -
+     - 16,366
+     -
+     - 773,348 with scan flops
+     - ``r03-first-placement.rst``
+   * - r04
+     - detailed route, GDS (run R7)
+     - +0.862
+     - 0
+     - +0.081
+     - 0
+     - 0 (router)
+     - 844,595 (1,688,288 with macros)
+     - ``r04-first-route.rst``
+   * - r05
+     - whole sign-off run
+     - +0.905
+     - 0
+     - +0.075
+     - 0
+     - 0 (kit's main rules)
+     - 840,029
+     - ``r05-first-signoff.rst``

@@ -6,32 +6,45 @@ resource elements, alternates M passes (least-squares channel per group,
 offset and Doppler-rate fit) and E passes (derotation, soft posteriors)
 over it, and sends 8-bit LLRs with the window's frequency offset, Doppler
 rate and SNR to the decoder. It is one hard block in IHP SG13G2 at 120 MHz,
-with two processing lanes, six SRAMs and an AHB-Lite control port. The chip
+with two processing lanes, six SRAMs and an AHB-Lite control port, about
+43,500 cells on a 3.26 mm2 die. The chip
 carries four of them.
 
 ![Placed layout, run r03](doc/images/prase_che_placed.png)
 
-The block is **not signed off**. It is at the trial stage: the RTL passes
-its testbench and the design is placed with its timing met at the slow
-corner; the clock tree, routing, GDS and the sign-off run come next.
+The block is **not signed off**. It is routed, streamed to GDS and through
+the whole sign-off command (run r05): every check of the design passes but
+the electrical one, the crossing and structure entries were added after
+that run, and the record of figures is still to be written. The block is
+flat, so the sign-off command's timing is already flat timing. The ECO
+stepping is not started.
+
+The RTL is frozen at the commit that adds this line. The outline that 52%
+and 1.6:1 give on the frozen netlist is a die of 2,282.08 x 1,427.26 um and
+a core of 2,242.08 x 1,387.26 um (`doc/specification.rst`, "Floorplan").
 
 ## Targets and results
 
-| Target | Limit | Result | Run, commit |
+Figures are from the sign-off run r05 at commit 4b5b32f unless a row says
+otherwise. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
+extracted parasitics; hold also at the fast corner.
+
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| window spacing, full windows | 16384/LANES + 904 = 9,096 cycles | 8,866 | testbench `sustained`, d64cbb7 |
-| window latency | 16384/LANES + 400 = 8,592 cycles | 7,839 | testbench `sustained`, d64cbb7 |
-| core clock, setup at the slow corner with OCV | 8.333 ns, 250 ps uncertainty | +0.231 ns at placement, ideal clocks | r03 |
-| AHB clock, setup | 20 ns, 600 ps uncertainty | met at placement | r03 |
-| hold at the fast corner | 40 ps uncertainty | not yet judged (no clock tree) | |
-| maximum transition | 1.2 ns | not yet judged | |
-| hold buffers | under 10% of cell area | not yet inserted | |
-| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | in the constraints; early sign-off `sdc` passes | r03 |
-| outline | 1.6:1, 52% utilization | 1.600:1 core, 51.95% | r03 |
-| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check | r03 |
-| static IR drop | 3% per rail | not yet judged | |
-| size | about 31,000 cells | 43,565 cells with two lanes | r02 |
-| ECO (hold 60 ps, transition 0.8 ns) | | not started | |
+| window spacing, full windows | 16384/LANES + 904 = 9,096 cycles | 8,866 (ratio 0.975) | testbench `sustained` |
+| window latency | 16384/LANES + 400 = 8,592 cycles | 7,839 (ratio 0.912) | testbench `sustained` |
+| core clock setup | 8.333 ns, 250 ps uncertainty | +0.905 ns | r05 |
+| AHB clock setup | 20 ns, 600 ps uncertainty | met (core setup is the worst) | r05 |
+| hold, both corners | 40 ps uncertainty | +0.075 ns at the fast corner | r05 |
+| maximum transition | 1.2 ns | 4 pins at 1.272 ns, repair margin added since | r05 |
+| hold buffers | under 10% of cell area | 0.57% (447 cells, 4,790 um2) | r04, `make layout-figures` |
+| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | r05 |
+| outline | 1.6:1, 52% | die 1.599:1, 51.96% at the floorplan, 54.1% routed | r05 |
+| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | r05 |
+| static IR drop | 3% per rail | 0.04% (0.52 mV), fed over every TopMetal1 pin shape | r05 |
+| DRC, LVS | no marker | none (the kit's main rules) | r05 |
+| size | about 31,000 cells | 43,520 cells with two lanes | r02, r05 |
+| hold buffers after the ECO, 60 ps hold, 0.8 ns transition | | not started | |
 
 Open items are listed in `signoff/pending`.
 
@@ -39,17 +52,26 @@ Open items are listed in `signoff/pending`.
 
 Closed: the specification and interface (`doc/`), the bit-exact reference
 model and its cases, the whole RTL at full size, a self-checking testbench
-of ten runs, constraints for both modes, and the flow through global
-placement with scan chains and the power grid.
+of ten runs with coverage and mutants, constraints for both modes, the
+flow from synthesis to GDS and the hand-off views, and the project's own
+checks (no unknown control output after reset, a scan shift through all
+five chains, hold-buffer share, utilization, skew).
 
 Open:
 
 - Size. No lane count brings the block near the planned 31,000 cells; two
   lanes come nearest (r02). The estimate unit is about four times its
   planned size.
-- Routing. The trial global route of the placed design overflows on the
-  vertical layers where nets turn round the macro columns (r03).
-- The clock tree, routing, the GDS, the whole sign-off run and the ECO.
+- Maximum transition at four clock-gate test pins (r05), the sign-off
+  record, and a sign-off run with the crossing and structure entries.
+- The IR figure is optimistic: no feed points of the chip's TopMetal2
+  straps are given, so each rail is fed over all its pin shapes.
+- The kit's extra DRC rules and the density rules were not run; the
+  configuration runs the main rules, as a release of this size does.
+- The slow and fast SPEF are one extraction scaled by the kit's rules.
+- Three lanes run at the two-lane rate (`make bench-lanes3` fails the
+  three-lane limits); five and six lanes are not built.
+- The ECO stepping.
 
 ## Running it
 
@@ -57,12 +79,16 @@ The test command, which continuous integration runs:
 
     make ci
 
-It runs the sign-off command's function checks (testbench and mutants), the
+It runs the sign-off command's function checks (testbench, coverage and
+mutants), the
 flow through global placement with its own checks, the equivalence proof of
 the placed netlist against the RTL, and the early sign-off of the placed
 design. Other targets: `make model` (reference model and cases),
 `make bench` (the testbench alone), `make synth`, `make place`,
-`make layout-images`, `make signoff`.
+`make layout-images`, `make gds handoff` (GDS, netlist, SPEF, LEF, Liberty
+and SDC in `build/prase_che/handoff/`), `make checks` (the project's own
+checks) and `make signoff` (everything to GDS, the sign-off command and the
+project's own checks).
 
 The project needs the installed tools: the sign-off command `signoff`
 (read `signoff help`), the four tools listed in `tools/README.rst`
