@@ -16,7 +16,7 @@ set_dont_use $dont_use
 
 # port buffers and limits before the tree
 # The placement left the long nets of resets and enables, and the scan
-# enable tree's fanout of 16, to this repair.
+# enable tree's leaves, to this repair.
 buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin

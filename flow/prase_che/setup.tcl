@@ -133,7 +133,7 @@ set scan_chain_clocks {core_clk core_clk core_clk core_clk hclk}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_buffer sg13g2_buf_4
-set scan_enable_fanout 16
+set scan_enable_fanout 8
 set scan_out_buffer sg13g2_buf_2
 # A chain never ends on a synchronizer's first stage: those are the registers
 # whose data comes straight from the other clock or from a tie cell, and the
