@@ -61,3 +61,21 @@ Layout figures are at the slow corner unless the record says otherwise.
      - 0 (kit's main rules)
      - 840,029
      - ``r05-first-signoff.rst``
+   * - r06
+     - whole sign-off run, ``--record``
+     - +0.942
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 844,043
+     - ``r06-second-signoff.rst``
+   * - r07
+     - whole sign-off run, ``--record``
+     - +0.945
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 844,230
+     - ``r06-second-signoff.rst``

@@ -12,12 +12,14 @@ carries four of them.
 
 ![Placed layout, run r03](doc/images/prase_che_placed.png)
 
-The block is **not signed off**. It is routed, streamed to GDS and through
-the whole sign-off command (run r05): every check of the design passes but
-the electrical one, the crossing and structure entries were added after
-that run, and the record of figures is still to be written. The block is
-flat, so the sign-off command's timing is already flat timing. The ECO
-stepping is not started.
+The block is **not signed off** yet. It is routed, streamed to GDS and
+went through the whole sign-off command three times. In the last run (r07)
+all 29 checks of the design passed, DRC and LVS included, and the verdict
+failed only on a stale row of `signoff/pending` (the record row, removed
+since). No whole run has been made with the corrected list, so no run has
+printed SIGNOFF PASS. The project's own checks pass on the same database.
+The block is flat, so the sign-off command's timing is already flat
+timing. The ECO stepping is not started.
 
 The RTL is frozen at the commit that adds this line. The outline that 52%
 and 1.6:1 give on the frozen netlist is a die of 2,282.08 x 1,427.26 um and
@@ -25,7 +27,7 @@ a core of 2,242.08 x 1,387.26 um (`doc/specification.rst`, "Floorplan").
 
 ## Targets and results
 
-Figures are from the sign-off run r05 at commit 4b5b32f unless a row says
+Figures are from the sign-off run r07 at commit c5ca8fb unless a row says
 otherwise. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
 extracted parasitics; hold also at the fast corner.
 
@@ -33,18 +35,18 @@ extracted parasitics; hold also at the fast corner.
 |---|---|---|---|
 | window spacing, full windows | 16384/LANES + 904 = 9,096 cycles | 8,866 (ratio 0.975) | testbench `sustained` |
 | window latency | 16384/LANES + 400 = 8,592 cycles | 7,839 (ratio 0.912) | testbench `sustained` |
-| core clock setup | 8.333 ns, 250 ps uncertainty | +0.905 ns | r05 |
-| AHB clock setup | 20 ns, 600 ps uncertainty | met (core setup is the worst) | r05 |
-| hold, both corners | 40 ps uncertainty | +0.075 ns at the fast corner | r05 |
-| maximum transition | 1.2 ns | 4 pins at 1.272 ns, repair margin added since | r05 |
-| hold buffers | under 10% of cell area | 0.57% (447 cells, 4,790 um2) | r04, `make layout-figures` |
-| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | r05 |
-| outline | 1.6:1, 52% | die 1.599:1, 51.96% at the floorplan, 54.1% routed | r05 |
-| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | r05 |
-| static IR drop | 3% per rail | 0.04% (0.52 mV), fed over every TopMetal1 pin shape | r05 |
-| DRC, LVS | no marker | none (the kit's main rules) | r05 |
-| size | about 31,000 cells | 43,520 cells with two lanes | r02, r05 |
-| hold buffers after the ECO, 60 ps hold, 0.8 ns transition | | not started | |
+| core clock setup | 8.333 ns, 250 ps uncertainty | +0.945 ns | r07 |
+| AHB clock setup | 20 ns, 600 ps uncertainty | met (core setup is the worst) | r07 |
+| hold, both corners | 40 ps uncertainty | +0.046 ns at the fast corner | r07 |
+| maximum transition | 1.2 ns | met, `electrical` passes | r07 |
+| hold buffers | under 10% of cell area | 0.46% (295 cells, 3,888 um2) | r07, `make checks` |
+| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | r07 |
+| outline | 1.6:1, 52% | die 1.599:1, 51.96% at the floorplan, 54.3% routed | r07 |
+| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | r07 |
+| static IR drop | 3% per rail | under 0.1%, fed over every TopMetal1 pin shape | r05 to r07 |
+| DRC, LVS | no marker | none (the kit's main rules) | r07 |
+| size | about 31,000 cells | 43,520 cells with two lanes | r02, r07 |
+| ECO: hold 60 ps, transition 0.8 ns, hold buffers after it | | not started | |
 
 Open items are listed in `signoff/pending`.
 
@@ -62,8 +64,8 @@ Open:
 - Size. No lane count brings the block near the planned 31,000 cells; two
   lanes come nearest (r02). The estimate unit is about four times its
   planned size.
-- Maximum transition at four clock-gate test pins (r05), the sign-off
-  record, and a sign-off run with the crossing and structure entries.
+- A whole sign-off run that prints SIGNOFF PASS (r07 failed only on a
+  stale pending row).
 - The IR figure is optimistic: no feed points of the chip's TopMetal2
   straps are given, so each rail is fed over all its pin shapes.
 - The kit's extra DRC rules and the density rules were not run; the
