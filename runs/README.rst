@@ -79,3 +79,12 @@ Layout figures are at the slow corner unless the record says otherwise.
      - 0
      - 844,230
      - ``r06-second-signoff.rst``
+   * - r08
+     - whole sign-off run: SIGNOFF PASS
+     - +0.945
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 844,230
+     - ``r06-second-signoff.rst``

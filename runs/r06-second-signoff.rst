@@ -61,3 +61,11 @@ the routed netlist, 295 hold cells (3,888 um2, 0.46% of cell area),
 utilization 54.27%, ``core_clk`` skew 0.315 ns and ``hclk`` skew 0.024 ns
 at the slow corner (placement-estimated wires, since the timer can't read
 the routed SPEF's flat names).
+
+r08: fourth whole sign-off run
+------------------------------
+
+The same database with the corrected pending list (commit e8d4a49):
+``SIGNOFF PASS prase_che: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``. The record check compared its 20 figures with
+``runs/signoff.csv`` and passed.

@@ -12,14 +12,12 @@ carries four of them.
 
 ![Placed layout, run r03](doc/images/prase_che_placed.png)
 
-The block is **not signed off** yet. It is routed, streamed to GDS and
-went through the whole sign-off command three times. In the last run (r07)
-all 29 checks of the design passed, DRC and LVS included, and the verdict
-failed only on a stale row of `signoff/pending` (the record row, removed
-since). No whole run has been made with the corrected list, so no run has
-printed SIGNOFF PASS. The project's own checks pass on the same database.
-The block is flat, so the sign-off command's timing is already flat
-timing. The ECO stepping is not started.
+The base stepping is **signed off**: the whole sign-off command printed
+SIGNOFF PASS on the routed database of commit e8d4a49 (run r08, 30 checks
+passed, none open), and the project's own checks pass on the same database
+(r07). The block is flat, so the sign-off command's timing is already flat
+timing. The ECO stepping is not started, so the second stepping is not
+signed off. The size target is missed: see below.
 
 The RTL is frozen at the commit that adds this line. The outline that 52%
 and 1.6:1 give on the frozen netlist is a die of 2,282.08 x 1,427.26 um and
@@ -64,8 +62,6 @@ Open:
 - Size. No lane count brings the block near the planned 31,000 cells; two
   lanes come nearest (r02). The estimate unit is about four times its
   planned size.
-- A whole sign-off run that prints SIGNOFF PASS (r07 failed only on a
-  stale pending row).
 - The IR figure is optimistic: no feed points of the chip's TopMetal2
   straps are given, so each rail is fed over all its pin shapes.
 - The kit's extra DRC rules and the density rules were not run; the
