@@ -27,7 +27,7 @@ layout-figures: area-figures clock-figures
 # $(call figure_run,log,script,environment)
 define figure_run
 	$(3) $(FIGURE_RUN) $(2) > $(1) 2>&1; status=$$?; \
-	  sed -n '/^\(layout\|clock\|corner\|cells\|macros\|core\|utilization\|hold\|CHECK-\)/p' $(1); \
+	  sed -n '/^\(layout\|clock\|corner\|parasitics\|cells\|macros\|core\|utilization\|hold\|CHECK-\)/p' $(1); \
 	  [ $$status -eq 0 ] && grep -q '^CHECK-PASS' $(1)
 endef
 
@@ -40,7 +40,7 @@ clock-figures: $(FIGURES_DEF) flow/checks/clock_figures.tcl flow/checks/common.t
 	@status=0; for corner in $(FIGURES_CORNERS); do \
 	  $(call figure_run,$(FIGURES_DIR)/clock_$$corner.log,flow/checks/clock_figures.tcl, \
 	    LAYOUT_DEF=$(FIGURES_DEF) CORNER=$$corner CLOCK_SDC=$(FIGURES_SDC) \
-	    CLOCK_PORTS="$(FIGURES_CLOCKS)" SPEF=$(FIGURES_SPEF)) || status=1; \
+	    CLOCK_PORTS="$(FIGURES_CLOCKS)" SPEF=$(FIGURES_SPEF) SPEF_COPY_DIR=$(FIGURES_DIR)) || status=1; \
 	done; exit $$status
 
 # Every case must be refused with its own message.
@@ -49,8 +49,12 @@ layout-cases: flow/checks/area_figures.tcl flow/checks/clock_figures.tcl flow/ch
 	@status=0; while read -r script def message; do \
 	  case "$$script" in ''|'#'*) continue;; esac; \
 	  log=$(BUILD_DIR)/checks/figures/cases/$${def%.def}.log; \
+	  spef=; if [ -f $(LAYOUT_CASES)/$${def%.def}.py ]; then \
+	    spef=$(BUILD_DIR)/checks/figures/cases/$${def%.def}.spef; \
+	    $(PYTHON) $(LAYOUT_CASES)/$${def%.def}.py $$spef || status=1; fi; \
 	  LAYOUT_DEF=$(LAYOUT_CASES)/$$def CORNER=slow CLOCK_SDC=$(LAYOUT_CASES)/clocks.sdc \
-	    CLOCK_PORTS="core_clk hclk" $(FIGURE_RUN) flow/checks/$${script}_figures.tcl > $$log 2>&1 < /dev/null; \
+	    CLOCK_PORTS="core_clk hclk" SPEF=$$spef SPEF_COPY_DIR=$(BUILD_DIR)/checks/figures/cases \
+	    $(FIGURE_RUN) flow/checks/$${script}_figures.tcl > $$log 2>&1 < /dev/null; \
 	  result=$$?; \
 	  if [ $$result -ne 0 ] && grep -q "^CHECK-FAIL: .*$$message" $$log; then \
 	    echo "$$def: refused as expected"; grep '^CHECK-FAIL' $$log; \

@@ -116,21 +116,103 @@ foreach lib $libs($corner) {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-# A SPEF that names the flat cells otherwise than the DEF leaves drivers
-# unannotated, and their wires would count as none, so any such driver
-# stops the script.
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+# Routed parasitics. The layout is flat, and its cells keep the RTL's
+# hierarchy in their names (u_accumulator/_1870_), so that a '/' in a SPEF
+# name is part of the name and no divider. With the timer's divider at '/',
+# such names are looked up as hierarchical ones and none is found, so the
+# SPEF is read with '|' as the divider, on both sides: the SPEF's header is
+# rewritten in a copy where it says '/'. Any driver that has loads and is
+# left unannotated then stops the script, since its wires would count as none.
+proc spef_divider {spef} {
+  set channel [open $spef r]
+  set divider ""
+  for {set line 0} {$line < 40 && [gets $channel text] >= 0} {incr line} {
+    if {[regexp {^\*DIVIDER\s+(\S)\s*$} $text -> divider]} {
+      break
+    }
+  }
+  close $channel
+  return $divider
+}
+
+proc read_flat_spef {spef copy_dir} {
+  if {![file exists $spef]} {
+    check_fail "no SPEF $spef"
+  }
+  set divider [spef_divider $spef]
+  if {$divider eq ""} {
+    check_fail "$spef has no *DIVIDER line in its header"
+  }
+  if {$divider eq "/"} {
+    file mkdir $copy_dir
+    set copy [file join $copy_dir [file rootname [file tail $spef]]_divider.spef]
+    exec sed {1,40 s#^\*DIVIDER /$#*DIVIDER |#} $spef > $copy
+    set spef $copy
+    set divider "|"
+  }
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
+  return $spef
+}
+
+# drivers whose net has at least one load and no parasitics
+proc unannotated_drivers {} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    check_fail "no annotation figures after reading $::env(SPEF)"
+    check_fail "no annotation figures from the timer"
   }
-  if {$unannotated + $partial > 0} {
-    check_fail "$::env(SPEF) leaves $unannotated drivers unannotated and $partial in part"
+  set bare 0
+  set missing {}
+  set lines [split $annotation "\n"]
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      check_fail "the timer lists driver $name, which it can't find again"
+    }
+    set net [$pin net]
+    set loads 0
+    if {$net ne "NULL" && $net ne ""} {
+      set pins [$net pin_iterator]
+      while {[$pins has_next]} {
+        set other [$pins next]
+        if {$other ne $pin && [$other is_load]} {
+          incr loads
+        }
+      }
+      $pins finish
+    }
+    if {$loads == 0} {
+      incr bare
+    } else {
+      lappend missing "$name ($section)"
+    }
   }
+  if {$bare + [llength $missing] != $unannotated + $partial} {
+    check_fail "the timer counts [expr {$unannotated + $partial}] unannotated drivers and lists [expr {$bare + [llength $missing]}]"
+  }
+  return [list $bare $missing]
+}
+
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  set copy_dir [expr {[info exists ::env(SPEF_COPY_DIR)] ? $::env(SPEF_COPY_DIR) : [file dirname $::env(SPEF)]}]
+  set spef_read [read_flat_spef $::env(SPEF) $copy_dir]
+  lassign [unannotated_drivers] bare missing
+  if {[llength $missing]} {
+    check_fail "$::env(SPEF) leaves [llength $missing] drivers with loads unannotated, such as [join [lrange $missing 0 4] {, }]"
+  }
+  puts "parasitics: $spef_read, every driver with loads annotated; $bare drivers without loads have none"
   set wires "parasitics from $::env(SPEF)"
 } else {
   source $rc_script
@@ -140,27 +222,43 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 
 puts "layout: $def_file"
 puts "corner: $corner, $wires"
+# Registers and the SRAMs' clock pins are given apart: the SRAMs are
+# clocked early on purpose (the clock stage's note says by how much).
+proc clock_side {clock corner group side values} {
+  set count [llength $values]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+  puts [format "clock %s %s %s %s: %d pins, insertion %.3f to %.3f ns, mean %.3f, skew %.3f ns" \
+    $clock $corner $group $side $count $low $high $mean [expr {$high - $low}]]
+}
+
 foreach clock $clock_ports {
-  set late {}
-  set early {}
+  foreach group {registers macros all} {
+    set late($group) {}
+    set early($group) {}
+  }
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
+    if {[$inst getMaster] eq "NULL" || [is_clock_gate $inst]} {
       continue
     }
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
+    set group [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
+    foreach g [list $group all] {
+      lappend late($g) [get_property $pin arrival_max_rise]
+      lappend early($g) [get_property $pin arrival_min_rise]
+    }
   }
-  set count [llength $late]
-  if {$count == 0} {
+  if {[llength $late(registers)] == 0} {
     check_fail "no register clock pin of $clock in the timer"
   }
-  foreach side {late early} values [list $late $early] {
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
-    puts [format "clock %s %s %s: %d registers, insertion %.3f to %.3f ns, mean %.3f, skew %.3f ns" \
-      $clock $corner $side $count $low $high $mean [expr {$high - $low}]]
+  foreach group {registers macros all} {
+    if {[llength $late($group)] == 0} {
+      puts "clock $clock $corner $group: none"
+      continue
+    }
+    clock_side $clock $corner $group late $late($group)
+    clock_side $clock $corner $group early $early($group)
   }
 }
 puts "CHECK-PASS: clock figures"
