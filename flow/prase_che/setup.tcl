@@ -144,8 +144,11 @@ set sync_first_stages {*stage\[0\]* *stage_0_* *first\$* *first_reg* */first *.f
 # The Liberty's fanout limit of 8 holds on clock nets too. The SRAMs' clock
 # pins are hung earlier than the registers, which gives their read path and
 # the hold checks at their inputs that much more room.
+# Routing spreads the registers' arrivals by about 70% over the tree
+# builder's estimate (0.169 ns routed at a bound of 0.15), so the bound is
+# 0.07 ns for about 0.13 ns routed at the slow corner.
 set clock_fanout 8
-set clock_max_skew 0.15
+set clock_max_skew 0.07
 set macro_clock_pin A_CLK
 set macro_clock_lead 0.3
 
