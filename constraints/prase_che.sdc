@@ -9,13 +9,6 @@ if {$mode ni {func shift}} {
   error "prase_che.sdc: unknown mode '$mode', expected func or shift"
 }
 
-set free_test_pins 0
-if {[info exists ::free_test_pins]} {
-  set free_test_pins $::free_test_pins
-} elseif {[info exists ::env(FREE_TEST_PINS)] && $::env(FREE_TEST_PINS) ne ""} {
-  set free_test_pins $::env(FREE_TEST_PINS)
-}
-
 # The flow sets clock_tree_built to 1 once the clock tree is built and reads
 # this file again, so that clocks are propagated and port budgets count from
 # the registers' mean clock arrival. Sign-off reads it that way too.
@@ -54,14 +47,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test pins
-# Both test pins are static within a mode (0 in func, 1 in shift). The flow
-# sets free_test_pins to time the scan enable and the reset bypass too, so
-# that one layout serves both modes.
-if {!$free_test_pins} {
-  set test_value [expr {$mode eq "shift" ? 1 : 0}]
-  # static test pins, held for the mode
-  set_case_analysis $test_value [get_ports {scan_en test_mode}]
-}
+# Both test pins are static within a mode (0 in func, 1 in shift), and the
+# flow times the layout with their func values. Shift paths are judged at
+# sign-off in shift mode.
+set test_value [expr {$mode eq "shift" ? 1 : 0}]
+set_case_analysis $test_value [get_ports {scan_en test_mode}]
 
 # neighbours' drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -113,15 +103,6 @@ set_input_delay {*}$hclk_outside -max $hclk_scan_budget [get_ports {scan_in[4]}]
 set_input_delay {*}$hclk_outside -min 0.0 [get_ports {scan_in[4]}]
 set_output_delay {*}$hclk_outside -max $hclk_scan_budget [get_ports {scan_out[4]}]
 set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[4]}]
-
-# free test pins reach registers of both clocks
-if {$free_test_pins} {
-  set test_pins [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core_outside -max $core_scan_budget $test_pins
-  set_input_delay {*}$core_outside -min 0.0 $test_pins
-  set_input_delay {*}$hclk_outside -max $hclk_scan_budget -add_delay $test_pins
-  set_input_delay {*}$hclk_outside -min 0.0 -add_delay $test_pins
-}
 
 # asynchronous core reset
 # core_rst_n clears the core reset synchronizer (in test_mode every core

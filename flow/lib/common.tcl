@@ -68,7 +68,6 @@ proc read_wire_values {} {
 # The SDC must match what it names. Messages from read_sdc are caught, and
 # any object that it looked for and did not find stops the stage.
 proc read_constraints {sdc} {
-  set ::free_test_pins 1
   sta::redirect_string_begin
   set status [catch {read_sdc $sdc} message]
   set text [sta::redirect_string_end]
