@@ -21,7 +21,7 @@ PLACE_INPUTS = $(FLOW_BLOCK)/grid.tcl $(FLOW_BLOCK)/place.tcl
 CLOCK_INPUTS = $(FLOW_BLOCK)/clock.tcl
 ROUTE_INPUTS = $(FLOW_BLOCK)/route.tcl
 GDS_INPUTS = flow/stream_gds.py $(GDS_TECH) $(GDS_CELLS)
-HANDOFF_INPUTS = $(FLOW_BLOCK)/handoff.tcl $(FLOW_BLOCK)/timing_model.tcl
+HANDOFF_INPUTS = $(FLOW_BLOCK)/handoff.tcl $(FLOW_BLOCK)/timing_model.tcl $(FLOW_BLOCK)/mode_sdc.tcl
 
 FLOORPLAN_DB = $(LAYOUT_DIR)/floorplan/prase_che.odb
 PLACE_DB = $(LAYOUT_DIR)/place/prase_che.odb
@@ -32,7 +32,16 @@ FINAL_DEF = $(LAYOUT_DIR)/final/prase_che.def
 FINAL_NETLIST = $(LAYOUT_DIR)/final/prase_che.v
 FINAL_GDS = $(LAYOUT_DIR)/final/prase_che.gds
 HANDOFF_DIR = $(LAYOUT_DIR)/handoff
-HANDOFF_LIBS = $(HANDOFF_DIR)/prase_che_slow.lib $(HANDOFF_DIR)/prase_che_fast.lib
+
+# second stepping: an ECO on the routed base, in a folder of its own
+ECO_DIR ?= $(LAYOUT_DIR)_eco
+ECO_SDC = $(LAYOUT_SDC) eco/prase_che_eco.sdc
+ECO_INPUTS = $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/eco_misses.tcl eco/prase_che_eco.sdc
+ECO_DB = $(ECO_DIR)/final/prase_che.odb
+ECO_DEF = $(ECO_DIR)/final/prase_che.def
+ECO_NETLIST = $(ECO_DIR)/final/prase_che.v
+ECO_GDS = $(ECO_DIR)/final/prase_che.gds
+ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
 
 # views for the GDS: the cells' layouts from the kit, the LEFs that the DEF
 # was made with from the flow's platform
@@ -50,7 +59,8 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 STAGE_ENV = RESULTS=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
-.PHONY: floorplan place clock route gds handoff check-floorplan layout-images floorplan-cases FORCE
+.PHONY: floorplan place clock route gds handoff eco eco-gds eco-handoff check-floorplan layout-images \
+  floorplan-cases FORCE
 
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB) check-floorplan
@@ -58,6 +68,9 @@ clock: $(CLOCK_DB)
 route: $(FINAL_DB)
 gds: $(FINAL_GDS)
 handoff: $(HANDOFF_DIR)/done
+eco: $(ECO_DB)
+eco-gds: $(ECO_GDS)
+eco-handoff: $(ECO_HANDOFF_DIR)/done
 
 # Stages rebuild on content. A stage's key holds the sums of its inputs and
 # the key of the stage before it, and is rewritten only when it changes, so
@@ -82,11 +95,8 @@ $(LAYOUT_DIR)/clock/key: $(LAYOUT_DIR)/place/key FORCE
 $(LAYOUT_DIR)/route/key: $(LAYOUT_DIR)/clock/key FORCE
 	$(call write_key,cat $(LAYOUT_DIR)/clock/key;,$(ROUTE_INPUTS))
 
-$(LAYOUT_DIR)/gds/key: $(LAYOUT_DIR)/route/key FORCE
-	$(call write_key,cat $(LAYOUT_DIR)/route/key;,$(GDS_INPUTS))
-
-$(LAYOUT_DIR)/handoff/key: $(LAYOUT_DIR)/route/key FORCE
-	$(call write_key,cat $(LAYOUT_DIR)/route/key;,$(HANDOFF_INPUTS))
+$(ECO_DIR)/eco/key: $(LAYOUT_DIR)/route/key FORCE
+	$(call write_key,cat $(LAYOUT_DIR)/route/key;,$(ECO_INPUTS))
 
 $(FLOORPLAN_DB): $(LAYOUT_DIR)/floorplan/key
 	rm -f $@
@@ -119,29 +129,82 @@ $(FINAL_DB): $(LAYOUT_DIR)/route/key $(CLOCK_DB)
 	  || { rm -f $@; cat $(LAYOUT_DIR)/route/figures.txt; tail -n 30 $(LAYOUT_DIR)/route/route.log; exit 1; }
 	cat $(LAYOUT_DIR)/route/figures.txt
 
-# The GDS takes the cells' and SRAMs' layouts from the kit, and the layers and
-# vias of the DEF by the flow's technology file.
-$(FINAL_GDS): $(LAYOUT_DIR)/gds/key $(FINAL_DB)
-	rm -f $@
-	$(KLAYOUT_PYTHON) flow/stream_gds.py --tech $(GDS_TECH) --def $(FINAL_DEF) \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --top prase_che \
-	  --report $(LAYOUT_DIR)/gds/stream.rpt --out $@ > $(LAYOUT_DIR)/gds/stream.log 2>&1 \
-	  || { rm -f $@; tail -n 30 $(LAYOUT_DIR)/gds/stream.log; exit 1; }
-	cat $(LAYOUT_DIR)/gds/stream.rpt
+# The ECO starts from the routed base database and writes its own. Only
+# new and resized cells move, and only their nets are routed again. The
+# open timer lists the slew misses before it, with each one's fix, and
+# finds none after it, or the stage fails.
+ECO_MISSES_LEFT = awk '$$1 == "slew" { print "slew miss left:", $$0; bad = 1 } \
+  $$1 == "setup" || $$1 == "hold" || $$1 == "hold_ends" { seen[$$1] = 1 } \
+  ($$1 == "setup" || $$1 == "hold") && $$2 !~ /^[0-9.]+$$/ { print $$1, "slack", $$2, "ns"; bad = 1 } \
+  $$1 == "hold_ends" && $$2 != 0 { print $$2, "hold ends short"; bad = 1 } \
+  END { if (length(seen) < 3) { print "no timing figures in", FILENAME; bad = 1 }; exit bad }'
+ECO_TIMER = LONG_NET_UM=300 SLEW_LIMIT=0.8 SLEW_MARGIN=10 SDC="$(ECO_SDC)" \
+  $(OPENROAD) -no_splash -exit $(FLOW_BLOCK)/eco_misses.tcl
 
-# Each timing model is written in a session of its own, with one corner
-# loaded, since with both the fast model takes the slow corner's delays.
-$(HANDOFF_DIR)/done: $(LAYOUT_DIR)/handoff/key $(FINAL_DB)
-	rm -f $@
-	$(STAGE_ENV) $(PNR_RUN) $(FLOW_BLOCK)/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
-	  || { tail -n 30 $(HANDOFF_DIR)/handoff.log; exit 1; }
+$(ECO_DB): $(ECO_DIR)/eco/key $(FINAL_DB)
+	rm -f $@ $(ECO_DIR)/eco/misses_*.txt
+	LAYOUT_DEF=$(FINAL_DEF) SPEF=$(LAYOUT_DIR)/final/prase_che.spef REPORT=$(ECO_DIR)/eco/misses_before.txt \
+	  $(ECO_TIMER) > $(ECO_DIR)/eco/misses_before.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/eco/misses_before.log; exit 1; }
+	grep '^eco:' $(ECO_DIR)/eco/misses_before.log
+	RESULTS=$(ECO_DIR) BASE_RESULTS=$(LAYOUT_DIR) SDC="$(ECO_SDC)" MISSES=$(ECO_DIR)/eco/misses_before.txt \
+	  FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR_RUN) $(FLOW_BLOCK)/eco.tcl > $(ECO_DIR)/eco/eco.log 2>&1 \
+	  || { rm -f $@; cat $(ECO_DIR)/eco/figures.txt; tail -n 30 $(ECO_DIR)/eco/eco.log; exit 1; }
+	cat $(ECO_DIR)/eco/figures.txt
+	LAYOUT_DEF=$(ECO_DEF) SPEF=$(ECO_DIR)/final/prase_che.spef REPORT=$(ECO_DIR)/eco/misses_after.txt \
+	  $(ECO_TIMER) > $(ECO_DIR)/eco/misses_after.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(ECO_DIR)/eco/misses_after.log; exit 1; }
+	grep '^eco:' $(ECO_DIR)/eco/misses_after.log
+	$(ECO_MISSES_LEFT) $(ECO_DIR)/eco/misses_after.txt || { rm -f $@; exit 1; }
+
+# GDS and hand-off views of a stepping
+# $(call stepping_views,folder,key of its final database,SDC files,extra hand-off files)
+#
+# The GDS takes the cells' and SRAMs' layouts from the kit, and the layers
+# and vias of the DEF by the flow's technology file.
+#
+# Each timing model and each mode's SDC is written in a session of its own,
+# with one corner or mode loaded, since with both corners the fast model
+# takes the slow corner's delays.
+define stepping_views
+$(1)/gds/key: $(2) FORCE
+	$$(call write_key,cat $(2);,$$(GDS_INPUTS))
+
+$(1)/final/prase_che.gds: $(1)/gds/key $(1)/final/prase_che.odb
+	rm -f $$@
+	$$(KLAYOUT_PYTHON) flow/stream_gds.py --tech $$(GDS_TECH) --def $(1)/final/prase_che.def \
+	  $$(addprefix --lef ,$$(GDS_LEFS)) $$(addprefix --gds ,$$(GDS_CELLS)) --top prase_che \
+	  --report $(1)/gds/stream.rpt --out $$@ > $(1)/gds/stream.log 2>&1 \
+	  || { rm -f $$@; tail -n 30 $(1)/gds/stream.log; exit 1; }
+	cat $(1)/gds/stream.rpt
+
+$(1)/handoff/key: $(2) FORCE
+	$$(call write_key,cat $(2);,$$(HANDOFF_INPUTS) $(3) $(4))
+
+$(1)/handoff/done: $(1)/handoff/key $(1)/final/prase_che.odb $(1)/final/prase_che.gds
+	rm -f $$@ $(1)/handoff/MANIFEST
+	RESULTS=$(1) SDC="$(3)" $$(PNR_RUN) $$(FLOW_BLOCK)/handoff.tcl > $(1)/handoff/handoff.log 2>&1 \
+	  || { tail -n 30 $(1)/handoff/handoff.log; exit 1; }
 	for corner in slow fast; do \
-	  $(STAGE_ENV) CORNER=$$corner $(PNR_RUN) $(FLOW_BLOCK)/timing_model.tcl \
-	    > $(HANDOFF_DIR)/timing_model_$$corner.log 2>&1 \
-	    || { tail -n 30 $(HANDOFF_DIR)/timing_model_$$corner.log; exit 1; }; \
+	  RESULTS=$(1) SDC="$(3)" CORNER=$$$$corner $$(PNR_RUN) $$(FLOW_BLOCK)/timing_model.tcl \
+	    > $(1)/handoff/timing_model_$$$$corner.log 2>&1 \
+	    || { tail -n 30 $(1)/handoff/timing_model_$$$$corner.log; exit 1; }; \
 	done
-	ls -l $(HANDOFF_DIR)
-	touch $@
+	for mode in func shift; do \
+	  RESULTS=$(1) SDC="$(3)" SIGNOFF_MODE=$$$$mode $$(PNR_RUN) $$(FLOW_BLOCK)/mode_sdc.tcl \
+	    > $(1)/handoff/mode_sdc_$$$$mode.log 2>&1 \
+	    || { tail -n 30 $(1)/handoff/mode_sdc_$$$$mode.log; exit 1; }; \
+	done
+	cp $(1)/final/prase_che.gds $(1)/handoff/prase_che.gds
+	$(if $(4),mkdir -p $(1)/handoff/eco && cp $(4) $(1)/handoff/eco/)
+	cd $(1)/handoff && find . -type f ! -name '*.log' ! -name MANIFEST ! -name done ! -name key \
+	  | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > MANIFEST
+	cat $(1)/handoff/MANIFEST
+	touch $$@
+endef
+
+$(eval $(call stepping_views,$(LAYOUT_DIR),$(LAYOUT_DIR)/route/key,$(LAYOUT_SDC),))
+$(eval $(call stepping_views,$(ECO_DIR),$(ECO_DIR)/eco/key,$(ECO_SDC),$(ECO_INPUTS)))
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DB)
@@ -163,6 +226,24 @@ layout-images: $(PLACE_DB)
 	  echo "from the placed DEF of the place stage, whose inputs were:"; \
 	  grep -E '^[0-9a-f]{64} ' $(LAYOUT_DIR)/place/key; } > $(LAYOUT_IMAGES)/prase_che_layout_run.txt
 	ls -l $(LAYOUT_IMAGES)
+
+# feed points of the chip's TopMetal2 grid
+# The chip's straps run level over the block, 10 um wide, each net every
+# 180 um from the die's bottom edge (VDD from 70 um, VSS from 160 um), and
+# meet the block's TopMetal1 stripes through TopVia2 wherever the nets agree.
+# Sign-off feeds the static drop analysis at those crossings.
+POWER_SOURCES = signoff/prase_che.sources.toml
+POWER_SOURCES_BUILT = $(LAYOUT_DIR)/power/prase_che.sources.toml
+CHIP_GRID = --strap-width 10 --strap-pitch 180 --power-offset 70 --ground-offset 160
+
+.PHONY: power-sources
+
+power-sources: $(POWER_SOURCES_BUILT)
+	cp $(POWER_SOURCES_BUILT) $(POWER_SOURCES)
+
+$(POWER_SOURCES_BUILT): $(FINAL_DB) flow/power_sources.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/power_sources.py --def $(FINAL_DEF) $(CHIP_GRID) --out $@
 
 FORCE:
 

@@ -12,7 +12,9 @@ set_thread_count $threads
 
 read_stage final
 set ::clock_tree_built 1
-read_constraints [flow_setting SDC]
+foreach sdc [flow_setting SDC] {
+  read_constraints $sdc
+}
 read_wire_values
 
 # netlist without fill
@@ -21,10 +23,30 @@ write_verilog -remove_cells $filler_cells [file join $handoff $design.v]
 # parasitics
 # The router's extraction rules hold one model, so the slow and the fast
 # files hold the same extraction; the corners differ by their libraries.
+# The layout is flat and its cells keep the RTL's hierarchy in their names
+# (u_accumulator/_1870_), so a '/' in a name is no divider. The files are
+# written with '|' as the divider, or a reader looks such names up as
+# hierarchical ones and finds none.
 extract_parasitics -ext_model_file $extraction_rules
 foreach corner $corners {
-  write_spef [file join $handoff ${design}_$corner.spef]
+  set spef [file join $handoff ${design}_$corner.spef]
+  write_spef $spef.tmp
+  set source [open $spef.tmp]
+  set target [open $spef w]
+  set header 1
+  while {[gets $source line] >= 0} {
+    if {$header && [regexp {^\*DIVIDER /\s*$} $line]} {
+      set line "*DIVIDER |"
+      set header 0
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  file delete $spef.tmp
+  if {$header} {
+    flow_fail "$spef has no divider line to set"
+  }
 }
 
 write_abstract_lef [file join $handoff $design.lef]
-write_sdc -digits 4 [file join $handoff $design.sdc]

@@ -20,9 +20,12 @@ read_stage final
 
 # The driving cells of the ports are left out, as the model would count the
 # clock port's driver into every arc; the chip gives its own.
-set source [open [flow_setting SDC]]
-set text [read $source]
-close $source
+set text ""
+foreach sdc [flow_setting SDC] {
+  set source [open $sdc]
+  append text [read $source] \n
+  close $source
+}
 set model_sdc [file join $handoff ${design}_model.sdc]
 set target [open $model_sdc w]
 foreach line [split $text \n] {
@@ -35,5 +38,5 @@ set ::clock_tree_built 1
 read_constraints $model_sdc
 read_wire_values
 
-read_spef [file join $handoff ${design}_$corner.spef]
+extract_parasitics -ext_model_file $extraction_rules
 write_timing_model -corner $corner -library_name ${design}_$corner [file join $handoff ${design}_$corner.lib]

@@ -1,0 +1,2 @@
+# cut short
+setup 1.102
