@@ -30,7 +30,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 
 SYNTH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" SIGNOFF_MODE=func
 
-.PHONY: synth cells-by-unit lane-counts equiv tool-versions tools-present
+.PHONY: synth cells-by-unit lane-counts equiv equiv-paired tool-versions tools-present
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -110,6 +110,27 @@ equiv: $(NETLIST) $(SYNTH_NETLIST) $(DESIGN_JSON) $(RTL_FILES) tools/equiv.yaml.
 	  tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -n 20 equiv.log; echo "equivalence exit $$status"; exit $$status
+
+# A netlist of the flow against the synthesized one, register by register:
+# the layout keeps every register's name, so each is paired with its own.
+# With the proof of the synthesized netlist against the RTL (make equiv) it
+# ties the layout to the RTL register for register, where the RTL's own
+# reference names some registers otherwise.
+EQUIV_PAIRED_DIR = $(BUILD_DIR)/equiv/$(EQUIV_NAME)_paired
+
+equiv-paired: $(NETLIST) $(SYNTH_NETLIST) $(DESIGN_JSON) $(RTL_FILES) tools/equiv_paired.yaml.in
+	rm -rf $(EQUIV_PAIRED_DIR)
+	mkdir -p $(EQUIV_PAIRED_DIR)/in
+	$(DROP_PORT) scan_out $(SYNTH_NETLIST) $(EQUIV_PAIRED_DIR)/in/syn.v
+	$(DROP_PORT) scan_out $(NETLIST) $(EQUIV_PAIRED_DIR)/in/net.v
+	$(GATESYN) ref --top prase_che -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --remove-port scan_out -o $(EQUIV_PAIRED_DIR)/boxes.v $(RTL_FILES) > $(EQUIV_PAIRED_DIR)/ref.log 2>&1 \
+	  || { tail -n 30 $(EQUIV_PAIRED_DIR)/ref.log; exit 1; }
+	cp $(EQUIV_PAIRED_DIR)/boxes.v.boxes $(EQUIV_PAIRED_DIR)/in/ref.v.boxes
+	cp $(SLOW_LIBS) $(EQUIV_PAIRED_DIR)/in/
+	sed -e 's/@WALL@/$(EQUIV_WALL_S)/' -e 's/@THREADS@/$(THREADS)/' tools/equiv_paired.yaml.in > $(EQUIV_PAIRED_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_PAIRED_DIR)) && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -n 3 equiv.log; echo "equivalence exit $$status"; exit $$status
 
 # the four tools must be installed: a missing one fails the build
 tools-present:
