@@ -109,6 +109,63 @@ Lanes
 lanes. The first synthesis counted the cells, and two lanes come nearest the
 planned 31,000 cells (run r02). The RTL also builds with three and four.
 
+The plan's cell counts were estimates until that synthesis. With the lane
+count set by the rule above, the planned size is the synthesis count at two
+lanes: 43,520 cells, 6,624 of them registers, and 676,003 um2 of cells
+besides the six SRAMs. The estimate unit is most of the difference, at about
+four times its estimate. Nothing was added or taken out to move the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - control
+     - 2,394
+     - 609
+     - 46,083
+   * - input writer
+     - 2,508
+     - 530
+     - 43,795
+   * - lane 0
+     - 7,829
+     - 1,005
+     - 115,148
+   * - lane 1
+     - 7,744
+     - 1,005
+     - 114,337
+   * - accumulator tree
+     - 2,374
+     - 667
+     - 49,165
+   * - estimate unit
+     - 18,181
+     - 2,024
+     - 254,098
+   * - output stage
+     - 1,161
+     - 319
+     - 23,240
+   * - sample, posterior and channel stores (wrappers)
+     - 1,287
+     - 465
+     - 29,815
+   * - top level
+     - 42
+     - 0
+     - 323
+   * - total
+     - 43,520
+     - 6,624
+     - 676,003
+
+Scan flops, the clock trees, repair and hold buffers then bring the routed
+block to 50,810 placed cells and 845,800 um2 (run r09).
+
 With four lanes a row takes one cycle and lane ``i`` takes slot ``i``. With
 two or three lanes a row takes two cycles (sub-beats 0 and 1). With two,
 lane ``i`` takes slots ``2i`` and ``2i+1``, so lane 0 reads only the pair's
@@ -569,6 +626,27 @@ mouth beside the ``in_`` pins, and the output stage at its east mouth
 beside the ``out_`` pins. The estimate unit and the accumulator's last
 stages sit in the estimate channel, and the control unit in the spine's
 north segment under the ``ahb_`` pins.
+
+Each clock has a tree of its own from its pin. The ``core_clk`` pin lies on
+the south edge, and its tree's root stands in the spine's south segment at
+(1,445.6, 99.4) um. Its 6,342 registers see a skew of 0.129 ns at the slow
+corner and 0.059 ns at the fast one on the routed parasitics (run r09). The
+six SRAM clock pins are hung on the tree about 0.37 ns (slow) ahead of the
+registers' mean, on purpose: that gives the SRAMs' read paths and the hold
+checks at their inputs the room they need. Counted with the SRAM pins, the
+spread is 0.466 ns slow, of which 0.129 ns is the register tree.
+
+The ``hclk`` registers (282, the AHB slave, its registers and the ``hclk``
+ends of the crossings) are placed just east of the spine's north segment,
+below the channel store, between x = 1,439 and 1,651 um and y = 973 and
+1,351 um, and not in the spine itself. The tree builder puts the ``hclk``
+root at their centre, (1,569.0, 1,104.9) um, 517 um of wire (x plus y) from the ``hclk``
+pin at (1,374.1, 1,427.3) um, and we keep it there. The pin then drives one
+wire to the root, and the tree's 43 cells give an insertion of 0.628 ns and
+a skew of 12 ps at the slow corner (0.270 ns and 5 ps fast, run r09). A
+root in the spine's north segment beside the pin would lengthen every
+branch instead of that one wire. That alternative was reasoned about and
+not built.
 
 Signals cross a macro only on Metal5 and west to east, so every path
 between the channels goes through the spine. These are the signals that

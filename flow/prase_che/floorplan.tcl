@@ -82,14 +82,14 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # The three rows of macros leave two channels across the core, and the
 # middle row's height splits their free height in proportion to what each
 # needs at its own density: A_lane / 0.40 for the lane channel and
-# A_estimate / 0.30 for the estimate channel. For example, with lanes,
-# writer, output and sample store at 539,300 um2, the estimate unit and its
-# stores at 489,500 um2 and the accumulator's 83,400 um2 shared evenly, the
-# needs are 1,452,000 and 1,771,000 um2. A core of 1553.58 um leaves
-# 1553.58 - 3 * 191.34 = 979.56 um, of which the lane channel gets 442.26 um
-# (in whole rows) and the estimate channel 537.30 um. Both are then about a
-# third fuller than their targets (52.8% and 39.8% of their strips), since at
-# 52% utilization the channels have three quarters of the height that the
+# A_estimate / 0.30 for the estimate channel. For example, at RTL freeze the
+# lanes, writer, output stage and sample store take 359,700 um2, the
+# estimate unit and its stores 298,800 um2, and the accumulator's 58,900 um2
+# is shared evenly, so the needs are 973,000 and 1,094,000 um2. A core of
+# 1,387.26 um leaves 1,387.26 - 3 * 191.34 = 813.24 um, of which the lane
+# channel gets 381.78 um (in whole rows) and the estimate channel 431.46 um.
+# Both are then fuller than their targets (45.5% and 33.9% of their strips),
+# since at 52% utilization the channels have less height than the
 # targets ask. The floorplan report gives each run's figures.
 set macros [macros_by_role]
 proc macro_size {inst} {
