@@ -79,8 +79,8 @@ foreach inst [$block getInsts] {
 # The list and each net's fix come from the open timer (eco_misses.tcl),
 # since the router's own gives a net that carries no timed path no
 # transition. A fix is the smallest stronger size of the driver that brings
-# the net under the limit. A net that no size mends, or that a frozen
-# register drives, stops the stage: it would need a buffer placed by hand.
+# the net under the limit with a margin. A net that no size mends, or that a
+# frozen register drives, gets a buffer beside its driver.
 set misses_file [flow_setting MISSES]
 set slew_nets {}
 set source [open $misses_file]
@@ -99,29 +99,32 @@ note "slew misses before: [llength $slew_nets] nets; by cause [dict get $causes 
 remove_fillers
 global_route -start_incremental
 
-set unfixed {}
 foreach item $slew_nets {
   lassign $item name corner slew limit cause driver master fix
   if {[$block findNet $name] eq "NULL"} {
     flow_fail "$misses_file names net $name, which the base does not hold"
   }
-  if {[lindex $fix 0] ne "resize"} {
-    lappend unfixed $name
-    continue
-  }
   set inst [$block findInst $driver]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
     flow_fail "$misses_file gives $driver as a $master, which the base does not hold"
   }
-  set target [[ord::get_db] findMaster [lindex $fix 1]]
-  if {$target eq "NULL" || ![$inst swapMaster $target]} {
-    flow_fail "$driver could not be resized to [lindex $fix 1]"
+  lassign $fix kind cell
+  if {$kind eq "resize"} {
+    set target [[ord::get_db] findMaster $cell]
+    if {$target eq "NULL" || ![$inst swapMaster $target]} {
+      flow_fail "$driver could not be resized to $cell"
+    }
+    note [format "resized %s %s -> %s on %s (%s, %.2f ns, %.2f ns expected)" \
+      $driver $master $cell $name $cause $slew [lindex $fix 2]]
+  } elseif {$kind eq "buffer"} {
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell $cell -net [get_nets $name] \
+      -location [list [from_dbu $x] [from_dbu $y]] -buffer_name eco_slew -net_name eco_slew]
+    note [format "buffered %s after %s (%s) with %s (%s, %.2f ns)" \
+      $name $driver $master [get_full_name $buffer] $cause $slew]
+  } else {
+    flow_fail "$misses_file gives $name no fix that this script knows ($fix)"
   }
-  note [format "resized %s %s -> %s on %s (%s, %.2f ns, %.2f ns expected)" \
-    $driver $master [lindex $fix 1] $name $cause $slew [lindex $fix 2]]
-}
-if {[llength $unfixed]} {
-  flow_fail "slew misses that no driver size mends: [join $unfixed {, }]"
 }
 
 # hold at the second stepping's uncertainty, at the fast corner

@@ -67,6 +67,12 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   flow_fail "no annotation figures after reading $spef_file"
 }
 
+# The sign-off's extraction reads some slews 8% over this one's (the scan
+# enable branch to the clock gates: 1.03 against 0.95 ns), so a net counts
+# as a miss once it passes the limit less the margin.
+set slew_target [expr {(1.0 - $slew_margin_pct / 100.0) * $slew_limit}]
+set_max_transition $slew_target [current_design]
+
 # slew misses by net, with the cause
 # The scan enable and reset trees, nets into an SRAM and nets longer than a
 # channel is wide are told apart from the rest, which are weak drivers.
@@ -127,10 +133,10 @@ foreach corner $corners {
 }
 
 # The smallest stronger cell of the driver's family that brings every pin
-# of the net under the limit at both corners, with a margin. A register is
-# frozen and can't be resized: its nets, and those that no size mends, are
-# marked for a buffer.
-set slew_target [expr {(1.0 - $slew_margin_pct / 100.0) * $slew_limit}]
+# of the net under the limit less the margin at both corners. A register is
+# frozen and can't be resized: its nets, and those that no size mends, get
+# a buffer beside the driver, which then drives only that buffer.
+set slew_buffer sg13g2_buf_4
 
 proc is_dont_use {name} {
   foreach pattern $::dont_use {
@@ -182,7 +188,7 @@ proc max_slew_on_net {sta_net} {
 
 set fixes [dict create]
 dict for {name item} $misses {
-  set fix buffer
+  set fix [list buffer $::slew_buffer]
   set driver ""
   foreach pin [net_pins $sta_nets($name)] {
     if {[$pin is_driver]} {
