@@ -11,9 +11,28 @@ prase_che,hold_slack_ns,0.046064
 prase_che,latency_ratio,0.91236
 prase_che,max_delays_ns,156.666
 prase_che,period_ns,8.333
-prase_che,power_mw,50.595
+prase_che,power_mw,54.494
 prase_che,setup_slack_ns,0.944513
 prase_che,synth_cells,43520
 prase_che,throughput_ratio,0.974714
 prase_che,timed_endpoints,40440
 prase_che,wire_length_um,2.77767e+06
+prase_che_eco,bench_lanes,2
+prase_che_eco,bench_latency_cycles,7839
+prase_che_eco,bench_window_cycles,8866
+prase_che_eco,cell_area_um2,845986
+prase_che_eco,core_area_um2,3.11035e+06
+prase_che_eco,die_area_um2,3.25712e+06
+prase_che_eco,eco_cells_changed,38
+prase_che_eco,excepted_endpoints,13094
+prase_che_eco,exceptions,9
+prase_che_eco,hold_slack_ns,0.070479
+prase_che_eco,latency_ratio,0.91236
+prase_che_eco,max_delays_ns,156.666
+prase_che_eco,period_ns,8.333
+prase_che_eco,power_mw,54.4968
+prase_che_eco,setup_slack_ns,1.11033
+prase_che_eco,synth_cells,43520
+prase_che_eco,throughput_ratio,0.974714
+prase_che_eco,timed_endpoints,40440
+prase_che_eco,wire_length_um,2.73008e+06
