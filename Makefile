@@ -53,8 +53,12 @@ check-cases: xcheck-cases scan-cases layout-cases eco-frozen-cases eco-misses-ca
 
 # the same on the second stepping, with its equivalence to the RTL and the
 # check that the ECO kept every SRAM, register and clock cell in place
+# The ECO netlist is proved against the RTL, and register by register
+# against the synthesized netlist, which is proved against the RTL.
 eco-checks: eco-gds
 	$(MAKE) equiv NETLIST=$(ECO_NETLIST) EQUIV_NAME=eco
+	$(MAKE) equiv
+	$(MAKE) equiv-paired NETLIST=$(ECO_NETLIST) EQUIV_NAME=eco
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST) SCAN_NAME=eco
 	$(MAKE) layout-figures FIGURES_DEF=$(ECO_DEF) FIGURES_SPEF=$(ECO_DIR)/final/prase_che.spef FIGURES_NAME=eco
 	$(MAKE) eco-frozen

@@ -59,7 +59,7 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 STAGE_ENV = RESULTS=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
-.PHONY: floorplan place clock route gds handoff eco eco-gds eco-handoff check-floorplan layout-images \
+.PHONY: floorplan place clock route gds handoff eco eco-gds eco-handoff check-floorplan layout-images routed-image \
   floorplan-cases FORCE
 
 floorplan: $(FLOORPLAN_DB)
@@ -244,6 +244,18 @@ power-sources: $(POWER_SOURCES_BUILT)
 $(POWER_SOURCES_BUILT): $(FINAL_DB) flow/power_sources.py
 	mkdir -p $(@D)
 	$(PYTHON) flow/power_sources.py --def $(FINAL_DEF) $(CHIP_GRID) --out $@
+
+# picture of the routed layout, with a note of the run that made it
+routed-image: $(FINAL_DB)
+	mkdir -p $(LAYOUT_IMAGES)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) IMAGE=$(LAYOUT_IMAGES)/prase_che_routed.png \
+	  $(OPENROAD) -no_splash -threads $(THREADS) flow/routed_image.tcl > $(LAYOUT_DIR)/final/image.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/final/image.log; exit 1; }
+	convert $(LAYOUT_IMAGES)/prase_che_routed.png -resize 900x -colors 64 $(LAYOUT_IMAGES)/prase_che_routed.png
+	{ echo "prase_che_routed.png: made by flow/routed_image.tcl, then cut to 900 pixels"; \
+	  echo "wide and 64 colours with ImageMagick, from the routed DEF of the route"; \
+	  echo "stage, whose inputs were:"; \
+	  grep -E '^[0-9a-f]{64} ' $(LAYOUT_DIR)/route/key; } > $(LAYOUT_IMAGES)/prase_che_routed_run.txt
 
 FORCE:
 

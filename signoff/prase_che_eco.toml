@@ -28,7 +28,8 @@ figure = "eco_cells_changed"
 value = "cells_added + cells_resized"
 max = 1000
 
-# at most 3% of the base's 50,810 placed cells moved by legalization
+# at most 3% of the base's placed cells moved by legalization: 50,983 in the
+# base's sign-off run r09 (placed_cells), so 1,529
 [[goal]]
 figure = "cells_moved"
-max = 1524
+max = 1529
