@@ -2,14 +2,15 @@
 """Scan chains of a flat netlist: trace them, or break a copy by a pattern.
 
 trace: follow each chain from scan_in[i] through the registers' SCD pins,
-across buffers and delay cells, to scan_out[i], and write the lengths as
+across buffers, delay cells and inverters, to scan_out[i], and write the lengths as
 plusargs for the shift bench, with the count of scan registers. Anything that does not fit (a chain that ends
 elsewhere, a register on no chain or on two) is listed and fails the trace,
 unless --lenient, which still writes the lengths that were followed.
 
-break: write a copy of the netlist with one SCD pin cut or two swapped, the
-registers being named by chain and position in a pattern file:
+break: write a copy of the netlist with one SCD pin cut, inverted or two
+swapped, the registers being named by chain and position in a pattern file:
     cut CHAIN POSITION
+    invert CHAIN POSITION
     swap CHAIN POSITION CHAIN POSITION
 """
 
@@ -21,6 +22,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
 PASS_CELLS = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
+INVERTERS = re.compile(r"^sg13g2_inv_\w*$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 
 
@@ -53,23 +55,26 @@ def is_register(instances, name):
 
 
 def successors(instances, loads, aliases, net):
-    """SCD pins and nets reached from a net through buffers and delay cells."""
+    """SCD pins and nets reached from a net through buffers, delay cells and
+    inverters, each with the number of inversions on the way, modulo 2."""
     registers, ports = [], []
     seen = set()
-    frontier = [net]
+    frontier = [(net, 0)]
     while frontier:
-        current = frontier.pop()
-        if current in seen:
+        current, inverted = frontier.pop()
+        if (current, inverted) in seen:
             continue
-        seen.add(current)
-        ports.append(current)
-        ports.extend(aliases.get(current, []))
+        seen.add((current, inverted))
+        for port in [current] + aliases.get(current, []):
+            ports.append((port, inverted))
         for name, pin in loads.get(current, []):
             master, pins = instances[name][0], instances[name][1]
             if pin == "SCD":
-                registers.append(name)
+                registers.append((name, inverted))
             elif pin == "A" and PASS_CELLS.match(master) and pins.get("X"):
-                frontier.append(pins["X"])
+                frontier.append((pins["X"], inverted))
+            elif pin == "A" and INVERTERS.match(master) and pins.get("Y"):
+                frontier.append((pins["Y"], 1 - inverted))
     return registers, ports
 
 
@@ -83,11 +88,14 @@ def trace(instances, loads, aliases, count, in_port, out_port):
         while True:
             registers, ports = successors(instances, loads, aliases, net)
             if len(registers) > 1:
-                problems.append(f"chain {index}: {net} feeds {len(registers)} SCD pins ({', '.join(registers[:4])})")
+                names = ", ".join(name for name, _ in registers[:4])
+                problems.append(f"chain {index}: {net} feeds {len(registers)} SCD pins ({names})")
             if not registers:
                 end = ports
                 break
-            register = registers[0]
+            register, inverted = registers[0]
+            if inverted:
+                problems.append(f"chain {index}: {net} reaches {register} through an odd number of inverters")
             if register in owner:
                 problems.append(f"chain {index}: {register} is already on chain {owner[register]}")
                 break
@@ -98,8 +106,10 @@ def trace(instances, loads, aliases, count, in_port, out_port):
                 problems.append(f"chain {index}: {register} has no Q net")
                 break
         wanted = f"{out_port}[{index}]"
-        if end is not None and wanted not in end:
-            reached = [port for port in end if port.startswith(out_port + "[")]
+        if end is not None and (wanted, 1) in end and (wanted, 0) not in end:
+            problems.append(f"chain {index}: reaches {wanted} through an odd number of inverters")
+        elif end is not None and (wanted, 0) not in end:
+            reached = [port for port, _ in end if port.startswith(out_port + "[")]
             where = ", ".join(reached) if reached else "no port"
             last = chain[-1] if chain else in_port
             problems.append(f"chain {index}: ends after {last} at {where}, not {wanted}")
@@ -133,6 +143,7 @@ def command_break(args):
     text, instances, loads, aliases = read_netlist(args.netlist)
     chains, _ = trace(instances, loads, aliases, args.chains, args.in_port, args.out_port)
     edits = {}
+    inverters = []
     for line in open(args.pattern):
         words = line.split("#", 1)[0].split()
         if not words:
@@ -141,6 +152,11 @@ def command_break(args):
         targets = [chains[numbers[i]][numbers[i + 1]] for i in range(0, len(numbers), 2)]
         if words[0] == "cut" and len(targets) == 1:
             edits[targets[0]] = ""
+        elif words[0] == "invert" and len(targets) == 1:
+            source = instances[targets[0]][1]["SCD"]
+            edits[targets[0]] = "scan_case_inverted"
+            inverters.append(f" sg13g2_inv_1 scan_case_inverter (.A({source}{' ' if source.startswith(chr(92)) else ''}),"
+                             f" .Y(scan_case_inverted));\n")
         elif words[0] == "swap" and len(targets) == 2:
             first, second = targets
             edits[first] = instances[second][1]["SCD"]
@@ -163,8 +179,14 @@ def command_break(args):
         pieces.append(new_body)
         position = end
     pieces.append(text[position:])
+    result = "".join(pieces)
+    if inverters:
+        header = re.search(r"module\s+\w+\s*\(.*?\);", result, re.S)
+        end = result.rindex("endmodule")
+        result = (result[:header.end()] + "\n wire scan_case_inverted;" + result[header.end():end]
+                  + "".join(inverters) + result[end:])
     with open(args.out, "w") as out:
-        out.write("".join(pieces))
+        out.write(result)
     return 0
 
 
