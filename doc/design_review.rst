@@ -36,7 +36,8 @@ that covers the case and its state now.
      - First placement (r03): lane channel 45.2%, estimate channel 33.9%,
        worst 40 um bin 62.8%. The floorplan check holds every bin to 70%.
        Both channels are over the plan's 40% and 30%, because the block is
-       larger than planned.
+       larger than planned. The ECO of the second stepping placed its 32
+       new cells and 6 resized ones with no other cell moved (r10, r11).
    * - R3
      - The plan counted 52% over the core less the macros, which the tools
        read as 74%.

@@ -88,3 +88,32 @@ Layout figures are at the slow corner unless the record says otherwise.
      - 0
      - 844,230
      - ``r06-second-signoff.rst``
+   * - r09
+     - base closure: routed clock figures, skew bound, feed points, whole
+       DRC deck, whole sign-off run
+     - +1.110
+     - 0
+     - +0.041
+     - 0
+     - 0 (main and extra rules)
+     - 845,799
+     - ``r09-base-closure.rst``
+   * - r10
+     - second stepping by ECO, sign-off of ``prase_che_eco``
+     - +1.110
+     - 0
+     - +0.070 (60 ps)
+     - 0
+     - 0 (main and extra rules)
+     - 845,986
+     - ``r10-second-stepping.rst``
+   * - r11
+     - release 1.0: ``make signoff`` from a clean checkout, SIGNOFF PASS on
+       both steppings
+     - +1.110 (both)
+     - 0
+     - +0.041, +0.070 (60 ps)
+     - 0
+     - 0
+     - 845,799 and 846,000
+     - ``r11-release.rst``
