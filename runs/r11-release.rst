@@ -65,7 +65,16 @@ register, to the synthesized netlist, which is EQUIVALENT to the RTL.
 ``make eco-frozen``: no SRAM, register, clock cell or pin changed, 38 cells
 added or resized, none moved.
 
-``signoff run --release`` on each level: see the end of this record.
+``signoff run --release`` ran on each level, on the build of the first
+clean run (commit c709efe, whose sign-off inputs are those of 8b45c78),
+side by side with ``-j 2`` each::
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS prase_che: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS prase_che_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both reports say ``"release": true``. All figures of the two clean runs'
+sign-off reports are equal.
 
 Not in this run: the kit's extra DRC rules (``extra_rules = false``, as a
 release of this size runs them) and the density rules. Both final

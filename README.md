@@ -14,8 +14,9 @@ four of them.
 
 **Release 1.0** is commit 8b45c78. Both steppings are **signed off**: from
 a clean checkout with an empty build folder, `make signoff` built both to
-GDS and the sign-off command printed SIGNOFF PASS on each (run r11), and
-`signoff run --release` passed on each. The base stepping is the block as
+GDS and the sign-off command printed SIGNOFF PASS on each, with the
+project's own checks passing (run r11), and `signoff run --release` printed
+SIGNOFF PASS on each. The base stepping is the block as
 the flow builds it from the frozen RTL. The second stepping is a scripted
 hold and transition ECO on the routed base, with a hold uncertainty of
 60 ps and a maximum transition of 0.8 ns, and keeps the outline, pins,
@@ -54,7 +55,7 @@ corner (1.32 V, -40 C), both modes.
 | layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | the same | r11 |
 | static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | r11 |
 | power, sustained workload | | 54.5 mW | 54.5 mW | r11 |
-| clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | r09, `make checks` |
+| clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | r11, `make checks` |
 | DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | r09 to r11 |
 | size | planned size corrected to the trial synthesis | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | r02, r11 |
 
