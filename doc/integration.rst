@@ -529,6 +529,9 @@ so has each mode's SDC. The GDS of the stepping is copied in last, and
 
 The model sessions name no mode, so the constraints take their default and
 both models are of the ``func`` mode. ``shift`` has its SDC but no model.
+The models' ``area`` (2,954,500 um2 in release 1.0) is the sum of the
+block's cells, fill and SRAMs, not the die's 3,257,121 um2, so the chip
+takes the block's size from the abstract.
 
 The models are written from an SDC without ``set_driving_cell`` lines,
 because the model would count the driver of the clock port into each arc.

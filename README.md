@@ -89,6 +89,8 @@ Open:
   and 0.88 for its corners.
 - Three lanes run at the two-lane rate (`make bench-lanes3` fails the
   three-lane limits); five and six lanes are not built.
+- The fast corner takes the cells at -40 C and the SRAMs at -55 C, the
+  kit's only fast SRAM view.
 - The `hclk` tree's root stays at its registers' centre, east of the spine's
   north segment, not beside the pin; the specification gives the figures.
   The alternative was not built.
