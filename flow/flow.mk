@@ -42,9 +42,18 @@ FINAL_GDS = $(LAYOUT_DIR)/final/$(DESIGN_TOP).gds
 HANDOFF_DIR = $(LAYOUT_DIR)/handoff
 
 # second stepping: an ECO on the routed base, in a folder of its own
+# A grade with an ECO script of its own takes that one instead.
+BLOCK_ECO = $(if $(filter-out $(FLOW_BASE),$(FLOW_BLOCK)),$(wildcard $(FLOW_BLOCK)/eco.tcl))
 ECO_DIR ?= $(LAYOUT_DIR)_eco
+ifeq ($(BLOCK_ECO),)
 ECO_SDC = $(LAYOUT_SDC) eco/prase_che_eco.sdc
 ECO_INPUTS = $(FLOW_BASE)/eco.tcl $(FLOW_BASE)/eco_misses.tcl eco/prase_che_eco.sdc
+ECO_HANDOFF_FILES = $(ECO_INPUTS)
+else
+ECO_SDC = $(LAYOUT_SDC)
+ECO_INPUTS = $(FLOW_BLOCK)/eco.tcl $(FLOW_BLOCK)/spare_eco.tcl
+ECO_HANDOFF_FILES = $(ECO_INPUTS) $(wildcard eco/$(DESIGN_TOP)_eco_*.patch) $(ECO_DIR)/eco/spares_used.txt
+endif
 ECO_DB = $(ECO_DIR)/final/$(DESIGN_TOP).odb
 ECO_DEF = $(ECO_DIR)/final/$(DESIGN_TOP).def
 ECO_NETLIST = $(ECO_DIR)/final/$(DESIGN_TOP).v
@@ -150,6 +159,7 @@ ECO_MISSES_LEFT = awk '$$1 == "slew" { print "slew miss left:", $$0; bad = 1 } \
 ECO_TIMER = LONG_NET_UM=300 SLEW_LIMIT=0.8 SLEW_MARGIN=10 SDC="$(ECO_SDC)" \
   $(OPENROAD) -no_splash -exit $(FLOW_BASE)/eco_misses.tcl
 
+ifeq ($(BLOCK_ECO),)
 $(ECO_DB): $(ECO_DIR)/eco/key $(FINAL_DB)
 	rm -f $@ $(ECO_DIR)/eco/misses_*.txt
 	LAYOUT_DEF=$(FINAL_DEF) SPEF=$(LAYOUT_DIR)/final/$(DESIGN_TOP).spef REPORT=$(ECO_DIR)/eco/misses_before.txt \
@@ -165,6 +175,19 @@ $(ECO_DB): $(ECO_DIR)/eco/key $(FINAL_DB)
 	  || { rm -f $@; tail -n 30 $(ECO_DIR)/eco/misses_after.log; exit 1; }
 	grep '^eco:' $(ECO_DIR)/eco/misses_after.log
 	$(ECO_MISSES_LEFT) $(ECO_DIR)/eco/misses_after.txt || { rm -f $@; exit 1; }
+
+else
+# A block with an ECO script of its own takes a functional change on its
+# spare cells, in metal alone: the script fails on any cell added, removed,
+# moved or resized, and on any timing, limit, routing or antenna miss.
+$(ECO_DB): $(ECO_DIR)/eco/key $(FINAL_DB)
+	rm -f $@
+	mkdir -p $(ECO_DIR)/eco
+	RESULTS=$(ECO_DIR) BASE_RESULTS=$(LAYOUT_DIR) SDC="$(ECO_SDC)" FLOW_SETTINGS=$(FLOW_SETTINGS) \
+	  $(PNR_RUN) $(FLOW_BLOCK)/eco.tcl > $(ECO_DIR)/eco/eco.log 2>&1 \
+	  || { rm -f $@; cat $(ECO_DIR)/eco/figures.txt; tail -n 30 $(ECO_DIR)/eco/eco.log; exit 1; }
+	cat $(ECO_DIR)/eco/figures.txt $(ECO_DIR)/eco/spares_used.txt
+endif
 
 # GDS and hand-off views of a stepping
 # $(call stepping_views,folder,key of its final database,SDC files,extra hand-off files)
@@ -213,7 +236,7 @@ $(1)/handoff/done: $(1)/handoff/key $(1)/final/$$(DESIGN_TOP).odb $(1)/final/$$(
 endef
 
 $(eval $(call stepping_views,$(LAYOUT_DIR),$(LAYOUT_DIR)/route/key,$(LAYOUT_SDC),))
-$(eval $(call stepping_views,$(ECO_DIR),$(ECO_DIR)/eco/key,$(ECO_SDC),$(ECO_INPUTS)))
+$(eval $(call stepping_views,$(ECO_DIR),$(ECO_DIR)/eco/key,$(ECO_SDC),$(ECO_HANDOFF_FILES)))
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DB)
@@ -276,3 +299,21 @@ floorplan-cases:
 	bash flow/floorplan_cases.sh checks $(FLOORPLAN_CASES) $(LAYOUT_DIR)/cases/checks
 	bash flow/floorplan_cases.sh stages $(FLOORPLAN_CASES) $(LAYOUT_DIR)/cases/stages \
 	  LAYOUT_NETLIST=$(LAYOUT_NETLIST)
+
+# spare gates within reach of each unit's registers
+SPARE_CASES = tests/cases/spares
+
+.PHONY: spare-reach spare-reach-cases
+
+spare-reach: $(FINAL_DB) flow/spare_reach.py
+	$(PYTHON) flow/spare_reach.py --def $(FINAL_DEF) > $(LAYOUT_DIR)/final/spare_reach.txt; \
+	  status=$$?; cat $(LAYOUT_DIR)/final/spare_reach.txt; exit $$status
+
+# far.def and few.def must be refused, near.def must pass
+spare-reach-cases: flow/spare_reach.py
+	@status=0; for name in far few near; do \
+	  $(PYTHON) flow/spare_reach.py --def $(SPARE_CASES)/$$name.def > /dev/null 2>&1; result=$$?; \
+	  if [ $$name = near ]; then expected=0; else expected=1; fi; \
+	  if [ $$result -eq $$expected ]; then echo "$$name: exit $$result as expected"; \
+	  else echo "$$name: exit $$result, expected $$expected"; status=1; fi; \
+	done; exit $$status

@@ -2,7 +2,7 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/block.tcl
-foreach part {common design checks scan} {
+foreach part {common design checks scan spares} {
   source $flow_dir/lib/$part.tcl
 }
 set results [flow_setting RESULTS]
@@ -23,6 +23,15 @@ set_dont_use $dont_use
 # power grid
 source [block_file grid.tcl]
 check_supply_pins
+
+# spare cells, fixed before the placer packs the logic round them
+if {[llength $spare_island]} {
+  file mkdir [file join $results place]
+  place_spare_cells $spare_island $spare_pitch $spare_offset $spare_spine_islands \
+    $spare_tie_low $spare_tie_fanout \
+    [file join $results place spares.rpt]
+  global_connect
+}
 
 # global placement
 # The scan enable is left to its own tree below, so the placer's repairs

@@ -167,6 +167,9 @@ set slew_margin 20
 # test pins let go for the limit repairs, none in this block
 set repair_free_pins {}
 
+# spare cells, none in this block
+set spare_island {}
+
 # routing
 # Metal2 is crowded by pin access, so the global router leaves it and Metal3
 # more room than the upper layers. At 0.65 on Metal2 one gcell edge stayed

@@ -23,6 +23,35 @@ set macro_clock_reach 150.0
 # The limit repairs therefore run with the test pins free.
 set repair_free_pins {scan_en test_mode}
 
+# routing
+# With the spare islands in place, the global route after antenna repair
+# left one Metal4 gcell edge at 18 wires against 17, beside bank 2's halo
+# where the spine meets the middle row. Metal4 is 22% used over the core,
+# so the router keeps less of it back, and detailed routing fills that
+# edge with no violation.
+set route_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.10 Metal5 0.15}
+
+# spare cells
+# Every island holds the same gates. Islands stand on a grid of this pitch
+# over the rows, and this far inside the core from the pins of the writer,
+# the output stage and the control unit. The specification derives the
+# mix, the pitch and the share of the cell area.
+set spare_island {
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+  sg13g2_and2_1 sg13g2_or2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1
+  sg13g2_buf_1 sg13g2_buf_4 sg13g2_tiehi
+  sg13g2_tielo sg13g2_tielo sg13g2_tielo sg13g2_tielo
+}
+set spare_pitch 220.0
+# The spine holds the control unit, the AHB slave, the sequencer and the
+# crossings, whose registers are few and close together, so each grid point
+# there gets this many islands. With one, the first layout left the AHB
+# slave's registers 30 spare gates within 100 um.
+set spare_spine_islands 2
+set spare_offset 60.0
+set spare_tie_low sg13g2_tielo
+set spare_tie_fanout 8
+
 # settings of a trial or a test case, over these
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
