@@ -21,11 +21,13 @@ include flow/flow.mk
 include flow/global_route.mk
 include flow/checks/checks.mk
 include flow/checks/eco.mk
+include eco/stepping.mk
 
 .DEFAULT_GOAL := all
 
 .PHONY: all ci check-function check-flow check-grade early signoff release checks grade-checks eco-checks \
-  check-cases level-inputs
+  check-cases level-inputs levels l4-eco-synth l4-eco-checks $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
+  $(addprefix release-,$(SIGNOFF_LEVELS))
 
 all: place
 
@@ -66,7 +68,8 @@ checks: gds
 grade-checks: checks
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
 
-check-cases: xcheck-cases scan-cases layout-cases eco-frozen-cases eco-misses-cases channel-demand-cases equiv-rtl-cases
+check-cases: xcheck-cases scan-cases layout-cases eco-frozen-cases eco-misses-cases channel-demand-cases equiv-rtl-cases \
+  spare-reach-cases
 
 # the same on the second stepping, with its equivalence to the RTL and the
 # check that the ECO kept every SRAM, register and clock cell in place
@@ -81,21 +84,31 @@ eco-checks: eco-gds
 	$(MAKE) layout-figures FIGURES_DEF=$(ECO_DEF) FIGURES_SPEF=$(ECO_DIR)/final/prase_che.spef FIGURES_NAME=eco
 	$(MAKE) eco-frozen
 
-# both steppings and the four-lane grade from the RTL to GDS and their
-# hand-off views, then every check of the sign-off command on each, and the
-# project's own checks
+# both steppings and the four-lane grade with its second stepping, from the
+# RTL to GDS with their hand-off views, then every check of the sign-off
+# command on each, and the project's own checks. The four sign-off runs
+# read only what the levels target built, so make -j2 signoff runs them two
+# at a time.
 LEVEL_INPUTS = gds handoff $(POWER_SOURCES_BUILT)
 SIGNOFF_INPUTS = $(LEVEL_INPUTS) eco-gds eco-handoff
+SIGNOFF_LEVELS = prase_che prase_che_eco prase_che_l4 prase_che_l4_eco
 
 level-inputs: $(LEVEL_INPUTS)
 
-signoff: $(SIGNOFF_INPUTS)
+levels: $(SIGNOFF_INPUTS)
 	$(MAKE) l4-level-inputs
-	$(SIGNOFF) run $(CONFIG)
-	$(SIGNOFF) run $(ECO_CONFIG)
-	$(SIGNOFF) run $(L4_CONFIG)
+	$(MAKE) l4-eco-synth
+	$(MAKE) l4-eco-gds l4-eco-handoff
+
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: levels
+	$(SIGNOFF) run signoff/$*.toml
+
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) checks eco-checks
 	$(MAKE) l4-grade-checks
+	$(MAKE) l4-spare-reach
+	$(MAKE) l4-eco-checks
+	$(MAKE) stepping-bench bench-l4-eco-locked
 
 # The four-lane grade runs the same targets with its own top, design file,
 # settings and build folder: make l4-TARGET, such as make l4-place. Its pins
@@ -109,9 +122,33 @@ L4_VARS = DESIGN_TOP=prase_che_l4 DESIGN_JSON=designs/prase_che_l4.json LANE_PAR
 l4-%: $(FLOORPLAN_DB)
 	$(MAKE) $* $(L4_VARS)
 
+# The grade's second stepping: the patched RTL's synthesis and the checks on
+# the ECO netlist, in the stepping's own build folder. Its layout is the
+# grade's ECO stage (make l4-eco, l4-eco-gds, l4-eco-handoff).
+L4_ECO_DIR = build/prase_che_l4_eco
+L4_ECO_VARS = DESIGN_TOP=prase_che_l4 DESIGN_JSON=designs/prase_che_l4_eco.json LANE_PARAMETER= LANES=4 \
+  BUILD_DIR=$(L4_ECO_DIR) CONFIG=$(L4_ECO_CONFIG) FLOW_BLOCK=flow/prase_che_l4 \
+  LAYOUT_SDC="constraints/prase_che.sdc constraints/prase_che_l4.sdc"
+L4_ECO_CONFIG = signoff/prase_che_l4_eco.toml
+L4_ECO_NETLIST = $(L4_ECO_DIR)/final/prase_che_l4.v
+
+l4-eco-synth: stepping-inputs
+	$(MAKE) synth $(L4_ECO_VARS)
+
+l4-eco-checks: l4-eco-synth
+	$(MAKE) l4-eco-gds
+	$(MAKE) equiv $(L4_ECO_VARS) NETLIST=$(L4_ECO_NETLIST) EQUIV_NAME=eco
+	$(MAKE) equiv-rtl $(L4_ECO_VARS) NETLIST=$(L4_ECO_DIR)/synth/prase_che_l4.v EQUIV_NAME=synth
+	$(MAKE) equiv-paired $(L4_ECO_VARS) NETLIST=$(L4_ECO_NETLIST) EQUIV_NAME=eco
+	$(MAKE) equiv-rtl $(L4_ECO_VARS) NETLIST=$(L4_ECO_NETLIST) EQUIV_NAME=eco \
+	  || { grep -q 'INCONCLUSIVE (exit 2): unmatched-registers' $(L4_ECO_DIR)/equiv/eco_rtl/equiv.log \
+	  && echo "listed miss: the ECO netlist against the patched RTL register by register is undecided (unmatched registers)"; }
+	$(MAKE) scan-shift $(L4_ECO_VARS) SCAN_NETLIST=$(L4_ECO_NETLIST) SCAN_NAME=eco
+	$(MAKE) layout-figures $(L4_ECO_VARS) FIGURES_DEF=$(L4_ECO_DIR)/final/prase_che_l4.def \
+	  FIGURES_SPEF=$(L4_ECO_DIR)/final/prase_che_l4.spef FIGURES_NAME=eco
+
 # the release bars on every level
-release: $(SIGNOFF_INPUTS)
-	$(MAKE) l4-level-inputs
-	$(SIGNOFF) run $(CONFIG) --release --out $(BUILD_DIR)/../signoff/release_prase_che
-	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(BUILD_DIR)/../signoff/release_prase_che_eco
-	$(SIGNOFF) run $(L4_CONFIG) --release --out $(BUILD_DIR)/../signoff/release_prase_che_l4
+$(addprefix release-,$(SIGNOFF_LEVELS)): release-%: levels
+	$(SIGNOFF) run signoff/$*.toml --release --out $(BUILD_DIR)/../signoff/release_$*
+
+release: $(addprefix release-,$(SIGNOFF_LEVELS))

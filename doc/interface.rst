@@ -374,3 +374,39 @@ beats, and then waits for a new descriptor.
 
 In ``test_mode`` the reset synchronizers pass their reset input straight
 through.
+
+Second stepping of the four-lane grade
+--------------------------------------
+
+The four-lane grade has a second stepping, ``prase_che_l4_eco``, made by a
+metal-only change on spare cells. Its ports, timing and numerics are those
+of the first stepping except in three points.
+
+* A pilot element's LLR pair leaves as (0, 0), which the decoder takes as an
+  erasure. Data elements keep their LLRs, and ``out_offset``, ``out_rate``
+  and ``out_snr`` are unchanged. The pilot's stored posterior becomes 0 as
+  well, but no M pass reads it, because a pilot slot always takes the
+  reference (127, 0). So the second stepping's cases differ from the first
+  stepping's only in the pilot pairs, and every window result is the same.
+* The drop count in ``ERRINFO`` [23:16] stops at 255 instead of wrapping to
+  0. The tag and cause fields still follow every drop, and a fabric reset
+  clears the count as before.
+* A read-only ``REVISION`` register at 0x01C reads 1.
+
+Software tells the steppings apart by a read of 0x01C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Read of 0x01C
+     - Write to 0x01C
+   * - first (and the two-lane block)
+     - two-cycle ERROR response
+     - two-cycle ERROR response, no effect
+   * - second
+     - OKAY, 0x00000001
+     - OKAY, ignored
+
+From 0x020 up, and at any address that is not a multiple of 4, both
+steppings answer with the ERROR response.
