@@ -22,6 +22,7 @@ include flow/global_route.mk
 include flow/checks/checks.mk
 include flow/checks/eco.mk
 include eco/stepping.mk
+include flow/breakdown.mk
 
 .DEFAULT_GOAL := all
 
@@ -47,11 +48,12 @@ check-flow: place
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF)
 
-# the four-lane grade's testbench through the sign-off command, and its
-# synthesis count by unit
+# the four-lane grade's testbench through the sign-off command, its
+# synthesis count by unit, and the stepping testbench on both steppings' RTL
 check-grade:
 	$(SIGNOFF) run $(L4_CONFIG) --only lock,design,bench
 	$(MAKE) l4-cells-by-unit
+	$(MAKE) stepping-bench
 
 # the project's own checks on the routed design: no unknown control output
 # after reset, a shift through every chain, hold-buffer share, utilization,
@@ -69,7 +71,7 @@ grade-checks: checks
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
 
 check-cases: xcheck-cases scan-cases layout-cases eco-frozen-cases eco-misses-cases channel-demand-cases equiv-rtl-cases \
-  spare-reach-cases
+  spare-reach-cases unit-breakdown-cases stepping-cases-diff-cases stepping-bench-cases
 
 # the same on the second stepping, with its equivalence to the RTL and the
 # check that the ECO kept every SRAM, register and clock cell in place

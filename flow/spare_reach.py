@@ -75,11 +75,13 @@ def main():
     args = parser.parse_args()
 
     cells, connections = read_def(args.def_path)
-    spares = [(x, y) for name, (master, x, y) in cells.items()
+    spares = [(x, y, master) for name, (master, x, y) in cells.items()
               if name.startswith(args.spare_prefix) and master not in args.not_gates.split(",")]
     if not spares:
         fail("no spare gates in the layout")
-    spare_xy = np.array(spares)
+    spare_xy = np.array([(x, y) for x, y, _ in spares])
+    logic = np.array([not (master.startswith("sg13g2_buf") or master.startswith("sg13g2_tie"))
+                      for _, _, master in spares])
 
     registers = defaultdict(list)
     is_register = {}
@@ -111,19 +113,24 @@ def main():
         master, x, y = cells[name]
         registers["SRAM capture"].append((x, y))
 
-    print(f"{'unit':24s} {'registers':>9s} {'spares':>7s} {'farthest':>9s}")
+    print(f"{'unit':24s} {'registers':>9s} {'spares':>7s} {'logic':>6s} {'near':>6s} {'farthest':>9s}")
     short = []
     for unit in sorted(registers):
         points = np.array(registers[unit])
         distance = (np.abs(points[:, None, 0] - spare_xy[None, :, 0])
                     + np.abs(points[:, None, 1] - spare_xy[None, :, 1]))
-        within = int(np.count_nonzero((distance <= args.reach).any(axis=0)))
+        reached = (distance <= args.reach).any(axis=0)
+        within = int(np.count_nonzero(reached))
+        within_logic = int(np.count_nonzero(reached & logic))
+        near = float(np.mean((distance <= args.reach).any(axis=1)))
         farthest = float(distance.min(axis=1).max())
-        print(f"{unit:24s} {len(points):9d} {within:7d} {farthest:8.1f}u")
+        print(f"{unit:24s} {len(points):9d} {within:7d} {within_logic:6d} {100 * near:5.0f}% {farthest:8.1f}u")
         if within < args.need:
             short.append(unit)
-    print(f"spare gates {len(spares)}; reach {args.reach:g} um Manhattan from any register of the unit; "
-          f"'farthest' is the worst register's distance to its nearest spare gate")
+    print(f"spare gates {len(spares)}; 'spares': gates within {args.reach:g} um (Manhattan) of any register "
+          f"of the unit, 'logic' the same without buffers and tie cells, 'near' the share of the unit's "
+          f"registers with a spare gate within {args.reach:g} um, 'farthest' the worst register's distance "
+          f"to its nearest spare gate")
     if short:
         fail(f"under {args.need} spare gates within {args.reach:g} um of: {', '.join(short)}")
     print(f"every unit reaches {args.need} or more spare gates")

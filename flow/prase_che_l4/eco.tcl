@@ -84,8 +84,13 @@ set count_loads {}
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend count_loads [[find_inst "$slave/err_count\\\[$bit\\\]\$_DFFE_PN0P_"] findITerm D]
 }
-# The enable's complement is the NAND of report_valid and the cause decode.
+# The enable's complement is the NAND of report_valid and the cause decode,
+# found by its name in the frozen netlist and checked by its driver.
 set enable_inverted [find_net $slave/_0045_]
+set enable_driver [driver_inst $enable_inverted]
+if {$enable_driver eq "" || ![string match sg13g2_nand2_* [[$enable_driver getMaster] getName]]} {
+  flow_fail "$slave/_0045_ is not driven by a NAND2"
+}
 lassign [entry_pins $enable_inverted "$slave/err_count"] entries nets
 if {[llength $entries] < 2} {
   flow_fail "the drop enable reaches the count through [llength $entries] pins, not the expected two or more"
@@ -117,8 +122,9 @@ foreach item $entries {
 
 # REVISION at 0x01C reads 1
 # Word address 7 was the one word below 0x020 that the legal decode left
-# out, through the term that is low there (address bits 4 to 2 all high). That input of
-# the decode is tied high, and the read data's bit 0 takes address 7 as a 1.
+# out, through the term that is low there (address bits 4 to 2 all high),
+# which is found by its name in the frozen netlist. That input of the
+# decode is tied high, and the read data's bit 0 takes address 7 as a 1.
 set not_seven [find_net $slave/_0016_]
 set decode_pins {}
 foreach iterm [$not_seven getITerms] {
@@ -130,10 +136,13 @@ if {[llength $decode_pins] != 1} {
   flow_fail "$slave/_0016_ has [llength $decode_pins] loads, not the legal decode alone"
 }
 set decode_pin [lindex $decode_pins 0]
-set high [nearest_free_spare sg13g2_tiehi [inst_point [$decode_pin getInst]]]
+# A spare NAND2 whose inputs stay tied low gives the constant 1, so no
+# spare changes anything but its output's net.
+set high [nearest_free_spare sg13g2_nand2_1 [inst_point [$decode_pin getInst]]]
 $high setDoNotTouch 0
 set high_net [odb::dbNet_create $block eco_revision_high]
 [output_iterm $high] connect $high_net
+touch_net $high_net
 $high setDoNotTouch 1
 lappend ::spares_used [list revision_high $high [list [$decode_pin getInst]]]
 move_pin $decode_pin $high_net
@@ -227,10 +236,27 @@ report_to [file join $eco_dir eco_paths.rpt] {
   foreach item $::spares_used {
     set spare [lindex $item 1]
     set output "[$spare getName]/[[[output_iterm $spare] getMTerm] getName]"
-    report_checks -through [get_pins $output] -path_delay max -corner slow
-    report_checks -through [get_pins $output] -path_delay min -corner fast
+    report_checks -through [get_pins $output] -path_delay max -corner slow -fields {slew cap fanout}
+    report_checks -through [get_pins $output] -path_delay min -corner fast -fields {slew cap fanout}
   }
 }
+
+# worst transition and load count on every net that was routed again
+set touched_report [open [file join $eco_dir nets_touched.rpt] w]
+puts $touched_report [format "%-48s %6s %10s" net loads "slew ns"]
+dict for {name net} $::eco_touched {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+    foreach corner {slow fast} {
+      set slew [get_property -quiet $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  puts $touched_report [format "%-48s %6d %10.3f" $name [net_loads $net] $worst]
+}
+close $touched_report
 
 set limits [open [file join $results final limits.rpt]]
 set broken_limits [regexp -all {VIOLATED} [read $limits]]
