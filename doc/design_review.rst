@@ -7,7 +7,11 @@ S4. Each case below was worked through by hand against the plan's figures
 and the kit's LEF and Liberty data. The last column names the test or run
 that covers the case and its state now. Cases G1 onward are from a review
 of the four-lane grade's floorplan and clock plan, worked on its floorplan
-and first placement.
+and first placement. Cases E1 onward are from a review of the grade's
+spare-cell plan and second stepping, worked on its routed layout and the
+first ECO netlist of run r15. The final ECO differs from that one only in
+where REVISION's constant 1 comes from (E2); the gate-level simulations of
+E6 and E7 were not repeated on it, and its equivalence runs stand for it.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +266,187 @@ and first placement.
      - Floorplan check on the grade's placement: sides, and order and
        spacing against the two-lane floorplan (check ``pin_order``, r12).
        Passes.
+   * - E1
+     - Reach of the spares to the registers that a fix touches. The reach
+       check counts the spare gates within 100 um of any register of a
+       unit, so a unit that spans several grid cells passes while most of
+       its registers are far from every island. On the routed grade 22% (AHB
+       slave) to 77% (sample store wrapper) of a unit's registers, and 41% to
+       62% of each lane's, have no spare gate within 100 um, and the farthest
+       lie 170 to 303 um from one. The stepping met this at once. Lane 3's 16
+       ``decision_llr`` registers have no spare gate within 100 um (the
+       nearest is 166 um away, in island r2c8), so its NOR2 and inverter
+       drive 184 and 200 um of new wire, while lanes 0 to 2 each find a whole
+       island within 100 um. The weakest band is the lane channel's upper
+       part, between the r2 islands at y = 553 um and the middle macro row,
+       which has no island row. The specification's 155 um is half a grid
+       cell's diagonal. Reach is Manhattan, for which the figure is 220 um.
+     - minor
+     - Measure reach per register, as the share of a unit's registers with
+       a set number of spare logic gates within 100 um, and fail on that
+       share. An island row in the lane channel's upper band (about y =
+       690 um), or a closer pitch there, would bring lane 3's group and the
+       lanes' upper registers within reach. The specification should give
+       the Manhattan figure. This stepping needs no change, since its wires
+       meet timing (E3, E4).
+     - ECO run r15, ``spare_reach.txt`` of the routed grade (``make
+       l4-spare-reach`` passes) and ``spares_used.txt``. The shares per
+       register were counted again from the routed DEF with the check's own
+       distance rule. No check covers them.
+   * - E2
+     - Gates of the three changes against the islands near their
+       registers. The pilot change takes a NOR2 and an inverter in each lane
+       (the pass flag's existing inverted net is reused), 8 gates in four
+       islands. The drop count takes 4 NAND2, 3 NOR2, an AND2 and an
+       inverter from islands r4c6 and r4c6_1, and REVISION a constant 1 and
+       an AND2 (r5c6_1), so 19 of the 1,155 gates are used. The constant
+       first came from a spare tie-high 170 um from the decode gate; the
+       sign-off counted that cell, which had no connection before the ECO,
+       as an added cell, so the ECO now takes the 1 from a spare NAND2 whose
+       inputs stay tied low. The 30 spare gates within 100 um of
+       ``err_count`` hold only 4 NAND2, and the count used all of them. The
+       AHB slave's 60 gates in reach (four islands) include 8 buffers and 4
+       tie-high cells, so it reaches 48 logic gates, short of the 50-gate
+       aim, and only 8 NAND2 and 8 NOR2 among them.
+     - minor
+     - The reach check now prints the logic gates (without buffers and tie
+       cells) beside the gates, and the share of each unit's registers with
+       a spare in reach, and the specification's table gives both. It still
+       passes on all spare gates, so the AHB slave's 48 logic gates stand
+       as a listed weakness. A third island at the spine points beside the
+       AHB slave (r4c6, r5c6) would need a new layout and was not built.
+     - ECO run r15, ``spares_used.txt`` and ``spares.rpt``, counted again by
+       cell type from the routed DEF; ``make l4-spare-reach``. No check
+       holds the mix or the logic gates alone.
+   * - E3
+     - Pilot flag to the LLR registers. In each lane the path runs from the
+       stage-3 register ``sum_pilot`` through the spare NOR2 and inverter
+       and three or four existing cells to ``decision_llr``. At the slow
+       corner against the 8.333 ns ``core_clk`` it arrives at 4.330, 4.321,
+       4.399 and 4.797 ns in lanes 0 to 3, with 5.320, 5.305, 5.245 and
+       4.894 ns of setup slack. At the fast corner with 60 ps of hold
+       uncertainty the shortest path (the NOR2, in lanes 0 and 2 the
+       inverter, and one or two existing gates) keeps 0.493, 0.467, 0.505
+       and 0.505 ns of hold slack.
+       The worst setup path through the new gates starts at ``sum_pass_e``
+       instead (lane 3, 3.93 ns of slack).
+     - none found
+     - None needed.
+     - ECO run r15, ``eco_paths.rpt`` (worst paths through each spare) and
+       ``figures.txt`` (setup WNS 0.744 ns). The paths from ``sum_pilot``
+       were traced with the open-source timer on copies of the ECO netlist
+       and SPEF with the grade's two constraint files. Passes.
+   * - E4
+     - Wires of the ECO. The touched nets add at most 25 ps of wire delay at
+       the slow corner (lane 0's ``sum_pilot``, 705 um before and 868 um
+       after, since its register sits above bank 2), and no new net more
+       than 3 ps. The longest new net is ``eco_lane3_pass_data_n`` at
+       200 um, and lane 2's ``sum_pilot`` grows most, from 93 to 550 um.
+       Every path through a touched net keeps at least 0.209 ns of hold
+       slack at the fast corner (``err_count`` to a scan data pin). The
+       worst slew is 0.537 ns at ``spare_r2c8_11/A``, on lane 3's inverted
+       pass flag ``_02940_``, which one ``sg13g2_inv_1`` now drives over
+       436 um instead of 92 um (0.209 ns before). It is the layout's worst
+       slew after the ECO (0.52 ns before it) and keeps 0.26 ns to the
+       0.8 ns limit. Lane 2's ``sum_pilot`` goes from 0.108 to 0.518 ns.
+       Three nets now carry exactly the Liberty's fanout of 8 (``_02940_``
+       of lanes 0 and 2, ``net2400`` of lane 1).
+     - none found
+     - None needed for this stepping. A later ECO can add a load to the
+       three nets at fanout 8 only behind a buffer.
+     - ECO run r15, ``nets_rerouted.txt``, ``limits.rpt`` (no violator) and
+       both routed DEFs for the lengths. Slews, fanouts and wire delays from
+       the open-source timer on copies of both routed netlists and SPEFs.
+       Passes.
+   * - E5
+     - The run's own record can't show the margins of E4.
+       ``eco_paths.rpt`` is written without slew, capacitance or fanout
+       columns, and ``limits.rpt`` lists violators only, so it is empty. A
+       slew of 0.79 ns on an ECO net would leave the record exactly as it
+       is.
+     - minor
+     - Fixed: ``eco_paths.rpt`` is written with the slew, capacitance and
+       fanout fields, and ``nets_touched.rpt`` gives each touched net's
+       load count and worst slew.
+     - ECO run r15, ``eco_paths.rpt`` and ``nets_touched.rpt`` (worst
+       0.537 ns, on lane 3's ``_02940_``).
+   * - E6
+     - REVISION through the ECO netlist's gates. The legal decode
+       ``_0566_`` (``nand4``) had input A on ``_0016_``, the ``or3`` term
+       that is low only at word address 7. A now sits on the spare
+       constant 1 (first a tie-high, now a tied spare NAND2, see E2), so word 7
+       is legal, and ``_0016_`` instead gates the term
+       of ``_0846_/A2`` (``a21oi``) through the spare AND2, which makes
+       ``ahb_hrdata[0]`` 1 there. Simulated on the slave's 199 registers and
+       720 gates, a word read of 0x01C gives OKAY and 0x00000001, and a
+       write of 0xFFFFFFFF to it gives OKAY and changes no register (the
+       next read still gives 1). A read of 0x018 gives ERRINFO. 0x020, a
+       halfword or byte access to 0x01C, 0x01D, 0x03C, 0x11C and 0x81C give
+       the two-cycle ERROR, as the base netlist does for all of these but
+       the word read and write of 0x01C. At word 7 the other 31 read bits
+       are 0 for 256 random register states per size and direction, and
+       over all 4,096 addresses, eight sizes and both directions every slave
+       register's next value equals the base netlist's except at word 7. So
+       synthesis left no don't-care at address 7 for the ECO to expose.
+     - none found
+     - None needed.
+     - Gate-level simulation of the slave from both routed netlists
+       (read-only script). Equivalence logs of run r15: ``eco`` (replace
+       mode against the patched RTL) and ``eco_paired`` (register by
+       register against the stepping's synthesis) equivalent, with
+       ``synth_rtl`` (that synthesis against the patched RTL) equivalent.
+       The direct check ``eco_rtl`` is inconclusive (unmatched registers), a
+       listed miss of ``make l4-eco-checks``. Passes.
+   * - E7
+     - Drop count at 254, 255 and 256 through the ECO gates. The four NAND2,
+       two NOR2 and the AND2 form ``full`` from the eight count bits, the
+       spare NOR2 takes the enable's complement ``_0045_`` and ``full``
+       into ``_0611_/A``, and the spare inverter drives ``_0610_/B``. After
+       253 drops, a drop in the cycle of an ERRINFO read returns the old
+       word 0x00FD04FD (count 253) and leaves the count at 254. After the
+       255th drop ERRINFO reads 0x00FF03B2. A 256th drop in the cycle of a
+       read returns 0x00FF03B2 and leaves the count at 255 with the new tag
+       0xC3 and cause 4, and after 300 drops the word is 0x00FF043B, where
+       the base netlist reads 0x000004C3 and then a count of 44. Every count
+       from 0 to 255 with each of the eight causes and with the report
+       valid or not gives the held count (4,096 cases).
+     - none found
+     - None needed.
+     - Gate-level simulation of the slave from both routed netlists. The
+       stepping bench (``make stepping-bench``, 305 drops) on the RTL and
+       the equivalence logs of E6. Passes.
+   * - E8
+     - A pilot element's posterior is 0 on the second stepping. The
+       posterior store's read word goes only to the lanes' ``post`` inputs,
+       and a lane takes ``post`` only for a data slot after the first
+       iteration, because ``sample.pilot`` selects the reference (127, 0)
+       first. ``post_new`` goes only to the posterior store, and the output
+       stage takes ``llr``. So no M pass and no output reads it. The six
+       stepping cases differ from the locked ones in 2,956 pilot pairs alone
+       (24 pilot pairs of ``saturation`` were (0, 0) already) and in no
+       window result. In each lane of the ECO netlist the next value of
+       ``decision_llr`` is 0 when ``sum_pass_e`` and ``sum_pilot`` are both
+       set and the base netlist's otherwise, and no other lane register
+       changes (8,192 random states per lane).
+     - none found
+     - None needed.
+     - ``make stepping-cases-diff`` (run here, passes), the patched bench's
+       ten runs in run r15, and the comparison of the lanes in both routed
+       netlists. Passes.
+   * - E9
+     - Ties, dead gates and the islands' placement. Every input of the
+       1,136 unused spare gates is still on a tie-low net, and each of the
+       308 tie-low cells drives 1 to 8 inputs, so no tie net is left without
+       a load and no input floats. No output lost its last load in the ECO
+       (the same 1,575 outputs without load in both netlists, all from
+       synthesis). The 1,463 spare cells are fixed, overlap no other cell
+       and lie outside every macro's 20 um halo, where the rows are cut. The
+       layout has no placement blockage and the kit has no tap cell, and no
+       cell was added or moved, so the fill stays as placed. The constant of
+       REVISION drives a net that the timer doesn't time, as for any
+       constant.
+     - none found
+     - None needed.
+     - ECO run r15, ``eco.log`` (placement check, 424,942 supply pins
+       connected, no routing violation after the second iteration, no
+       antenna violation), both routed DEFs and netlists. Passes.

@@ -724,7 +724,8 @@ at most 4,496 cycles, against 9,096 and 8,592 for the two-lane block (the
 testbench measures 4,770 and 4,254, run r12). It is laid out from its own
 netlist with its own outline, and signed off in one pass at the second
 stepping's limits: 60 ps of hold uncertainty and a transition limit of
-0.8 ns. It has no ECO stepping. Its views carry the name ``prase_che_l4``
+0.8 ns. It has a second stepping by a metal-only ECO (section "Second
+stepping of the grade"). Its views carry the name ``prase_che_l4``
 (top cell, abstract, netlist and models), so it can't be mistaken for the
 two-lane macro, and ``make l4-handoff`` writes them into
 ``build/prase_che_l4/handoff`` by the same rules as above.
@@ -805,3 +806,44 @@ The row is 10,323.04 x 1,536.88 um. Stacked copies stand 1,800 um apart in
 y (10 periods). Nine periods, 1,620 um, would leave a gap of 83.12 um,
 short of the 83.3 um that two 20 um halos and the 43.3 um of north and
 south wires take.
+
+Second stepping of the grade
+----------------------------
+
+The grade's second stepping, ``prase_che_l4_eco``, changes three things in
+function (interface specification, section "Second stepping of the
+four-lane grade"):
+
+* a pilot element's LLR pair leaves as (0, 0), which the decoder takes as
+  an erasure, so it needs no pilot map of its own;
+* the drop count in ``ERRINFO`` [23:16] holds at 255;
+* a read-only ``REVISION`` register at 0x01C reads 1. On the first stepping
+  that address answers with ERROR, which is how software tells the two
+  apart.
+
+The change was made in metal alone on the grade's spare cells
+(specification, section "Spare cells"): 19 spare gates took the new logic,
+pins of existing gates moved to their outputs, and 62 nets were routed
+again. No cell was added, removed, moved or resized, and the fill, the
+taps and the clock tree are those of the first stepping. So the outline,
+every pin with its shape and layer, the TopMetal1 stripes and the feed
+points are the same, and the chip takes either stepping into the same
+floorplan, pin routing and supply grid.
+
+What the chip must do differently:
+
+* Replace the Liberty models, netlist, SPEF and GDS from
+  ``build/prase_che_l4_eco/handoff``, and run timing, LVS and DRC of the
+  chip again. The abstract is the same, and so are the SDC files, since
+  the stepping keeps the grade's limits.
+* Software reads 0x01C first and takes an ERROR response as the first
+  stepping. It must not rely on the drop count wrapping, and on the second
+  stepping a count of 255 means 255 or more.
+* The decoder takes a (0, 0) pair as an erasure on either stepping; on the
+  first stepping it must still mask the pilot positions itself.
+
+The hand-off folder carries, besides the views, the ECO script
+(``flow/prase_che_l4/eco.tcl`` with its procedures), the RTL, model and
+testbench patches from ``eco/``, and the list of spare cells used, with
+their places (``eco/spares_used.txt``).
+

@@ -354,10 +354,10 @@ estimate stream drains and the solve runs, 116 cycles from the last group
 sum to ``solve_done``, which with the lead and the fill make the gap ``G``
 of about 140 cycles. After each E pass the sequencer waits 25 cycles for the
 last posterior write before the next M pass reads. With ``P`` the cycles of
-one pass (``4096/LANES`` over a full window), a window of four iterations
-takes about ``8P + 4G + 4*25``, and its latency, from the last accepted beat
-to the first output beat, about ``7P + 4G + 3*25 + W``, with ``W`` (about 4
-cycles) for the writer's last row.
+one pass (``2048/LANES`` over a full window of 2,048 elements), a window of
+four iterations takes about ``8P + 4G + 4*25``, and its latency, from the
+last accepted beat to the first output beat, about ``7P + 4G + 3*25 + W``,
+with ``W`` (about 4 cycles) for the writer's last row.
 
 .. list-table:: Full 12-tone windows, four iterations (testbench run ``sustained``)
    :header-rows: 1
@@ -742,6 +742,219 @@ added lanes bring 15,678 cells and the accumulator's wider first stage 819.
      - 8,634
      - 909,630
 
+Estimate unit by sub-block
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate unit is the grade's largest unit, at 18,137 cells against the
+plan's 4,500. The table splits it by sub-block, from the grade's synthesis
+of the frozen RTL in run r12 (``make l4-estimate-breakdown``). Each row
+counts the block's own cells only, so the regression's and the SNR's rows
+leave out the multipliers and dividers below them. The unit's own row is
+the group arrival, the group information pipeline, the channel word, the
+window results and the unit's seven clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sub-block
+     - Instance
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - estimate unit's own logic
+     - ``u_estimate``
+     - 798
+     - 299
+     - 19,344
+   * - group divider
+     - ``u_group_divider``
+     - 2,525
+     - 421
+     - 40,777
+   * - CORDIC
+     - ``u_cordic``
+     - 4,811
+     - 284
+     - 58,887
+   * - regression, its sums and solve schedule
+     - ``u_regression``
+     - 5,506
+     - 563
+     - 72,767
+   * - solve multiplier, D path (32 bits)
+     - ``u_regression.u_path_d``
+     - 522
+     - 32
+     - 6,065
+   * - solve multiplier, N path (48 bits)
+     - ``u_regression.u_path_n``
+     - 787
+     - 48
+     - 9,196
+   * - slope and amplitude divider
+     - ``u_regression.u_wide_divider``
+     - 851
+     - 85
+     - 11,206
+   * - rate and phase divider
+     - ``u_regression.u_narrow_divider``
+     - 508
+     - 51
+     - 6,797
+   * - phasor generator
+     - ``u_phasor``
+     - 817
+     - 129
+     - 13,036
+   * - SNR dividend and control
+     - ``u_snr``
+     - 363
+     - 25
+     - 4,458
+   * - SNR divider
+     - ``u_snr.u_divider``
+     - 649
+     - 87
+     - 9,333
+   * - total
+     -
+     - 18,137
+     - 2,024
+     - 251,867
+
+The registers are ``sg13g2_dfrbpq_1`` of 49 um2 (19 of them of the double
+size), so they are 11% of the cells but 99,188 um2, 39% of the area, and
+scan insertion makes each about 14.5 um2 larger. Of the other cells, 2,261
+are the XOR and XNOR gates of the adders and subtractors and 5,669 are
+AND-OR gates (``a22oi``, ``o21ai`` and the like), from which synthesis
+builds the selects and carries. The unit has one multiplexer cell.
+
+Most of the unit works on every group, at the rate that groups can come.
+With four lanes a pass of one-row groups brings a group sum every other
+cycle, and the unit keeps up so that a pass over any window takes no more
+cycles than a full window's. The group divider therefore takes one part a
+cycle (I, then Q). It makes the 15 quotient bits in eight stages, one bit in
+the first and two in each later one, and each stage carries its part's
+remainder, divisor, quotient bits and flags (55 bits), since eight parts are
+in flight. The CORDIC makes the 16 iterations of an item every other cycle on
+four stages, each of which makes two iterations a cycle and keeps an item
+for two cycles, with 26-bit x and y and a 16-bit z. The widths come from the
+numerics. The quotient is exactly the truncated ``128*C/Q`` with a 19-bit
+divisor, and the vectoring must give the model's angle and magnitude bit
+for bit, which an approximate datapath, or one narrower than the values'
+range, would not. The two blocks take 7,336 cells and 40% of the area. Of the
+regression's 563 registers, 351 hold the fit's sums (the whole window's
+bank and half a's, 121 bits each, the sums of ``t``, magnitude and ``Q``,
+the unwrapped phase and the last symbol), which are exact and move on
+within one cycle of each group.
+
+The solve runs on a fixed schedule, so that ``solve_done`` comes 116 cycles
+after the pass's last group sum and the latency depends on the descriptor
+only. Its 106 cycles are enough because each shift-add path adds two terms
+a step, the slope and amplitude divider makes two quotient bits a cycle and
+the rate and phase divider four. The two paths and two dividers take 2,668
+cells and 13% of the area. The regression's own row also holds the selects
+that feed them from either bank, and the registers of the results and of
+the phasor's start values, which the E pass and the next M pass's
+prediction read. The phasor generator steps its phase exactly mod
+``2^37`` so that the M pass can read whole turns, and it must place
+``h_model`` exactly ``LEAD + 2`` cycles after ``token_lead``. The SNR has a
+divider of its own, at one quotient bit a cycle, because the next window's
+first M pass can start while it runs.
+
+The unit's worst endpoints at synthesis are in the rate and phase divider
+(-1.68 ns), the D path (-1.41 ns) and the group divider's stages (-1.28
+ns), with ideal clocks and before repair (the routed grade meets timing).
+More quotient bits a stage, which would save pipeline registers, is
+therefore not open at 120 MHz.
+
+A later revision is bounded by the cycle budget. A window of four
+iterations has four gaps, and each is counted in both the window spacing
+(about ``8P + 4G + 4*25``, with ``P`` the 512 row steps of a full window's
+pass) and the latency (about ``7P + 4G + 3*25 + W``). So a cycle added to
+the solve or to the estimate stream's drain costs four cycles of each
+margin. The spacing
+margin of 230 cycles (4,770 against 5,000) allows at most 57 cycles more a
+solve, and the latency margin of 242 cycles (4,254 against 4,496) allows
+60. A cycle added to every group instead costs one cycle per group of each
+pass that it slows.
+
+.. list-table:: Changes for a later revision (estimated, none built)
+   :header-rows: 1
+
+   * - Change
+     - Saves
+     - Cycles a full window, spacing and latency
+   * - spare bits of the channel word (63:49) as constants, not registers
+     - 15 registers, 735 um2
+     - 0
+   * - channel word's group number counted at the write, not carried
+       through the five information stages
+     - 40 registers, about 2,000 um2
+     - 0
+   * - SNR division on the slope and amplitude divider, its divisor widened
+       from 30 to 35 bits
+     - most of the SNR divider's 649 cells
+     - 0
+   * - half a's move-on made on the whole bank's adders, in the second cycle
+       of each group
+     - about 200 cells
+     - 0
+   * - CORDIC vectoring at the rotation's 18 bits, the group sums scaled
+       down first
+     - about a quarter of the CORDIC, 1,100 cells
+     - 0
+   * - a group every third cycle, the CORDIC on three stages and the group
+       divider on two thirds of its subtractors
+     - about 1,900 cells
+     - about 4
+   * - one term a step on the solve's shift-add paths
+     - a few hundred cells
+     - at least 256
+   * - four quotient bits a stage in the group divider
+     - up to 220 registers
+     - 0
+
+The first four keep the numerics and cost no cycle. The spare bits need
+only a small RTL change, and so does the group number, because groups
+arrive in order. The SNR runs after the last E pass, outside the gaps, and
+on the wider divider it would take 8 steps instead of 16. It may share the
+divider only if no solve starts while it runs. The next window's first
+solve can start only after that window's first group has passed the lanes,
+the accumulator and the estimate stream, which takes about as long as the
+last E pass's sums take to reach the SNR plus its 18 cycles, so the two may
+come close. We reasoned this and did not simulate it, and the change needs
+a testbench assertion, or a hold in the sequencer, that they never meet.
+Half a is first read at step 17 of the solve, so its move-on can follow the
+whole bank's by a cycle at no cost, and this is the iteration of the
+regression that is open. The gain is small, because the shared adders need
+a select at their inputs.
+
+The narrower CORDIC costs no cycle but changes the numerics of the angle and
+magnitude, so the model, the generated cases and the bit error comparison
+would have to be made again. A group every third cycle leaves full 12-tone
+windows nearly as they are, since their groups take three rows already and
+only the short last group would wait. The M passes of 6-, 3- and single-tone
+windows, and their E passes where the symbol changes every other cycle,
+would grow from 512 to 768 cycles, at least 1,024 cycles a window of four
+iterations. That is beyond both margins if those windows are held to the
+full window's limits, which the interface states for full windows only. One
+term a step doubles the three sets of the solve, at least 64 cycles a solve,
+and four quotient bits a stage would not meet timing by the figures above,
+so neither is open.
+
+Together the four open changes would save perhaps 750 cells and 11,000
+um2, and about 1,850 cells with the narrower CORDIC. None brings the unit
+near the plan's 4,500 cells, which the CORDIC alone exceeds at one group
+every other cycle.
+
+The table, the register and cell-kind counts and the split of the
+regression's registers were computed from the netlist. The table's total
+agrees with synthesis's own count by unit to the cell and to 0.1 um2. The
+timing figures were read from synthesis's reports. The savings and cycle
+costs of the changes are reasoned from the RTL and the pass schedule, and
+none was built, synthesized or simulated.
+
 Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -818,3 +1031,208 @@ routed parasitics (run r12).
 
 The chip's TopMetal2 straps keep their 180 um period from the die's bottom
 edge, so the grade has 9 VDD and 8 VSS straps across it.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries spare gates, so that a late fix can be made in metal
+alone. They stand in islands of 19 cells, each with the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - complements, and an enable's inverse
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any function, in two levels
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - gating a term without an inverter
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an enable on a term, an override
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select between two sources
+   * - ``sg13g2_xor2_1``
+     - 1
+     - counters and compares
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - a long or heavily loaded ECO wire
+   * - ``sg13g2_tiehi``
+     - 1
+     - a constant 1
+   * - ``sg13g2_tielo``
+     - 4
+     - tie the island's 27 gate inputs low, at most 8 to each (the
+       Liberty's fanout limit)
+
+Every input of a spare gate is tied low and its output is left open, so
+nothing in an island toggles. The cells are named ``spare_ISLAND_N``, and
+``flow/lib/spares.tcl`` places them in the place stage before global
+placement, fixed and marked don't-touch, so the placer packs the logic
+round them and no repair moves, resizes or removes them. Islands sit in two
+rows on the nearest free sites to their point. The points are found from
+the floorplan by query:
+
+* a grid of 220 um pitch over the core (11 by 7 points), leaving out points
+  on a macro or its halo and in the spine's middle segment, which the
+  wires between the two channels cross;
+* a second island at each grid point in the spine, where the control
+  unit, the AHB slave, the sequencer and the crossings put many small
+  units close together;
+* one island 60 um inside the core from the centre of the ``in_`` pins
+  (input writer), the ``out_`` pins (output stage) and the ``ahb_`` pins
+  (control unit);
+* one island 35 um in front of the middle of each SRAM's signal pins, for
+  the capture registers.
+
+The layout has 77 islands, 1,463 cells and 12,853 um2, which is 1.41% of
+the synthesized cell area and 1.24% of the scan-inserted one (run r14).
+Of the cells, 1,155 are gates and 308 tie-low cells.
+
+The share is set by reach, not by a count of expected fixes. The aim is
+that a change of about 50 gates in any one unit finds its gates within
+100 um (Manhattan) of that unit's registers. A 220 um grid puts a grid
+point within 220 um (Manhattan) of any place, and the lanes, the estimate
+unit and the accumulator, which each spread over several grid cells, reach
+180 to 420 spare gates. The small units in the spine were the ones short of
+the aim: with one island per point the AHB slave reached 30 gates and the
+channel store's wrapper 45, which the second island in the spine raised to
+60 and 90. A first attempt with islands in the spine's middle segment left
+one gcell edge over its capacity beside bank 2, so that segment has none.
+About 1% of the cell area is the usual allowance for spare gates; the
+grid's spacing, not a count of fixes, makes it 1.4% here.
+
+``flow/spare_reach.py`` counts, from the placed or routed DEF, the spare
+gates within 100 um of at least one register of each unit, and of the
+registers that capture an SRAM's output, and fails when a unit has fewer
+than 50 (``make l4-spare-reach``). It also prints the logic gates alone
+(without buffers and tie cells) and the share of the unit's registers that
+have a spare gate within 100 um of themselves. On the routed grade of run
+r14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Spare gates within 100 um
+     - Of them logic gates
+     - Registers with a spare within 100 um
+   * - lanes 0 to 3
+     - 1,005 each
+     - 229, 229, 244, 180
+     - 184, 186, 196, 144
+     - 38%, 50%, 59%, 47%
+   * - estimate unit
+     - 2,024
+     - 420
+     - 336
+     - 52%
+   * - accumulator
+     - 667
+     - 194
+     - 157
+     - 42%
+   * - input writer
+     - 530
+     - 119
+     - 96
+     - 56%
+   * - output stage
+     - 319
+     - 131
+     - 107
+     - 51%
+   * - control unit, without the AHB slave
+     - 410
+     - 152
+     - 120
+     - 46%
+   * - AHB slave
+     - 199
+     - 60
+     - 48
+     - 78%
+   * - sample, posterior and channel store wrappers
+     - 286, 143, 36
+     - 135, 136, 90
+     - 108, 109, 72
+     - 23%, 48%, 53%
+   * - SRAM capture registers
+     - 284
+     - 102
+     - 79
+     - 18%
+
+The aim holds per unit, but it is weak in two ways. About half of the
+registers of a unit have no spare within 100 um of themselves, since the
+grid's islands lie up to 220 um apart, so a fix that touches one group of
+registers may find its nearest island 150 to 300 um away. The second
+stepping met this in lane 3, whose ``decision_llr`` registers lie 166 um
+from the nearest island (review case E1). And the AHB slave reaches 48
+logic gates, just under the aim, with 12 buffers besides (case E2). A
+later layout would add an island row in the lane channel's upper band
+(about y = 690 um) and a third island at the spine points beside the AHB
+slave.
+
+A spare tie-high is best left as it stands. The sign-off counts a cell
+that had no connection before an ECO as an added cell, so the second
+stepping takes its constant 1 from a spare NAND2 whose inputs stay tied
+low.
+
+No spare flip-flop is placed. A spare register is an extra register to the
+sign-off's equivalence and RTL checks and would sit outside the scan chains
+that the project's shift test walks, and the grade's second stepping needs
+none, since each of its changes is a function of registers that exist. A
+later fix that needs a new register therefore costs a change of the base
+layers (a new flop, placed and legalized, with every mask after it), or a
+latch pair built from two spare muxes, whose loop the timer can't check.
+
+The base steppings have no spare cells, since they were signed off and
+released before this plan. A later base revision would take them by the
+same procedure: set ``spare_island`` in ``flow/prase_che/setup.tcl``, which
+changes the placement and so needs a new layout and sign-off.
+
+Second stepping of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's second stepping, ``prase_che_l4_eco``, changes three things,
+for that stepping alone (interface specification, section "Second
+stepping of the four-lane grade"):
+
+* A pilot element's LLR pair is sent as (0, 0). The lane's stage 4 takes
+  the LLR only when ``sum_pass_e`` is set and ``sum_pilot`` is not. The
+  pilot flag is already a stage-3 register there, so no register is added.
+  The pair also feeds the posterior, which becomes 0 for a pilot element,
+  but an M pass takes the reference (127, 0) for a pilot slot and never
+  reads it.
+* The drop count in ``ERRINFO`` [23:16] holds at 255.
+* A read-only ``REVISION`` register at 0x01C reads 1. The legal decode
+  takes word addresses 0 to 7, and the read mux gives 1 at 7.
+
+The change is a patch in ``eco/`` that make applies to a copy of the RTL,
+with the model's and the testbench's patches beside it. The stepping's
+cases, from the patched model, differ from the first stepping's only in
+the LLR pairs of pilot elements (2,956 pairs over the six cases).
+
+Every change is a function of existing registers, so it was made on spare
+gates alone (``flow/prase_che_l4/eco.tcl``, run r15). In each lane a NOR2
+forms ``sum_pass_e && !sum_pilot`` from the pass flag's existing
+complement, and an inverter its complement; the pins through which the
+pass flag reaches the ``decision_llr`` registers alone (five in each lane)
+move to them. The count's enable is gated by the AND of the eight count
+bits (four NAND2, two NOR2 and an AND2) through a NOR2 and an inverter. The
+legal decode's address-7 term goes to a constant 1, from a spare NAND2 whose
+inputs stay tied low, and an AND2 puts address 7 into bit 0 of the read
+data. That is 19 spare gates and 62 nets routed again. No cell was added,
+removed, moved or resized, and the clock tree and the fill are the first
+stepping's. The paths through the new gates keep 3.9 ns of setup slack and
+0.21 ns of hold slack or more (review cases E3 and E4).

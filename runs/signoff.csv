@@ -39,18 +39,37 @@ prase_che_eco,wire_length_um,2.73008e+06
 prase_che_l4,bench_lanes,4
 prase_che_l4,bench_latency_cycles,4254
 prase_che_l4,bench_window_cycles,4770
-prase_che_l4,cell_area_um2,1.14314e+06
+prase_che_l4,cell_area_um2,1.15526e+06
 prase_che_l4,core_area_um2,3.61694e+06
 prase_che_l4,die_area_um2,3.77507e+06
 prase_che_l4,excepted_endpoints,17114
 prase_che_l4,exceptions,9
-prase_che_l4,hold_slack_ns,0.07826
+prase_che_l4,hold_slack_ns,0.070495
 prase_che_l4,latency_ratio,0.946174
 prase_che_l4,max_delays_ns,156.666
 prase_che_l4,period_ns,8.333
-prase_che_l4,power_mw,81.4474
-prase_che_l4,setup_slack_ns,0.79912
+prase_che_l4,power_mw,77.7397
+prase_che_l4,setup_slack_ns,0.74817
 prase_che_l4,synth_cells,60186
 prase_che_l4,throughput_ratio,0.954
 prase_che_l4,timed_endpoints,52486
-prase_che_l4,wire_length_um,3.6743e+06
+prase_che_l4,wire_length_um,3.71982e+06
+prase_che_l4_eco,bench_lanes,4
+prase_che_l4_eco,bench_latency_cycles,4254
+prase_che_l4_eco,bench_window_cycles,4770
+prase_che_l4_eco,cell_area_um2,1.15526e+06
+prase_che_l4_eco,core_area_um2,3.61694e+06
+prase_che_l4_eco,die_area_um2,3.77507e+06
+prase_che_l4_eco,eco_cells_changed,0
+prase_che_l4_eco,excepted_endpoints,17114
+prase_che_l4_eco,exceptions,9
+prase_che_l4_eco,hold_slack_ns,0.070529
+prase_che_l4_eco,latency_ratio,0.946174
+prase_che_l4_eco,max_delays_ns,156.666
+prase_che_l4_eco,period_ns,8.333
+prase_che_l4_eco,power_mw,77.6397
+prase_che_l4_eco,setup_slack_ns,0.748172
+prase_che_l4_eco,synth_cells,60214
+prase_che_l4_eco,throughput_ratio,0.954
+prase_che_l4_eco,timed_endpoints,52486
+prase_che_l4_eco,wire_length_um,3.72408e+06
