@@ -137,3 +137,23 @@ Layout figures are at the slow corner unless the record says otherwise.
      - 0
      - 845,799, 846,000 and 1,143,145
      - ``r13-release.rst``
+   * - r14
+     - four-lane grade with 77 islands of spare cells: three layouts,
+       SIGNOFF PASS on the third; the whole DRC deck on its GDS
+     - +0.748
+     - 0
+     - +0.070 (60 ps)
+     - 0
+     - 0 (main and extra rules)
+     - 1,155,256
+     - ``r14-grade-spares.rst``
+   * - r15
+     - grade's second stepping, metal-only functional ECO on 19 spares:
+       SIGNOFF PASS on the second sign-off
+     - +0.748
+     - 0
+     - +0.071 (60 ps)
+     - 0
+     - 0 (main rules)
+     - 1,155,256
+     - ``r15-grade-second-stepping.rst``

@@ -10,24 +10,30 @@ with two processing lanes, six SRAMs and an AHB-Lite control port, 43,520
 cells at synthesis and 50,983 placed on a 3.26 mm2 die. The chip carries
 four of them. A four-lane speed grade, `prase_che_l4`, builds the same RTL
 with four lanes for the carriers' higher loads: one window per 4,770 cycles
-against the two-lane block's 8,866, 60,186 cells at synthesis and 70,875
-placed on a 3.78 mm2 die.
+against the two-lane block's 8,866, 60,186 cells at synthesis and 73,444
+placed on a 3.78 mm2 die, 1,463 of them spare cells. Its second stepping,
+`prase_che_l4_eco`, made in metal alone on those spares, sends a pilot
+element's LLR pair as (0, 0), holds the drop count at 255 and adds a
+`REVISION` register.
 
 ![Routed layout of the base stepping, run r09](doc/images/prase_che_routed.png)
 
-![Routed layout of the four-lane grade, run r12](doc/images/prase_che_l4_routed.png)
+![Routed layout of the four-lane grade with its spare cells, run r14](doc/images/prase_che_l4_routed.png)
 
-**Release 1.1** is commit 9c47cbd. From a clean checkout with an empty
-build folder, `make signoff` built all three levels to GDS, the sign-off
-command printed SIGNOFF PASS on the base stepping, the second stepping and
-the four-lane grade, the project's own checks passed, and
-`signoff run --release` printed SIGNOFF PASS on each (run r13). The two
-steppings are unchanged from release 1.0: their netlists and routed
-layouts are the same.
+**Release 1.2** is commit @REL@. From a clean checkout with an empty build
+folder, `make -j2 signoff` built all four levels to GDS, the sign-off
+command printed SIGNOFF PASS on the base stepping, the second stepping, the
+four-lane grade and the grade's second stepping, the project's own checks
+passed, and `signoff run --release` printed SIGNOFF PASS on each (run
+r16). The two-lane steppings are unchanged from release 1.0: their
+netlists and routed layouts are the same, byte for byte.
 
-    git checkout 9c47cbd
-    make signoff        # every level to GDS, sign-off of each, own checks
-    make release        # signoff run --release on each level
+    git checkout @REL@
+    make -j2 signoff    # every level to GDS, sign-off of each, own checks
+    make -j2 release    # signoff run --release on each level
+
+**Release 1.1** is commit 9c47cbd (run r13), with the grade as it was
+before its spare cells.
 
 **Release 1.0** is commit 8b45c78. Both steppings are **signed off**: from
 a clean checkout with an empty build folder, `make signoff` built both to
@@ -49,17 +55,29 @@ frozen netlist: a die of 2,282.08 x 1,427.26 um and a core of
 The four-lane grade `prase_che_l4` is **signed off** at its own limits,
 those of the second stepping (60 ps hold uncertainty, 0.8 ns maximum
 transition): `signoff run signoff/prase_che_l4.toml` printed SIGNOFF PASS
-(run r12) and again in the release run r13, and the project's own checks
-pass on it. Its top module
+on its layout with spare cells (run r14) and again in the release run r16,
+and the project's own checks pass on it. Its top module
 `rtl/prase_che_l4.sv` shares the two-lane top's ports and body and sets
 four lanes, so its netlist, LEF and GDS carry their own name. Its outline
 is fixed: 52% and 1.6:1 on its scan-inserted netlist give a die of
 **2,456.32 x 1,536.88 um** (3.775 mm2) and a core of 2,416.32 x 1,496.88 um
 (`doc/specification.rst`, "Four-lane grade"). Its pins keep the two-lane
 block's edges, order and spacing (`doc/integration.rst`, "Four-lane
-grade"). The two-lane block's synthesized netlist is byte for byte that of
-release 1.0, proved equal to it register by register, and its routed DEF
-is the same as release 1.0's (r12).
+grade"). It carries 77 islands of spare gates, 1.41% of its cell area,
+placed from the data flow before global placement (`doc/specification.rst`,
+"Spare cells"). The two-lane steppings have no spare cells: they were
+signed off before the plan, and a later base revision would take them by
+setting `spare_island` in `flow/prase_che/setup.tcl`, with a new layout and
+sign-off.
+
+The grade's second stepping `prase_che_l4_eco` is **signed off**: SIGNOFF
+PASS in run r15 and in the release run r16. Its functional change is a
+patch in `eco/` that make applies to copies of the RTL, the model and the
+testbench. The ECO maps it onto 19 spare gates of the routed grade and
+routes 62 nets again; no cell is added, removed, moved or resized, and the
+outline, pins, feed points and clock tree are the grade's
+(`runs/r15-grade-second-stepping.rst`, `doc/integration.rst`, "Second
+stepping of the grade").
 
 ## Targets and results
 
@@ -68,34 +86,37 @@ Timing is at the slow corner
 corner (1.32 V, -40 C), both modes.
 
 The two steppings' figures are from run r11 (release 1.0), the grade's
-from run r12 (commit 9c47cbd).
+from run r14 and its second stepping's from run r15, all signed off again
+in the release run r16.
 
-| Target | Limit | Base stepping | Second stepping | Four-lane grade | Run |
-|---|---|---|---|---|---|
-| window spacing, full windows | 16384/LANES + 904 = 9,096 (two lanes), 5,000 (four) cycles | 8,866 (ratio 0.975) | the same netlist function | 4,770 (ratio 0.954) | testbench `sustained`, r11, r12 |
-| window latency | 16384/LANES + 400 = 8,592 (two lanes), 4,496 (four) cycles | 7,839 (ratio 0.912) | the same | 4,254 (ratio 0.946) | testbench `sustained`, r11, r12 |
-| core clock setup | 8.333 ns, 250 ps uncertainty | +1.110 ns | +1.110 ns | +0.799 ns | r11, r12 |
-| AHB clock setup | 20 ns, 600 ps uncertainty | met | met | met | r11, r12 |
-| hold, both corners and modes | 40 ps (base), 60 ps (second, grade) | +0.041 ns | +0.070 ns | +0.078 ns | r11, r12 |
-| maximum transition | 1.2 ns (base), 0.8 ns (second, grade) | 1.030 ns worst | 0.753 ns worst | 0.582 ns worst | r11, r12 |
-| hold buffers | under 10% of cell area | 0.55% (377 cells, 4,625 um2) | 0.57% (408 cells, 4,855 um2) | 0.76% (713 cells, 8,669 um2) | r11, r12, `make checks eco-checks l4-grade-checks` |
-| ECO budget | at most 1,000 cells added or resized, 3% moved | | 32 added, 6 resized, 0 moved | no ECO | r11 |
-| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | met | met | r11, r12 |
-| outline | 1.6:1, 52% | die 1.599:1, 51.96% at the floorplan, 54.3% routed | the same outline, 54.3% | die 1.598:1, 51.95% at the floorplan, 54.9% routed | r11, r12 |
-| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | the same | the same | r11, r12 |
-| static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.052% (0.63 mV) at the chip's 544 feed points | r11, r12 |
-| power, sustained workload | | 54.5 mW | 54.5 mW | 81.4 mW | r11, r12 |
-| clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.115 ns slow, 0.045 ns fast; `hclk` 6 ps | r11, r12, `make checks` |
-| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r12) | r09 to r12 |
-| size | planned size corrected to the trial synthesis; the grade's ceiling 116,800 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 70,875 placed | r02, r11, r12 |
+| Target | Limit | Base stepping | Second stepping | Four-lane grade | Grade, second stepping | Run |
+|---|---|---|---|---|---|---|
+| window spacing, full windows | 16384/LANES + 904 = 9,096 (two lanes), 5,000 (four) cycles | 8,866 (ratio 0.975) | the same netlist function | 4,770 (ratio 0.954) | 4,770 | testbench `sustained`, r11, r14, r15 |
+| window latency | 16384/LANES + 400 = 8,592 (two lanes), 4,496 (four) cycles | 7,839 (ratio 0.912) | the same | 4,254 (ratio 0.946) | 4,254 | testbench `sustained`, r11, r14, r15 |
+| core clock setup | 8.333 ns, 250 ps uncertainty | +1.110 ns | +1.110 ns | +0.748 ns | +0.748 ns | r11, r14, r15 |
+| AHB clock setup | 20 ns, 600 ps uncertainty | met | met | met | met | r11, r14, r15 |
+| hold, both corners and modes | 40 ps (base), 60 ps (others) | +0.041 ns | +0.070 ns | +0.070 ns | +0.071 ns | r11, r14, r15 |
+| maximum transition | 1.2 ns (base), 0.8 ns (others) | 1.030 ns worst | 0.753 ns worst | 0.591 ns worst | 0.591 ns worst | r11, r14, r15 |
+| hold buffers | under 10% of cell area | 0.55% (377 cells, 4,625 um2) | 0.57% (408 cells, 4,855 um2) | 0.87% (890 cells, 9,999 um2) | 0.87% | r11, r14, r15, `make checks eco-checks l4-grade-checks l4-eco-checks` |
+| ECO budget | at most 1,000 cells added or resized, 3% moved (hold ECO); metal only (functional ECO) | | 32 added, 6 resized, 0 moved | | 0 added, removed, resized or moved; 19 spares used, 62 nets rerouted | r11, r15 |
+| spare cells | about 50 gates within 100 um of each unit's registers | none | none | 1,463 cells, 1.41% of cell area; 48 to 420 logic gates per unit | 1,136 gates left | r14, `make l4-spare-reach` |
+| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | met | met | met | r11, r14, r15 |
+| outline | 1.6:1, 52% | die 1.599:1, 51.96% at the floorplan, 54.3% routed | the same outline, 54.3% | die 1.598:1, 51.95% at the floorplan, 55.3% routed | the grade's outline, 55.3% | r11, r14, r15 |
+| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | the same | the same | the same | r11, r14, r15 |
+| static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.046% (0.55 mV) at the chip's 544 feed points | 0.046% | r11, r14, r15 |
+| power, sustained workload | | 54.5 mW | 54.5 mW | 77.7 mW | 77.6 mW | r11, r14, r15 |
+| clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.129 ns slow, 0.047 ns fast; `hclk` 7 ps | the same tree | r11, r14, `make checks` |
+| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main rules) | r09 to r15 |
+| size | planned size corrected to the trial synthesis; the grade's ceiling 116,800 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 73,444 placed | 60,214 at the patched RTL's synthesis, 73,444 placed | r02, r11, r14, r15 |
 
 The sign-off configurations run the kit's main DRC rules alone
-(`[decks] extra_rules = false`), as a release of this size does. Each
-stepping's final database passed a run with the extra rules as well:
-the base in r09 (3,518 s), the second stepping in r10, and the four-lane
-grade in r12 (5,337 s). The density
-rules fail on a block without metal fill, which the chip adds, and are
-for reference only (r09).
+(`[decks] extra_rules = false`), as a release of this size does. The
+final databases passed a run with the extra rules as well: the base in
+r09 (3,518 s), the second stepping in r10, and the four-lane grade with its
+spare cells in r14 (5,886 s, on the same GDS as its sign-off). The grade's
+second stepping changed only metal and vias over the same cells; the extra
+rules were not run on it. The density rules fail on a block without metal
+fill, which the chip adds, and are for reference only (r09).
 
 `signoff/pending` is empty.
 
@@ -116,9 +137,47 @@ unit, a review of its floorplan and clock plan (cases G1 to G7 in
 `doc/design_review.rst`), its layout with the two-lane pin order, the
 congestion map and channel demand at global route
 (`doc/images/prase_che_l4_congestion.png`, `prase_che_l4_channels.txt`),
-its sign-off, own checks and hand-off views.
+its sign-off, own checks and hand-off views. Its spare cells: the plan
+from the data flow, their placement by query before global placement, the
+reach check per unit with its bad inputs, a new layout and sign-off with
+them, and the whole DRC deck with the extra rules on the GDS that signed
+off.
+
+Closed for the grade's second stepping: the three changes as patches to
+copies of the RTL, model and testbench; its cases, which differ from the
+locked ones only in pilot pairs; the patched testbench's ten runs, a
+testbench of its own (305 drops, `REVISION` on both steppings) seen to fail
+on the other stepping's RTL; coverage and mutants with no new survivor; a
+review of the spare plan and the change (cases E1 to E9); the metal-only
+ECO as a scripted stage; its sign-off, own checks and hand-off views with
+the ECO script, the patches and the list of spares used. The estimate unit
+is broken down by sub-block in the specification ("Estimate unit by
+sub-block", `make l4-estimate-breakdown`), with what a later revision
+could recover.
 
 Open:
+
+- The locked testbench, reading the stepping's cases, passes nine of its
+  ten runs on the patched RTL. Its `registers` run expects the first
+  stepping's ERROR at 0x01C and fails there, twice, by design of the
+  stepping; `make bench-l4-eco-locked` accepts exactly that miss. The
+  stepping signs off with a copy of the locked bench patched in that one
+  expectation and in the folder of its cases (`eco/prase_che_l4_eco_bench.patch`).
+  The locked testbench's runs on the ECO netlist were not made; the
+  sign-off's gate simulation ran the patched testbench on it.
+- `make equiv-rtl` on the stepping's ECO netlist ends undecided (unmatched
+  registers), a listed miss. The ECO netlist is proved register by register
+  against the stepping's synthesis, and that synthesis register by register
+  against the patched RTL (`tools/README.rst`).
+- The spare plan is weak per register: about half of each unit's registers
+  have no spare gate within 100 um of themselves (lane 3's `decision_llr`
+  group lies 166 um from the nearest island), and the AHB slave reaches 48
+  logic gates plus 12 buffers, under the aim of about 50 logic gates. A
+  later layout would add an island row in the lane channel's upper band and
+  a third island beside the AHB slave (review cases E1 and E2).
+- No spare flip-flop is placed; a fix that needs a new register costs a
+  change of the base layers (specification, "Spare cells").
+- The two-lane steppings have no spare cells.
 
 - The static IR figure is the block's own drop from the chip's feed points,
   with ideal supplies there; the chip grid's drop between its pads and the
@@ -134,7 +193,7 @@ Open:
   north segment, not beside the pin; the specification gives the figures.
   The alternative was not built.
 - The sign-off's rtl check rests on random cycles for 385 of 21,652
-  compare points (the lanes' products), and for 818 of 27,682 in the
+  compare points (the lanes' products), and for 819 of 27,682 in the
   four-lane grade. The equivalence checker proves the synthesized, the
   placed and the ECO netlists against the RTL with registers free, where
   an unknown value of the RTL may take any value (`make equiv`,
@@ -164,8 +223,9 @@ It runs the sign-off command's function checks (testbench, coverage and
 mutants), the
 flow through global placement with its own checks, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of the placed
-design, and the four-lane grade's testbench through the sign-off command
-with its synthesis count by unit. Other targets: `make model` (reference model and cases),
+design, the four-lane grade's testbench through the sign-off command
+with its synthesis count by unit, and the stepping testbench on both of the
+grade's steppings. Other targets: `make model` (reference model and cases),
 `make bench` (the testbench alone), `make synth`, `make place`,
 `make layout-images`, `make routed-image`, `make gds handoff` (GDS,
 netlist, SPEF, LEF, Liberty at each corner and SDC by mode in
@@ -175,8 +235,13 @@ netlist, SPEF, LEF, Liberty at each corner and SDC by mode in
 `make power-sources` (the feed points of the chip's grid), `make checks`
 and `make eco-checks` (the project's own checks on each stepping),
 `make check-cases` (their bad inputs), `make signoff` (every level to
-GDS, the sign-off command on each and the project's own checks) and
-`make release`. Any target runs on the four-lane grade as `make l4-TARGET`
+GDS, the sign-off command on each and the project's own checks; with `-j2`
+two sign-off runs go side by side) and `make release`. The grade's second
+stepping: `make stepping-inputs` (patched RTL, model, testbench and
+cases), `make l4-eco l4-eco-gds l4-eco-handoff` (its ECO, GDS and views in
+`build/prase_che_l4_eco/handoff/`), `make l4-eco-checks`,
+`make bench-l4-eco`, `make bench-l4-eco-locked`, `make stepping-bench` and
+`make stepping-cases-diff`; `make l4-spare-reach` on the grade. Any target runs on the four-lane grade as `make l4-TARGET`
 (`make l4-gds`, `make l4-handoff`, `make l4-grade-checks`,
 `make l4-global-route-figures`, `make bench-l4`), in `build/prase_che_l4`.
 
@@ -196,14 +261,15 @@ Everything that names those four tools lives in `tools/`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; tops `prase_che` and `prase_che_l4` over the shared `prase_che_ports.svh` and `prase_che_body.svh` |
-| `designs/` | the design file of the four-lane grade |
+| `designs/` | the design files of the four-lane grade and of its second stepping |
 | `tb/` | the top-level testbench, with a top for each lane count |
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated cases and the flow checks' bad inputs |
+| `tests/` | the own checks' testbenches: unknowns after reset, scan shift, three lanes, the grade's stepping |
 | `constraints/` | timing constraints for the `func` and `shift` modes |
-| `flow/` | floorplan, grid, placement, scan, clock, routing, ECO and hand-off scripts, and the layout checks; `flow/prase_che_l4/` the grade's settings |
-| `eco/` | the constraints that the second stepping adds |
+| `flow/` | floorplan, grid, placement, scan, spare cells, clock, routing, ECO and hand-off scripts, and the layout checks; `flow/prase_che_l4/` the grade's settings and its functional ECO |
+| `eco/` | the constraints that the second stepping adds; the grade's second stepping as patches to the RTL, model and testbench, its make rules and case comparison |
 | `tools/` | the tools' commands and versions |
-| `signoff/` | sign-off configurations of both steppings and the grade, locked limits, feed points and open items |
+| `signoff/` | sign-off configurations of both steppings, the grade and its second stepping, locked limits, feed points and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the runs that decided something |
