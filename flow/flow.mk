@@ -187,6 +187,9 @@ $(ECO_DB): $(ECO_DIR)/eco/key $(FINAL_DB)
 	  $(PNR_RUN) $(FLOW_BLOCK)/eco.tcl > $(ECO_DIR)/eco/eco.log 2>&1 \
 	  || { rm -f $@; cat $(ECO_DIR)/eco/figures.txt; tail -n 30 $(ECO_DIR)/eco/eco.log; exit 1; }
 	cat $(ECO_DIR)/eco/figures.txt $(ECO_DIR)/eco/spares_used.txt
+
+# the hand-off carries the list of spares used, which the ECO writes
+$(ECO_DIR)/handoff/key: $(ECO_DB)
 endif
 
 # GDS and hand-off views of a stepping
