@@ -111,7 +111,11 @@ second stepping changed only metal and vias over the same cells; the extra
 rules were not run on it. The density rules fail on a block without metal
 fill, which the chip adds, and are for reference only (r09).
 
-`signoff/pending` is empty.
+`signoff/pending` holds three rows, all the project's own: the locked
+testbench's `registers` run on the grade's second stepping, the undecided
+register-by-register proof of its ECO netlist against the patched RTL, and
+the spare plan's reach per register and in logic gates beside the AHB
+slave. Each is explained under "What is closed and what is open".
 
 ## What is closed and what is open
 
