@@ -149,11 +149,11 @@ Layout figures are at the slow corner unless the record says otherwise.
      - ``r14-grade-spares.rst``
    * - r15
      - grade's second stepping, metal-only functional ECO on 19 spares:
-       SIGNOFF PASS on the second sign-off
+       SIGNOFF PASS on the second sign-off; the whole DRC deck on its GDS
      - +0.748
      - 0
      - +0.071 (60 ps)
      - 0
-     - 0 (main rules)
+     - 0 (main and extra rules)
      - 1,155,256
      - ``r15-grade-second-stepping.rst``

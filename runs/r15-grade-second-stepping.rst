@@ -172,6 +172,14 @@ undecided with unmatched registers, a listed miss (``tools/README.rst``).
 The ECO netlist against the stepping's synthesis, register by register, and
 that synthesis against the patched RTL, register by register, both pass.
 
+The whole DRC deck
+------------------
+
+``signoff run --only drc`` with ``extra_rules`` and ``density`` on, in a
+scratch copy of the stepping's configuration, on the GDS that signed off
+(SHA-256 a09009ad...): the main and the extra rules found no marker, and
+only the density rules fail, as on the grade (6,725 s).
+
 Review
 ------
 

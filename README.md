@@ -99,16 +99,15 @@ in the release run r16.
 | static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.046% (0.55 mV) at the chip's 544 feed points | 0.046% | r11, r14, r15 |
 | power, sustained workload | | 54.5 mW | 54.5 mW | 77.7 mW | 77.6 mW | r11, r14, r15 |
 | clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.129 ns slow, 0.047 ns fast; `hclk` 7 ps | the same tree | r11, r14, `make checks` |
-| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main rules) | r09 to r15 |
+| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | r09 to r15 |
 | size | planned size corrected to the trial synthesis; the grade's ceiling 116,800 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 73,444 placed | 60,214 at the patched RTL's synthesis, 73,444 placed | r02, r11, r14, r15 |
 
 The sign-off configurations run the kit's main DRC rules alone
 (`[decks] extra_rules = false`), as a release of this size does. The
 final databases passed a run with the extra rules as well: the base in
 r09 (3,518 s), the second stepping in r10, and the four-lane grade with its
-spare cells in r14 (5,886 s, on the same GDS as its sign-off). The grade's
-second stepping changed only metal and vias over the same cells; the extra
-rules were not run on it. The density rules fail on a block without metal
+spare cells in r14 (5,886 s, on the same GDS as its sign-off), and the
+grade's second stepping in r15 (6,725 s, on the GDS that signed off). The density rules fail on a block without metal
 fill, which the chip adds, and are for reference only (r09).
 
 `signoff/pending` holds three rows, all the project's own: the locked
