@@ -157,3 +157,13 @@ Layout figures are at the slow corner unless the record says otherwise.
      - 0 (main and extra rules)
      - 1,155,256
      - ``r15-grade-second-stepping.rst``
+   * - r16
+     - release 1.2: ``make -j2 signoff`` from a clean checkout, SIGNOFF PASS
+       on all four levels, ``--release`` PASS on each
+     - +1.110, +1.110, +0.748, +0.748
+     - 0
+     - +0.041, +0.070, +0.070, +0.071
+     - 0
+     - 0
+     - 845,799, 846,000, 1,155,256 and 1,155,256
+     - ``r16-release.rst``

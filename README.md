@@ -20,10 +20,19 @@ element's LLR pair as (0, 0), holds the drop count at 255 and adds a
 
 ![Routed layout of the four-lane grade with its spare cells, run r14](doc/images/prase_che_l4_routed.png)
 
-**Release 1.2** is built from commit 8c34474: `make -j2 signoff` and
-`make -j2 release` from a clean checkout with an empty build folder (run
-r16). Until this paragraph gives that run's result, release 1.1 stands as
-the last release.
+**Release 1.2** is commit a78ddb4. From a clean checkout with an empty
+build folder, `make -j2 signoff` built all four levels to GDS, the sign-off
+command printed SIGNOFF PASS on the base stepping, the second stepping, the
+four-lane grade and the grade's second stepping, the project's own checks
+passed with their listed misses, and `signoff run --release` printed
+SIGNOFF PASS on each (run r16, which tells how the run was resumed once
+after a fix of the make rules and once after the machine ran out of
+memory). The two-lane steppings are unchanged from release 1.0: their
+netlists and routed layouts are the same, byte for byte.
+
+    git checkout a78ddb4
+    make -j2 signoff    # every level to GDS, sign-off of each, own checks
+    make -j2 release    # signoff run --release on each level
 
 **Release 1.1** is commit 9c47cbd (run r13), with the grade as it was
 before its spare cells.
