@@ -97,20 +97,24 @@ SIGNOFF_LEVELS = prase_che prase_che_eco prase_che_l4 prase_che_l4_eco
 
 level-inputs: $(LEVEL_INPUTS)
 
+# Each sub-make below builds one level's folder, and they run one after
+# another: two sub-makes over one folder would both rewrite its stage keys.
 levels: $(SIGNOFF_INPUTS)
 	$(MAKE) l4-level-inputs
 	$(MAKE) l4-eco-synth
-	$(MAKE) l4-eco-gds l4-eco-handoff
+	$(MAKE) eco-gds eco-handoff $(L4_VARS)
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: levels
 	$(SIGNOFF) run signoff/$*.toml
 
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
-	$(MAKE) checks eco-checks
+	$(MAKE) checks
+	$(MAKE) eco-checks
 	$(MAKE) l4-grade-checks
 	$(MAKE) l4-spare-reach
 	$(MAKE) l4-eco-checks
-	$(MAKE) stepping-bench bench-l4-eco-locked
+	$(MAKE) stepping-bench
+	$(MAKE) bench-l4-eco-locked
 
 # The four-lane grade runs the same targets with its own top, design file,
 # settings and build folder: make l4-TARGET, such as make l4-place. Its pins
