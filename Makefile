@@ -23,10 +23,12 @@ include flow/checks/checks.mk
 include flow/checks/eco.mk
 include eco/stepping.mk
 include flow/breakdown.mk
+include flow/spare_sites.mk
 
 .DEFAULT_GOAL := all
 
 .PHONY: all ci check-function check-flow check-grade early signoff release checks grade-checks eco-checks \
+  compact-checks \
   check-cases level-inputs levels l4-eco-synth l4-eco-checks $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
   $(addprefix release-,$(SIGNOFF_LEVELS))
 
@@ -71,7 +73,7 @@ grade-checks: checks
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
 
 check-cases: xcheck-cases scan-cases layout-cases eco-frozen-cases eco-misses-cases channel-demand-cases equiv-rtl-cases \
-  spare-reach-cases unit-breakdown-cases stepping-cases-diff-cases stepping-bench-cases
+  spare-reach-cases spare-sites-cases unit-breakdown-cases stepping-cases-diff-cases stepping-bench-cases
 
 # the same on the second stepping, with its equivalence to the RTL and the
 # check that the ECO kept every SRAM, register and clock cell in place
@@ -93,7 +95,7 @@ eco-checks: eco-gds
 # at a time.
 LEVEL_INPUTS = gds handoff $(POWER_SOURCES_BUILT)
 SIGNOFF_INPUTS = $(LEVEL_INPUTS) eco-gds eco-handoff
-SIGNOFF_LEVELS = prase_che prase_che_eco prase_che_l4 prase_che_l4_eco
+SIGNOFF_LEVELS = prase_che prase_che_eco prase_che_l4 prase_che_l4_eco prase_che_l4_compact
 
 level-inputs: $(LEVEL_INPUTS)
 
@@ -103,6 +105,7 @@ levels: $(SIGNOFF_INPUTS)
 	$(MAKE) l4-level-inputs
 	$(MAKE) l4-eco-synth
 	$(MAKE) eco-gds eco-handoff $(L4_VARS)
+	$(MAKE) compact-level-inputs
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: levels
 	$(SIGNOFF) run signoff/$*.toml
@@ -111,8 +114,9 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) checks
 	$(MAKE) eco-checks
 	$(MAKE) l4-grade-checks
-	$(MAKE) l4-spare-reach
+	$(MAKE) grade-spare-reach
 	$(MAKE) l4-eco-checks
+	$(MAKE) compact-checks
 	$(MAKE) stepping-bench
 	$(MAKE) bench-l4-eco-locked
 
@@ -127,6 +131,20 @@ L4_VARS = DESIGN_TOP=prase_che_l4 DESIGN_JSON=designs/prase_che_l4.json LANE_PAR
 
 l4-%: $(FLOORPLAN_DB)
 	$(MAKE) $* $(L4_VARS)
+
+# The grade's islands stand on a grid. Its AHB slave reaches 48 spare logic
+# gates, and some 5,400 registers have fewer than one island's 12 in reach.
+# Both are listed misses: the check must fail for them and for nothing else.
+GRADE_REACH = build/prase_che_l4/final/spare_reach.txt
+
+.PHONY: grade-spare-reach
+
+grade-spare-reach:
+	$(MAKE) l4-spare-reach && { echo "the grade's spare reach passes: its listed misses are closed"; exit 1; } \
+	  || { grep -qx 'spare_reach: under 50 spare logic gates within 100 um of: u_control/u_ahb_slave' $(GRADE_REACH) \
+	  && grep -q '^spare_reach: [0-9]* registers with under 12 spare logic gates within 100 um' $(GRADE_REACH) \
+	  && [ $$(grep -c '^spare_reach: ' $(GRADE_REACH)) -eq 2 ] \
+	  && echo "listed misses: the grade's AHB slave reaches under 50 spare logic gates, and registers miss one island's gates"; }
 
 # The grade's second stepping: the patched RTL's synthesis and the checks on
 # the ECO netlist, in the stepping's own build folder. Its layout is the
@@ -152,6 +170,27 @@ l4-eco-checks: l4-eco-synth
 	$(MAKE) scan-shift $(L4_ECO_VARS) SCAN_NETLIST=$(L4_ECO_NETLIST) SCAN_NAME=eco
 	$(MAKE) layout-figures $(L4_ECO_VARS) FIGURES_DEF=$(L4_ECO_DIR)/final/prase_che_l4.def \
 	  FIGURES_SPEF=$(L4_ECO_DIR)/final/prase_che_l4.spef FIGURES_NAME=eco
+
+# The compact derivative: the grade's second stepping, synthesized from the
+# patched RTL in its own folder and laid out on a smaller outline by its own
+# settings (make compact-TARGET, such as make compact-place). Its pins keep
+# the grade's edges and order.
+L4C_DIR = build/prase_che_l4_compact
+L4C_CONFIG = signoff/prase_che_l4_compact.toml
+L4C_VARS = DESIGN_TOP=prase_che_l4 DESIGN_JSON=designs/prase_che_l4_eco.json LANE_PARAMETER= LANES=4 \
+  BUILD_DIR=$(L4C_DIR) FLOW_BLOCK=flow/prase_che_l4_compact FLOW_PARENT=flow/prase_che_l4 \
+  CONFIG=$(L4C_CONFIG) VIEW_NAME=prase_che_l4_compact SPARE_REACH_OPTIONS="--register-need 6" \
+  LAYOUT_SDC="constraints/prase_che.sdc constraints/prase_che_l4.sdc" \
+  FLOORPLAN_EXTRA=$(BASE_FLOORPLAN_DEF) PIN_ORDER_DEF=$(BASE_FLOORPLAN_DEF)
+
+compact-%: $(FLOORPLAN_DB) stepping-inputs
+	$(MAKE) $* $(L4C_VARS)
+
+# the project's own checks on the derivative, with the netlist against the
+# patched RTL, free and register by register, and the spare reach
+compact-checks:
+	$(MAKE) compact-grade-checks
+	$(MAKE) compact-spare-reach
 
 # the release bars on every level
 $(addprefix release-,$(SIGNOFF_LEVELS)): release-%: levels

@@ -20,11 +20,15 @@ FLOW_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
 FLOW_BASE = flow/prase_che
 FLOW_BLOCK ?= $(FLOW_BASE)
 export FLOW_BLOCK
+# A derivative's settings read those of the grade that it starts from,
+# which FLOW_PARENT names.
+FLOW_PARENT ?=
 block_script = $(firstword $(wildcard $(FLOW_BLOCK)/$(1)) $(FLOW_BASE)/$(1))
 FLOORPLAN_EXTRA ?=
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOW_LIBRARY) $(FLOW_SETTINGS) $(FLOORPLAN_EXTRA) \
-                   $(sort $(FLOW_BASE)/setup.tcl $(FLOW_BLOCK)/setup.tcl) $(call block_script,floorplan.tcl)
-PLACE_INPUTS = $(call block_script,grid.tcl) $(call block_script,place.tcl)
+                   $(sort $(FLOW_BASE)/setup.tcl $(if $(FLOW_PARENT),$(FLOW_PARENT)/setup.tcl) $(FLOW_BLOCK)/setup.tcl) \
+                   $(call block_script,floorplan.tcl)
+PLACE_INPUTS = $(call block_script,grid.tcl) $(call block_script,place.tcl) flow/spare_sites.py
 CLOCK_INPUTS = $(call block_script,clock.tcl)
 ROUTE_INPUTS = $(call block_script,route.tcl)
 GDS_INPUTS = flow/stream_gds.py $(GDS_TECH) $(GDS_CELLS)
@@ -40,6 +44,7 @@ FINAL_DEF = $(LAYOUT_DIR)/final/$(DESIGN_TOP).def
 FINAL_NETLIST = $(LAYOUT_DIR)/final/$(DESIGN_TOP).v
 FINAL_GDS = $(LAYOUT_DIR)/final/$(DESIGN_TOP).gds
 HANDOFF_DIR = $(LAYOUT_DIR)/handoff
+VIEW_NAME ?= $(DESIGN_TOP)
 
 # second stepping: an ECO on the routed base, in a folder of its own
 # A grade with an ECO script of its own takes that one instead.
@@ -230,7 +235,7 @@ $(1)/handoff/done: $(1)/handoff/key $(1)/final/$$(DESIGN_TOP).odb $(1)/final/$$(
 	    > $(1)/handoff/mode_sdc_$$$$mode.log 2>&1 \
 	    || { tail -n 30 $(1)/handoff/mode_sdc_$$$$mode.log; exit 1; }; \
 	done
-	cp $(1)/final/$$(DESIGN_TOP).gds $(1)/handoff/$$(DESIGN_TOP).gds
+	cp $(1)/final/$$(DESIGN_TOP).gds $(1)/handoff/$$(VIEW_NAME).gds
 	$(if $(4),mkdir -p $(1)/handoff/eco && cp $(4) $(1)/handoff/eco/)
 	cd $(1)/handoff && find . -type f ! -name '*.log' ! -name MANIFEST ! -name done ! -name key \
 	  | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > MANIFEST
@@ -252,15 +257,15 @@ check-floorplan: $(PLACE_DB)
 # pictures of the placed design, with a note of the run that made them
 layout-images: $(PLACE_DB)
 	mkdir -p $(LAYOUT_IMAGES)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DEF) IMAGES=$(LAYOUT_IMAGES) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DEF) IMAGES=$(LAYOUT_IMAGES) VIEW_NAME=$(VIEW_NAME) \
 	  $(OPENROAD) -no_splash -threads $(THREADS) flow/images.tcl > $(LAYOUT_DIR)/place/images.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/place/images.log; exit 1; }
-	for image in $(LAYOUT_IMAGES)/$(DESIGN_TOP)_placed.png $(LAYOUT_IMAGES)/$(DESIGN_TOP)_density.png; do \
+	for image in $(LAYOUT_IMAGES)/$(VIEW_NAME)_placed.png $(LAYOUT_IMAGES)/$(VIEW_NAME)_density.png; do \
 	  convert $$image -resize 900x -colors 32 $$image || exit 1; done
-	{ echo "$(DESIGN_TOP)_placed.png and $(DESIGN_TOP)_density.png: made by flow/images.tcl,"; \
+	{ echo "$(VIEW_NAME)_placed.png and $(VIEW_NAME)_density.png: made by flow/images.tcl,"; \
 	  echo "then cut to 900 pixels wide and 32 colours with ImageMagick,"; \
 	  echo "from the placed DEF of the place stage, whose inputs were:"; \
-	  grep -E '^[0-9a-f]{64} ' $(LAYOUT_DIR)/place/key; } > $(LAYOUT_IMAGES)/$(DESIGN_TOP)_layout_run.txt
+	  grep -E '^[0-9a-f]{64} ' $(LAYOUT_DIR)/place/key; } > $(LAYOUT_IMAGES)/$(VIEW_NAME)_layout_run.txt
 	ls -l $(LAYOUT_IMAGES)
 
 # feed points of the chip's TopMetal2 grid
@@ -268,8 +273,8 @@ layout-images: $(PLACE_DB)
 # 180 um from the die's bottom edge (VDD from 70 um, VSS from 160 um), and
 # meet the block's TopMetal1 stripes through TopVia2 wherever the nets agree.
 # Sign-off feeds the static drop analysis at those crossings.
-POWER_SOURCES = signoff/$(DESIGN_TOP).sources.toml
-POWER_SOURCES_BUILT = $(LAYOUT_DIR)/power/$(DESIGN_TOP).sources.toml
+POWER_SOURCES = signoff/$(VIEW_NAME).sources.toml
+POWER_SOURCES_BUILT = $(LAYOUT_DIR)/power/$(VIEW_NAME).sources.toml
 CHIP_GRID = --strap-width 10 --strap-pitch 180 --power-offset 70 --ground-offset 160
 
 .PHONY: power-sources
@@ -284,14 +289,14 @@ $(POWER_SOURCES_BUILT): $(FINAL_DB) flow/power_sources.py
 # picture of the routed layout, with a note of the run that made it
 routed-image: $(FINAL_DB)
 	mkdir -p $(LAYOUT_IMAGES)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) IMAGE=$(LAYOUT_IMAGES)/$(DESIGN_TOP)_routed.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) IMAGE=$(LAYOUT_IMAGES)/$(VIEW_NAME)_routed.png \
 	  $(OPENROAD) -no_splash -threads $(THREADS) flow/routed_image.tcl > $(LAYOUT_DIR)/final/image.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/final/image.log; exit 1; }
-	convert $(LAYOUT_IMAGES)/$(DESIGN_TOP)_routed.png -resize 900x -colors 64 $(LAYOUT_IMAGES)/$(DESIGN_TOP)_routed.png
-	{ echo "$(DESIGN_TOP)_routed.png: made by flow/routed_image.tcl, then cut to 900 pixels"; \
+	convert $(LAYOUT_IMAGES)/$(VIEW_NAME)_routed.png -resize 900x -colors 64 $(LAYOUT_IMAGES)/$(VIEW_NAME)_routed.png
+	{ echo "$(VIEW_NAME)_routed.png: made by flow/routed_image.tcl, then cut to 900 pixels"; \
 	  echo "wide and 64 colours with ImageMagick, from the routed DEF of the route"; \
 	  echo "stage, whose inputs were:"; \
-	  grep -E '^[0-9a-f]{64} ' $(LAYOUT_DIR)/route/key; } > $(LAYOUT_IMAGES)/$(DESIGN_TOP)_routed_run.txt
+	  grep -E '^[0-9a-f]{64} ' $(LAYOUT_DIR)/route/key; } > $(LAYOUT_IMAGES)/$(VIEW_NAME)_routed_run.txt
 
 FORCE:
 
@@ -308,13 +313,15 @@ SPARE_CASES = tests/cases/spares
 
 .PHONY: spare-reach spare-reach-cases
 
+SPARE_REACH_OPTIONS ?=
+
 spare-reach: $(FINAL_DB) flow/spare_reach.py
-	$(PYTHON) flow/spare_reach.py --def $(FINAL_DEF) > $(LAYOUT_DIR)/final/spare_reach.txt; \
+	$(PYTHON) flow/spare_reach.py --def $(FINAL_DEF) $(SPARE_REACH_OPTIONS) > $(LAYOUT_DIR)/final/spare_reach.txt 2>&1; \
 	  status=$$?; cat $(LAYOUT_DIR)/final/spare_reach.txt; exit $$status
 
-# far.def and few.def must be refused, near.def must pass
+# near.def must pass and every other case must be refused
 spare-reach-cases: flow/spare_reach.py
-	@status=0; for name in far few near; do \
+	@status=0; for name in far few few_logic register_far register_few near; do \
 	  $(PYTHON) flow/spare_reach.py --def $(SPARE_CASES)/$$name.def > /dev/null 2>&1; result=$$?; \
 	  if [ $$name = near ]; then expected=0; else expected=1; fi; \
 	  if [ $$result -eq $$expected ]; then echo "$$name: exit $$result as expected"; \

@@ -6,8 +6,8 @@ GLOBAL_ROUTE_DIR ?= $(LAYOUT_DIR)/global_route_figures
 GLOBAL_ROUTE_GUIDES = $(GLOBAL_ROUTE_DIR)/$(DESIGN_TOP).guide
 GLOBAL_ROUTE_GCELLS = $(GLOBAL_ROUTE_DIR)/$(DESIGN_TOP)_gcells.txt
 GLOBAL_ROUTE_LOG = $(GLOBAL_ROUTE_DIR)/global_route.log
-GLOBAL_ROUTE_IMAGES = $(LAYOUT_IMAGES)/$(DESIGN_TOP)_global_route.png $(LAYOUT_IMAGES)/$(DESIGN_TOP)_congestion.png
-CHANNEL_TABLE = $(LAYOUT_IMAGES)/$(DESIGN_TOP)_channels.txt
+GLOBAL_ROUTE_IMAGES = $(LAYOUT_IMAGES)/$(VIEW_NAME)_global_route.png $(LAYOUT_IMAGES)/$(VIEW_NAME)_congestion.png
+CHANNEL_TABLE = $(LAYOUT_IMAGES)/$(VIEW_NAME)_channels.txt
 
 .PHONY: global-route-figures
 
@@ -18,7 +18,7 @@ global-route-figures: $(GLOBAL_ROUTE_DEF)
 	test ! $(LAYOUT_DIR)/clock/key -nt $(GLOBAL_ROUTE_DEF) \
 	  || { echo "$(GLOBAL_ROUTE_DEF) is older than its stage key"; exit 1; }
 	mkdir -p $(GLOBAL_ROUTE_DIR) $(LAYOUT_IMAGES)
-	rm -f $(GLOBAL_ROUTE_IMAGES) $(CHANNEL_TABLE) $(LAYOUT_IMAGES)/$(DESIGN_TOP)_global_route_run.txt \
+	rm -f $(GLOBAL_ROUTE_IMAGES) $(CHANNEL_TABLE) $(LAYOUT_IMAGES)/$(VIEW_NAME)_global_route_run.txt \
 	  $(GLOBAL_ROUTE_GUIDES) $(GLOBAL_ROUTE_GCELLS)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(GLOBAL_ROUTE_DEF) GUIDES=$(GLOBAL_ROUTE_GUIDES) \
 	  ROUTE_FIGURES=$(GLOBAL_ROUTE_GCELLS) ROUTE_IMAGE=$(word 1,$(GLOBAL_ROUTE_IMAGES)) \
@@ -30,11 +30,11 @@ global-route-figures: $(GLOBAL_ROUTE_DEF)
 	  --route-figures $(GLOBAL_ROUTE_GCELLS) --out $(CHANNEL_TABLE)
 	for image in $(GLOBAL_ROUTE_IMAGES); do \
 	  convert $$image -resize 900x -colors 64 $$image || exit 1; done
-	{ echo "$(DESIGN_TOP)_global_route.png and $(DESIGN_TOP)_congestion.png: made by flow/global_route_figures.tcl,"; \
+	{ echo "$(VIEW_NAME)_global_route.png and $(VIEW_NAME)_congestion.png: made by flow/global_route_figures.tcl,"; \
 	  echo "then cut to 900 pixels wide and 64 colours with ImageMagick. $(notdir $(CHANNEL_TABLE)):"; \
 	  echo "made by flow/channel_demand.py from the guides of the same run. Both from"; \
 	  echo "$(GLOBAL_ROUTE_DEF), the DEF of the clock stage, whose inputs were:"; \
-	  grep -E '^[0-9a-f]{64} ' $(LAYOUT_DIR)/clock/key; } > $(LAYOUT_IMAGES)/$(DESIGN_TOP)_global_route_run.txt
+	  grep -E '^[0-9a-f]{64} ' $(LAYOUT_DIR)/clock/key; } > $(LAYOUT_IMAGES)/$(VIEW_NAME)_global_route_run.txt
 	ls -l $(GLOBAL_ROUTE_IMAGES) $(CHANNEL_TABLE)
 
 # a layout without macros has no channels, and must be refused

@@ -14,6 +14,7 @@ foreach lef $macro_lefs {
 }
 read_def $::env(LAYOUT_DEF)
 set images $::env(IMAGES)
+set view [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $design}]
 
 # An image at the default resolution is too large to write, so each one is
 # given its width. Cells narrower than about a pixel are not drawn, so the
@@ -21,7 +22,7 @@ set images $::env(IMAGES)
 set width 640
 
 # placed cells and macros, without wires
-save_image -width 960 -display_option {{Nets/*} false} $images/${design}_placed.png
+save_image -width 960 -display_option {{Nets/*} false} $images/${view}_placed.png
 
 # placement density
 # The heat map is filled by the first picture that asks for it, so a first
@@ -34,6 +35,6 @@ lappend density_view -display_option {{Heat Maps/Placement Density} true}
 set scratch [file join [file dirname $::env(LAYOUT_DEF)] density_scratch.png]
 save_image -width $width {*}$density_view $scratch
 file delete $scratch
-save_image -width $width {*}$density_view $images/${design}_density.png
+save_image -width $width {*}$density_view $images/${view}_density.png
 
 exit

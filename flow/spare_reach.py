@@ -65,11 +65,30 @@ def unit_of(name):
     return parts[0]
 
 
+def reach_of(points, spare_xy, logic, reach):
+    reached = np.zeros(len(spare_xy), dtype=bool)
+    logic_near = np.zeros(len(points), dtype=np.int64)
+    nearest = np.zeros(len(points))
+    for start in range(0, len(points), 1024):
+        block = points[start:start + 1024]
+        distance = (np.abs(block[:, None, 0] - spare_xy[None, :, 0])
+                    + np.abs(block[:, None, 1] - spare_xy[None, :, 1]))
+        within = distance <= reach
+        reached |= within.any(axis=0)
+        logic_near[start:start + 1024] = np.count_nonzero(within & logic[None, :], axis=1)
+        nearest[start:start + 1024] = distance.min(axis=1)
+    return reached, logic_near, nearest
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--reach", type=float, default=100.0, help="Manhattan distance, um")
-    parser.add_argument("--need", type=int, default=50, help="spare gates each unit must reach")
+    parser.add_argument("--need", type=int, default=50,
+                        help="spare logic gates (not buffers or tie cells) each unit must reach (default 50)")
+    parser.add_argument("--register-need", type=int, default=12,
+                        help="spare logic gates each register must reach (default 12, the logic gates "
+                             "of one island)")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--not-gates", default="sg13g2_tielo", help="spare masters that are not gates")
     args = parser.parse_args()
@@ -89,7 +108,7 @@ def main():
         flop = "dfrbp" in master
         is_register[name] = flop
         if flop:
-            registers[unit_of(name)].append((x, y))
+            registers[unit_of(name)].append((name, x, y))
 
     # capture registers: loads of an SRAM's output pins, directly or
     # through one gate
@@ -111,30 +130,44 @@ def main():
                 capture.add(inst)
     for name in capture:
         master, x, y = cells[name]
-        registers["SRAM capture"].append((x, y))
+        registers["SRAM capture"].append((name, x, y))
 
-    print(f"{'unit':24s} {'registers':>9s} {'spares':>7s} {'logic':>6s} {'near':>6s} {'farthest':>9s}")
+    print(f"{'unit':24s} {'registers':>9s} {'spares':>7s} {'logic':>6s} {'near':>6s} {'farthest':>9s} "
+          f"{'misses':>6s}")
     short = []
+    missing = []
+    missed = set()
     for unit in sorted(registers):
-        points = np.array(registers[unit])
-        distance = (np.abs(points[:, None, 0] - spare_xy[None, :, 0])
-                    + np.abs(points[:, None, 1] - spare_xy[None, :, 1]))
-        reached = (distance <= args.reach).any(axis=0)
+        names = [name for name, _, _ in registers[unit]]
+        points = np.array([(x, y) for _, x, y in registers[unit]])
+        reached, logic_near, nearest = reach_of(points, spare_xy, logic, args.reach)
         within = int(np.count_nonzero(reached))
         within_logic = int(np.count_nonzero(reached & logic))
-        near = float(np.mean((distance <= args.reach).any(axis=1)))
-        farthest = float(distance.min(axis=1).max())
-        print(f"{unit:24s} {len(points):9d} {within:7d} {within_logic:6d} {100 * near:5.0f}% {farthest:8.1f}u")
-        if within < args.need:
+        near = float(np.mean(nearest <= args.reach))
+        farthest = float(nearest.max())
+        misses = [name for name, count in zip(names, logic_near) if count < args.register_need]
+        print(f"{unit:24s} {len(points):9d} {within:7d} {within_logic:6d} {100 * near:5.0f}% {farthest:8.1f}u "
+              f"{len(misses):6d}")
+        if within_logic < args.need:
             short.append(unit)
+        if misses:
+            missing.append(f"{unit} ({len(misses)})")
+            missed.update(misses)
     print(f"spare gates {len(spares)}; 'spares': gates within {args.reach:g} um (Manhattan) of any register "
           f"of the unit, 'logic' the same without buffers and tie cells, 'near' the share of the unit's "
           f"registers with a spare gate within {args.reach:g} um, 'farthest' the worst register's distance "
-          f"to its nearest spare gate")
+          f"to its nearest spare gate, 'misses' the registers with fewer than {args.register_need} spare "
+          f"logic gates within {args.reach:g} um")
     if short:
-        fail(f"under {args.need} spare gates within {args.reach:g} um of: {', '.join(short)}")
-    print(f"every unit reaches {args.need} or more spare gates")
-
+        print(f"spare_reach: under {args.need} spare logic gates within {args.reach:g} um of: "
+              f"{', '.join(short)}", file=sys.stderr)
+    if missed:
+        print(f"spare_reach: {len(missed)} registers with under {args.register_need} spare logic gates "
+              f"within {args.reach:g} um, in: {', '.join(missing)}", file=sys.stderr)
+    if short or missed:
+        sys.exit(1)
+    print(f"every unit reaches {args.need} or more spare logic gates, and every register "
+          f"{args.register_need} or more")
 
 if __name__ == "__main__":
     main()

@@ -318,8 +318,9 @@ proc tie_spare_inputs {name insts tie_low fanout} {
   }
 }
 
-# Every island, placed, fixed and tied; writes the list to a report.
-proc place_spare_cells {island pitch offset spine_islands tie_low fanout report} {
+# Every island at its point, placed, fixed and tied; writes the list to a
+# report.
+proc place_spare_cells {island points tie_low fanout report} {
   set masters {}
   foreach name $island {
     lappend masters [find_master $name]
@@ -342,7 +343,7 @@ proc place_spare_cells {island pitch offset spine_islands tie_low fanout report}
   set area 0.0
   set file [open $report w]
   puts $file [format "%-12s %9s %9s  %s" island x y cells]
-  foreach point [spare_island_points $pitch $offset $spine_islands] {
+  foreach point $points {
     lassign $point name x y
     lassign [place_spare_island $name $x $y $masters $rows $taken] box insts
     lappend taken $box
@@ -361,4 +362,93 @@ proc place_spare_cells {island pitch offset spine_islands tie_low fanout report}
   close $file
   puts "spares: [llength $taken] islands, $count cells, [format %.0f $area] um2"
   return $area
+}
+
+# unit of a cell by its name, as the reach check counts them
+proc spare_unit {name} {
+  set parts [split [string map {\\ {}} $name] /]
+  set top [lindex $parts 0]
+  if {[string match g_lane* $top]} {
+    return [lindex [split $top .] 0]
+  }
+  if {$top eq "u_control" && [lindex $parts 1] eq "u_ahb_slave" && [llength $parts] > 2} {
+    return u_control/u_ahb_slave
+  }
+  return $top
+}
+
+# Points of the islands from the placed registers: every register within
+# reach less margin of an island, and each unit with need logic gates in
+# reach. The SRAMs' capture registers count as a unit of their own too.
+proc spare_register_points {reach margin need island_logic folder} {
+  set block [ord::get_db_block]
+  file mkdir $folder
+  set registers [open [file join $folder spare_registers.txt] w]
+  set capture {}
+  foreach inst [$block getInsts] {
+    if {[is_macro $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          if {[string match *dfrbp* [[$cell getMaster] getName]]} {
+            dict set capture [$cell getName] 1
+          }
+        }
+      }
+    }
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match *dfrbp* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [from_dbu [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [from_dbu [expr {([$box yMin] + [$box yMax]) / 2}]]
+    puts $registers [format "%.3f %.3f %s" $x $y [spare_unit [$inst getName]]]
+    if {[dict exists $capture [$inst getName]]} {
+      puts $registers [format "%.3f %.3f SRAM capture" $x $y]
+    }
+    incr count
+  }
+  close $registers
+  if {$count == 0} {
+    flow_fail "no placed register to choose spare sites from"
+  }
+
+  set blocked [open [file join $folder spare_blocked.txt] w]
+  foreach inst [$block getInsts] {
+    if {[is_macro $inst]} {
+      set box [$inst getBBox]
+      puts $blocked [format "%.3f %.3f %.3f %.3f" [expr {[from_dbu [$box xMin]] - $::macro_halo}] \
+        [expr {[from_dbu [$box yMin]] - $::macro_halo}] [expr {[from_dbu [$box xMax]] + $::macro_halo}] \
+        [expr {[from_dbu [$box yMax]] + $::macro_halo}]]
+    }
+  }
+  close $blocked
+
+  set core [$block getCoreArea]
+  set sites [file join $folder spare_sites.txt]
+  set log [exec python3 [file join $::flow_dir spare_sites.py] --registers [file join $folder spare_registers.txt] \
+    --blocked [file join $folder spare_blocked.txt] \
+    --core [format "%.3f %.3f %.3f %.3f" [from_dbu [$core xMin]] [from_dbu [$core yMin]] \
+      [from_dbu [$core xMax]] [from_dbu [$core yMax]]] \
+    --reach $reach --margin $margin --need $need --island-logic $island_logic --out $sites 2>@1]
+  puts $log
+
+  set points {}
+  set file [open $sites]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 3} {
+      flow_fail "unread spare site: $line"
+    }
+    lappend points $line
+  }
+  close $file
+  return $points
 }

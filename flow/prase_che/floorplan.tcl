@@ -163,6 +163,17 @@ if {$mouth_width > 0} {
   }
 }
 
+# routing blockages in the die's margins beside the middle macro row
+if {[llength $margin_blockage_layers]} {
+  set bottom [micron [expr {$middle_y - $macro_halo}]]
+  set top [micron [expr {$middle_y + $bank_height + $macro_halo}]]
+  foreach {left right} [list 0 [micron $core_llx] [micron $core_urx] [micron $die_width]] {
+    foreach layer $margin_blockage_layers {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
+    }
+  }
+}
+
 # pins
 # West and east pins stand at the lane channel's mouths, north and south pins
 # over the spine, clear of the macros and their halos.

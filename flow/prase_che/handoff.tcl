@@ -6,6 +6,9 @@ foreach part {common design checks} {
   source $flow_dir/lib/$part.tcl
 }
 set results [flow_setting RESULTS]
+if {![info exists view_name]} {
+  set view_name $design
+}
 set handoff [file join $results handoff]
 file mkdir $handoff
 set_thread_count $threads
@@ -18,7 +21,7 @@ foreach sdc [flow_setting SDC] {
 read_wire_values
 
 # netlist without fill
-write_verilog -remove_cells $filler_cells [file join $handoff $design.v]
+write_verilog -remove_cells $filler_cells [file join $handoff $view_name.v]
 
 # parasitics
 # The router's extraction rules hold one model, so the slow and the fast
@@ -29,7 +32,7 @@ write_verilog -remove_cells $filler_cells [file join $handoff $design.v]
 # hierarchical ones and finds none.
 extract_parasitics -ext_model_file $extraction_rules
 foreach corner $corners {
-  set spef [file join $handoff ${design}_$corner.spef]
+  set spef [file join $handoff ${view_name}_$corner.spef]
   write_spef $spef.tmp
   set source [open $spef.tmp]
   set target [open $spef w]
@@ -49,4 +52,4 @@ foreach corner $corners {
   }
 }
 
-write_abstract_lef [file join $handoff $design.lef]
+write_abstract_lef [file join $handoff $view_name.lef]

@@ -6,6 +6,9 @@ foreach part {common design checks} {
   source $flow_dir/lib/$part.tcl
 }
 set results [flow_setting RESULTS]
+if {![info exists view_name]} {
+  set view_name $design
+}
 set mode [flow_setting SIGNOFF_MODE]
 set handoff [file join $results handoff]
 set_thread_count $threads
@@ -16,4 +19,4 @@ set ::clock_tree_built 1
 foreach sdc [flow_setting SDC] {
   read_sdc $sdc
 }
-write_sdc -digits 4 [file join $handoff ${design}_$mode.sdc]
+write_sdc -digits 4 [file join $handoff ${view_name}_$mode.sdc]

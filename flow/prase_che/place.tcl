@@ -24,12 +24,11 @@ set_dont_use $dont_use
 source [block_file grid.tcl]
 check_supply_pins
 
-# spare cells, fixed before the placer packs the logic round them
-if {[llength $spare_island]} {
+# spare cells on a grid, fixed before the placer packs the logic round them
+if {[llength $spare_island] && $spare_sites eq "grid"} {
   file mkdir [file join $results place]
-  place_spare_cells $spare_island $spare_pitch $spare_offset $spare_spine_islands \
-    $spare_tie_low $spare_tie_fanout \
-    [file join $results place spares.rpt]
+  place_spare_cells $spare_island [spare_island_points $spare_pitch $spare_offset $spare_spine_islands] \
+    $spare_tie_low $spare_tie_fanout [file join $results place spares.rpt]
   global_connect
 }
 
@@ -39,6 +38,23 @@ if {[llength $spare_island]} {
 set_dont_touch [get_nets $scan_enable]
 global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets $scan_enable]
+
+# spare cells by the registers' places, which the legalizer then clears
+# Global placement leaves some registers on the macros, so the sites are
+# chosen from legal places.
+if {[llength $spare_island] && $spare_sites eq "registers"} {
+  detailed_placement
+  set logic 0
+  foreach name $spare_island {
+    if {![string match sg13g2_tie* $name] && ![string match sg13g2_buf* $name]} {
+      incr logic
+    }
+  }
+  set points [spare_register_points $spare_reach $spare_margin $spare_unit_need $logic \
+    [file join $results place]]
+  place_spare_cells $spare_island $points $spare_tie_low $spare_tie_fanout [file join $results place spares.rpt]
+  global_connect
+}
 save_stage global_place
 
 # scan chains by location, then the scan enable tree

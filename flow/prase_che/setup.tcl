@@ -169,12 +169,14 @@ set repair_free_pins {}
 
 # spare cells, none in this block
 set spare_island {}
+set spare_sites grid
 
 # routing
 # Metal2 is crowded by pin access, so the global router leaves it and Metal3
 # more room than the upper layers. At 0.65 on Metal2 one gcell edge stayed
 # over its adjusted capacity.
 set route_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+set margin_blockage_layers {}
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

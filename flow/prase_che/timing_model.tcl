@@ -6,6 +6,9 @@ foreach part {common design checks} {
   source $flow_dir/lib/$part.tcl
 }
 set results [flow_setting RESULTS]
+if {![info exists view_name]} {
+  set view_name $design
+}
 set corner [flow_setting CORNER]
 set handoff [file join $results handoff]
 set_thread_count $threads
@@ -26,7 +29,7 @@ foreach sdc [flow_setting SDC] {
   append text [read $source] \n
   close $source
 }
-set model_sdc [file join $handoff ${design}_model.sdc]
+set model_sdc [file join $handoff ${view_name}_model.sdc]
 set target [open $model_sdc w]
 foreach line [split $text \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -39,4 +42,4 @@ read_constraints $model_sdc
 read_wire_values
 
 extract_parasitics -ext_model_file $extraction_rules
-write_timing_model -corner $corner -library_name ${design}_$corner [file join $handoff ${design}_$corner.lib]
+write_timing_model -corner $corner -library_name ${view_name}_$corner [file join $handoff ${view_name}_$corner.lib]

@@ -1,0 +1,61 @@
+# prase_che_l4_compact layout settings: the four-lane grade's, with these changes
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] prase_che_l4 setup.tcl]
+
+# views
+# The derivative's views carry their own file names, so that they can't be
+# taken for the grade's. The cell inside them is still prase_che_l4.
+set view_name prase_che_l4_compact
+
+# outline
+# The derivative is the grade's cost-down: 60% at the floorplan instead of
+# the first specification's 52%.
+set utilization 0.60
+
+# channels
+set lane_channel_density 0.60
+set estimate_channel_density 0.55
+
+# placement
+set place_density 0.56
+
+# routing
+# The first layout's global route left 26 Metal2 gcell edges one track
+# over, all in the die's 20 um margin west of bank 2. That margin and the
+# spine are the only ways up past the middle row, and the input writer and
+# the sequencer send some 20 wires through the margin to their cells in the
+# estimate channel's west end. Less Metal2 kept back over the whole core
+# (0.50) only drew more wires into the margin, so the margins beside the
+# middle row are closed to the vertical layers and those wires take the
+# spine.
+set margin_blockage_layers {Metal2}
+# With the margins closed, the global route after the repairs left one
+# Metal2 edge over in the spine at bank 2's north-east corner, where those
+# wires turn. With less Metal2 kept back (0.50) it became one Metal3 edge
+# in bank 2's north halo beside the same corner, where the wires run along
+# the macro's top to the spine. Channel mouths 40 um wide at 30% beside
+# the middle row's inner ends made it three, and a placement driven by its
+# own route estimate changed nothing. Metal2 and Metal3 are 27% and 36%
+# used over the core, so the router keeps less of both back.
+set route_adjustments {Metal2 0.50 Metal3 0.40 Metal4 0.10 Metal5 0.15}
+
+# spare cells
+# Islands stand where the placed registers need them, not on a grid: every
+# register gets an island within the reach less a margin for the island's
+# own width and legalization, and every unit gets enough islands in reach
+# for the logic gates it needs. An island is smaller than the grade's, so
+# that the count which the reach asks for stays near 2% of the cell area.
+# Its NAND2 with inputs low gives the constant 1, so it holds no tie-high.
+set spare_sites registers
+set spare_island {
+  sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1
+  sg13g2_tielo sg13g2_tielo
+}
+set spare_reach 100.0
+set spare_margin 15.0
+set spare_unit_need 50
+
+# settings of a trial or a test case, over these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
