@@ -17,6 +17,10 @@ EQUIV_RTL_CASE_DIR = $(BUILD_DIR)/equiv/rtl_cases
 # the flip-flops into bits, puts inverters at D and Q of those that reset to
 # 1, and removes the unread bits with the logic that feeds only them. The
 # reference's behaviour at its ports and macro pins stays as it was.
+# A flip-flop that resets to 1 is named after its output before it is
+# inverted, since the inverter takes that output over. With one register
+# unnamed the checker pairs every register by behaviour, which left the
+# second stepping's ECO netlist undecided.
 # $(call equiv_rtl_inputs,folder): reference, libraries, hints and job
 define equiv_rtl_inputs
 rm -rf $(1)
@@ -26,7 +30,7 @@ $(GATESYN) ref $(REF_OPTIONS) $(addprefix --lib ,$(SLOW_LIBS)) \
   -o $(1)/words.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
   || { tail -n 30 $(1)/ref.log; exit 1; }
 $(YOSYS) -q -l $(1)/bits.log -p 'read_liberty -lib $(SLOW_LIBS); read_verilog -icells $(1)/words.v; \
-  hierarchy -top $(DESIGN_TOP); simplemap t:$$*dff*; \
+  hierarchy -top $(DESIGN_TOP); simplemap t:$$*dff*; rename -wire -suffix _reg t:$$_DFF_??1_ t:$$_DFFE_??1?_; \
   dfflegalize -cell $$_DFF_?_ x -cell $$_DFF_??0_ x -cell $$_DFFE_??_ x -cell $$_DFFE_??0?_ x; \
   opt_clean; splitcells; opt_clean; splitcells; opt_clean; splitcells; opt_clean; \
   write_verilog -noattr -noexpr $(1)/in/ref.v'
