@@ -27,7 +27,7 @@ include flow/spare_sites.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci check-function check-flow check-grade early signoff release checks grade-checks eco-checks \
+.PHONY: all ci check-function check-flow check-grade check-compact early signoff release checks grade-checks eco-checks \
   compact-checks \
   check-cases level-inputs levels l4-eco-synth l4-eco-checks $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
   $(addprefix release-,$(SIGNOFF_LEVELS))
@@ -35,7 +35,7 @@ include flow/spare_sites.mk
 all: place
 
 # the README's test command: what continuous integration runs
-ci: check-function check-flow check-grade
+ci: check-function check-flow check-grade check-compact
 
 # testbench, coverage and mutants on the RTL, through the sign-off command
 check-function:
@@ -56,6 +56,12 @@ check-grade:
 	$(SIGNOFF) run $(L4_CONFIG) --only lock,design,bench
 	$(MAKE) l4-cells-by-unit
 	$(MAKE) stepping-bench
+
+# the compact derivative through placement, with its floorplan checks and
+# the early sign-off of the placed design
+check-compact:
+	$(MAKE) compact-place
+	$(SIGNOFF) run $(L4C_CONFIG) --early $(L4C_DIR)/place/prase_che_l4.def
 
 # the project's own checks on the routed design: no unknown control output
 # after reset, a shift through every chain, hold-buffer share, utilization,
@@ -164,9 +170,7 @@ l4-eco-checks: l4-eco-synth
 	$(MAKE) equiv $(L4_ECO_VARS) NETLIST=$(L4_ECO_NETLIST) EQUIV_NAME=eco
 	$(MAKE) equiv-rtl $(L4_ECO_VARS) NETLIST=$(L4_ECO_DIR)/synth/prase_che_l4.v EQUIV_NAME=synth
 	$(MAKE) equiv-paired $(L4_ECO_VARS) NETLIST=$(L4_ECO_NETLIST) EQUIV_NAME=eco
-	$(MAKE) equiv-rtl $(L4_ECO_VARS) NETLIST=$(L4_ECO_NETLIST) EQUIV_NAME=eco \
-	  || { grep -q 'INCONCLUSIVE (exit 2): unmatched-registers' $(L4_ECO_DIR)/equiv/eco_rtl/equiv.log \
-	  && echo "listed miss: the ECO netlist against the patched RTL register by register is undecided (unmatched registers)"; }
+	$(MAKE) equiv-rtl $(L4_ECO_VARS) NETLIST=$(L4_ECO_NETLIST) EQUIV_NAME=eco
 	$(MAKE) scan-shift $(L4_ECO_VARS) SCAN_NETLIST=$(L4_ECO_NETLIST) SCAN_NAME=eco
 	$(MAKE) layout-figures $(L4_ECO_VARS) FIGURES_DEF=$(L4_ECO_DIR)/final/prase_che_l4.def \
 	  FIGURES_SPEF=$(L4_ECO_DIR)/final/prase_che_l4.spef FIGURES_NAME=eco
