@@ -21,23 +21,25 @@ set place_density 0.56
 
 # routing
 # The first layout's global route left 26 Metal2 gcell edges one track
-# over, all in the die's 20 um margin west of bank 2. That margin and the
-# spine are the only ways up past the middle row, and the input writer and
-# the sequencer send some 20 wires through the margin to their cells in the
-# estimate channel's west end. Less Metal2 kept back over the whole core
-# (0.50) only drew more wires into the margin, so the margins beside the
-# middle row are closed to the vertical layers and those wires take the
-# spine.
+# over, all in the die's 20 um margin west of bank 2. Only the two margins
+# and the spine pass the middle row, and the input writer and the sequencer
+# send some 35 wires through the west margin to their cells in the estimate
+# channel's west end. The margins beside the middle row are closed to
+# Metal2, so that those wires take Metal4 there. Closed to Metal4 as well,
+# they went round bank 2's north-east corner into the spine, where one edge
+# stayed over with any of the adjustments below.
 set margin_blockage_layers {Metal2}
-# With the margins closed, the global route after the repairs left one
-# Metal2 edge over in the spine at bank 2's north-east corner, where those
-# wires turn. With less Metal2 kept back (0.50) it became one Metal3 edge
-# in bank 2's north halo beside the same corner, where the wires run along
-# the macro's top to the spine. Channel mouths 40 um wide at 30% beside
-# the middle row's inner ends made it three, and a placement driven by its
-# own route estimate changed nothing. Metal2 and Metal3 are 27% and 36%
-# used over the core, so the router keeps less of both back.
+# Metal2 and Metal3 are 27% and 32% used over the core, so the router keeps
+# less of both back than in the grade. These were set for that corner and
+# are kept.
 set route_adjustments {Metal2 0.50 Metal3 0.40 Metal4 0.10 Metal5 0.15}
+
+# timing repair
+# The first routed layout kept 0.092 ns of hold at bank 3's A_DIN[2] on the
+# router's extraction and 0.039 ns at sign-off, 31 ps less than the grade,
+# since the sign-off's extraction adds some 50 ps there. Hold is repaired
+# to 0.15 ns, for about 1% more cell area.
+set hold_margin 0.15
 
 # spare cells
 # Islands stand where the placed registers need them, not on a grid: every
