@@ -79,7 +79,7 @@ grade-checks: checks
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
 
 check-cases: xcheck-cases scan-cases layout-cases eco-frozen-cases eco-misses-cases channel-demand-cases equiv-rtl-cases \
-  spare-reach-cases spare-sites-cases unit-breakdown-cases stepping-cases-diff-cases stepping-bench-cases
+  spare-reach-cases spare-sites-cases unit-zones-cases unit-breakdown-cases stepping-cases-diff-cases stepping-bench-cases
 
 # the same on the second stepping, with its equivalence to the RTL and the
 # check that the ECO kept every SRAM, register and clock cell in place

@@ -147,7 +147,7 @@ $(CLOCK_DB): $(LAYOUT_DIR)/clock/key $(PLACE_DB)
 # as it goes. A route with violations keeps its DEF for a look, but not the
 # database that stands for the stage.
 $(FINAL_DB): $(LAYOUT_DIR)/route/key $(CLOCK_DB)
-	rm -f $@
+	rm -f $@ $(LAYOUT_DIR)/route/congestion*.rpt
 	$(STAGE_ENV) $(PNR_RUN) $(call block_script,route.tcl) > $(LAYOUT_DIR)/route/route.log 2>&1 \
 	  || { rm -f $@; cat $(LAYOUT_DIR)/route/figures.txt; tail -n 30 $(LAYOUT_DIR)/route/route.log; exit 1; }
 	cat $(LAYOUT_DIR)/route/figures.txt
@@ -326,4 +326,17 @@ spare-reach-cases: flow/spare_reach.py
 	  if [ $$name = near ]; then expected=0; else expected=1; fi; \
 	  if [ $$result -eq $$expected ]; then echo "$$name: exit $$result as expected"; \
 	  else echo "$$name: exit $$result, expected $$expected"; status=1; fi; \
+	done; exit $$status
+
+# where each unit lands, for the floorplan's plan; a layout without its six
+# macros or without rows must be refused
+.PHONY: unit-zones unit-zones-cases
+
+unit-zones: $(PLACE_DB)
+	$(PYTHON) flow/unit_zones.py --settings $(FLOW_BLOCK)/setup.tcl --def $(PLACE_DEF)
+
+unit-zones-cases: flow/unit_zones.py
+	@status=0; for name in no_macros no_rows; do \
+	  $(PYTHON) flow/unit_zones.py --settings $(FLOW_BLOCK)/setup.tcl --def tests/cases/layout/$$name.def \
+	    > /dev/null 2>&1 && { echo "$$name.def: NOT refused"; status=1; } || echo "$$name.def: refused as expected"; \
 	done; exit $$status
