@@ -54,6 +54,24 @@ prase_che_l4,synth_cells,60186
 prase_che_l4,throughput_ratio,0.954
 prase_che_l4,timed_endpoints,52486
 prase_che_l4,wire_length_um,3.71982e+06
+prase_che_l4_compact,bench_lanes,4
+prase_che_l4_compact,bench_latency_cycles,4254
+prase_che_l4_compact,bench_window_cycles,4770
+prase_che_l4_compact,cell_area_um2,1.16723e+06
+prase_che_l4_compact,core_area_um2,3.13218e+06
+prase_che_l4_compact,die_area_um2,3.27949e+06
+prase_che_l4_compact,excepted_endpoints,17114
+prase_che_l4_compact,exceptions,9
+prase_che_l4_compact,hold_slack_ns,0.072852
+prase_che_l4_compact,latency_ratio,0.946174
+prase_che_l4_compact,max_delays_ns,156.666
+prase_che_l4_compact,period_ns,8.333
+prase_che_l4_compact,power_mw,80.2497
+prase_che_l4_compact,setup_slack_ns,0.790092
+prase_che_l4_compact,synth_cells,60214
+prase_che_l4_compact,throughput_ratio,0.954
+prase_che_l4_compact,timed_endpoints,52486
+prase_che_l4_compact,wire_length_um,3.71127e+06
 prase_che_l4_eco,bench_lanes,4
 prase_che_l4_eco,bench_latency_cycles,4254
 prase_che_l4_eco,bench_window_cycles,4770
