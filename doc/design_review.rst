@@ -12,6 +12,10 @@ spare-cell plan and second stepping, worked on its routed layout and the
 first ECO netlist of run r15. The final ECO differs from that one only in
 where REVISION's constant 1 comes from (E2); the gate-level simulations of
 E6 and E7 were not repeated on it, and its equivalence runs stand for it.
+Cases C1 to C3 are from a review of the compact derivative's job on paper,
+before its plan, and were answered by the plan and its trial placements.
+Cases D1 onward are from a review of the derivative's fixed plan on its
+routed layout of run r17 by a reviewer who had not worked on it.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +399,10 @@ E6 and E7 were not repeated on it, and its equivalence runs stand for it.
        mode against the patched RTL) and ``eco_paired`` (register by
        register against the stepping's synthesis) equivalent, with
        ``synth_rtl`` (that synthesis against the patched RTL) equivalent.
-       The direct check ``eco_rtl`` is inconclusive (unmatched registers), a
-       listed miss of ``make l4-eco-checks``. Passes.
+       The direct check ``eco_rtl`` was inconclusive (unmatched registers)
+       in run r15. With the registers that reset to 1 named in the
+       reference it is equivalent, and ``make l4-eco-checks`` requires it
+       (``tools/README.rst``). Passes.
    * - E7
      - Drop count at 254, 255 and 256 through the ECO gates. The four NAND2,
        two NOR2 and the AND2 form ``full`` from the eight count bits, the
@@ -450,3 +456,141 @@ E6 and E7 were not repeated on it, and its equivalence runs stand for it.
      - ECO run r15, ``eco.log`` (placement check, 424,942 supply pins
        connected, no routing violation after the second iteration, no
        antenna violation), both routed DEFs and netlists. Passes.
+   * - C1
+     - At 65% the lane channel's rows would hold its units at 70.3% before
+       growth and 78.5% after, over the 70% bin limit, and at 60% the lane
+       channel alone is still about 70% after growth (x1.116).
+     - serious
+     - The outline is set at 60%, and the channels are split by cell area
+       at 0.60 and 0.55 instead of 0.40 and 0.30, which gives the lane
+       channel 525.42 um. Its rows and the spine's south segment hold the
+       lane units at 52.4% before growth and 58.5% after, and lanes 1 and 2
+       take 17% and 27% of their area in the south segment.
+     - Trial placement of run r17: worst 40 um bin 66.8%, 70.4% with the
+       5.3% that the cells grew from placement to routing, at the limit.
+       The floorplan check passes, and the routed layout has no violation.
+       Closed, with the bin at the limit listed in the specification.
+   * - C2
+     - At the grade's target density of 0.55 the cells need about that
+       much of the free area (0.50 by the placer), so every unit spreads
+       evenly over every row, parts of the lanes cross into the middle row's
+       spine segment or above it, and the wires across the middle row grow.
+     - serious
+     - Target density 0.56, with the placer's timing drive keeping the
+       units together. Regions for the lane and estimate units were tried,
+       but the placer keeps every cell outside a group out of a region too,
+       and legalization then found 6,914 sites short, so no region is set.
+       The units land as the specification's table gives. 303 nets cross
+       the middle row. The die margins beside the middle row are closed to
+       Metal2, since the west one overflowed with the wires of the input
+       writer's and the sequencer's cells that land in the estimate
+       channel's west end. The grade's Metal4 adjustment is kept and its
+       island exclusion dropped (C3).
+     - Run r17, layouts 1 to 9: no overflow at any global route, 632 nets
+       across the spine's middle cut, Metal2 383 of 711 and Metal4 285 of
+       1,280 kept tracks. Closed, with the spill into the estimate
+       channel's west end left as it is (D1).
+   * - C3
+     - Reach per register needs islands in the spine's middle segment,
+       which the grade cleared for overflow beside bank 2, and the narrower
+       spine has fewer tracks there.
+     - minor
+     - Islands are chosen from the registers' places wherever the rows
+       allow. 14 of the 238 islands stand in the middle segment. Each
+       island's two tie nets run inside it and its gates have no other
+       connection, so they take no track across the segment. Every
+       register keeps the aim, and no register is left out.
+     - Run r17: ``make compact-spare-reach`` passes, no overflow at bank 2's
+       corner. Closed.
+   * - D1
+     - Vertical wires past bank 2's north-east corner and in the west
+       margin. In the routed layout the spine's first 20 um beside bank 2's
+       top edge (y = 925 um) uses 29 of 41 Metal2 tracks and 29 of 41 Metal4
+       tracks (the grade 20 and 27). The Metal2 blockage did not send the
+       margin's wires to the spine: 34 nets still pass bank 2 in the west
+       margin, on Metal4, 35 of its 41 tracks at y = 925 um and 2 of the
+       kept ones left (the grade 3 to 6 nets, the east margin 14). The
+       router's tightest area is at the foot of that blockage, at 114% of
+       what detailed routing can fill. The first global route has 3,745
+       tracks over before rip-up (the grade 2,714) and reaches zero in the
+       fourth iteration. If the placement shifts, the margin's Metal4 fills
+       first, then the corner's Metal2.
+     - minor
+     - Left as it stands, since the layout routes with no overflow and no
+       violation. A later layout would keep the input writer's and the
+       sequencer's cells out of the estimate channel's west end, so that
+       their nets cross in the spine; the placer's regions could not do it
+       (C2). The specification now gives the margin's load, and the route
+       stage clears its old congestion reports when it starts.
+     - Run r17, layout 9: ``route.log``, routed DEF, the channel table and
+       the gcell file of ``make compact-global-route-figures``. Track counts
+       taken from both routed DEFs with a script. No shifted placement was
+       tried. Open as a weakness.
+   * - D2
+     - The longest lane path at the slow corner. Every stage from a bank to
+       the posterior SRAM is registered, so no single path runs through the
+       multiplier to it. The multiplier stage is the longest lane stage: in
+       lane 0 from ``in_b_i[11]`` to ``product_ii[27]`` through 42 cells,
+       6.860 ns of data path of which 0.039 ns is wire, 0.814 ns of slack
+       (lanes 1 to 3: 0.968, 0.947, 0.984 ns; the grade's worst 0.761 ns).
+       Lane 3's ``post_new`` to the posterior store's ``write_word`` keeps
+       5.925 ns (the grade 6.185), ``write_word`` to the SRAM 7.014 ns, and
+       the SRAM's worst input (``A_MEN`` from the sequencer) 5.944 ns. The
+       block's worst path is bank 1's read to ``row_word[83]``, 0.794 ns
+       (the grade 0.842 ns, bank 2). The narrower spine and channels don't
+       move the multiplier stage, which is local to the lane.
+     - none found
+     - None needed.
+     - Sign-off run of the first routed layout (setup 0.7938 ns), and the
+       open timer on its database and extraction and on the grade's.
+       Passes.
+   * - D3
+     - Hold at the fast corner with 60 ps of uncertainty. On the first
+       routed layout the worst path ends at bank 3's ``A_DIN[2]`` with
+       0.039 ns at sign-off, from the input writer's ``row_slot[2][2]``
+       through four inverters, against the SRAM's 0.379 ns hold time. The
+       router's extraction gave 0.092 ns there, and the hold repair aimed at
+       0.1 ns. The grade keeps 0.070 ns at sign-off.
+     - minor
+     - Hold repaired to 0.15 ns in the derivative's settings (1,966 hold
+       cells, 1.69% of the cell area).
+     - Run r17, final layout: sign-off hold +0.073 ns at the fast corner,
+       at bank 3's ``A_DIN[4]`` from the same register group, 3 ps over the
+       grade. Closed.
+   * - D4
+     - IR drop with 450 feed points (8 VDD and 7 VSS straps over 30
+       stripes) against the grade's 544. The current per point rises by
+       about 20%. The stripes end at y = 1,411.26 um, so the chip's VSS strap
+       at 1,420 um misses them, and VSS reaches the top 171 um (under the
+       posterior and channel stores) from one end only (the grade's longest
+       such end is 140 um). Scaled from the grade, the reviewer's estimate
+       was 0.08 to 0.10% against 3%.
+     - none found
+     - None needed. Stripes carried some 15 um into the top margin would
+       meet that strap and add 30 VSS feed points, if the chip allows
+       TopMetal1 there.
+     - Sign-off ir check of run r17, final layout: 0.051% on VDD and
+       0.066% on VSS (0.79 mV), against the grade's 0.046%. Passes.
+   * - D5
+     - Figures in the specification's section "Compact derivative": the
+       saving is 495,583 um2, the estimate channel under the channel store
+       364.16 um, and the lane units fill 52.3% and 58.4%. The settings'
+       comment gave Metal3 as 36% used where the run shows 32%. The grade's
+       section says that the router keeps 85% of Metal4, but the grade's
+       settings keep 90% (adjustment 0.10).
+     - minor
+     - Corrected in the specification and the settings.
+     - Arithmetic on the DEF and LEF sizes and ``route.log``. Closed.
+   * - D6
+     - Sources of figures. The spine-cut figures come from the open
+       router's global route of the clock stage's placement, before the
+       repairs and hold buffers, not from the final global route. "No edge
+       over" leaves out that 25 of the cut's 94 Metal2 gcells are exactly
+       full. The route folder kept congestion reports of earlier runs
+       beside the final log.
+     - minor
+     - The specification names the stage and router of each figure and
+       gives the full gcells, and the route stage removes its old
+       congestion reports when it starts.
+     - Run r17. Closed.
+

@@ -847,3 +847,64 @@ The hand-off folder carries, besides the views, the ECO script
 testbench patches from ``eco/``, and the list of spare cells used, with
 their places (``eco/spares_used.txt``).
 
+
+Compact derivative
+------------------
+
+The compact derivative ``prase_che_l4_compact`` is the grade's cost-down
+die. Its function is the grade's second stepping's, taken as RTL, so
+software and the decoder treat it exactly as that stepping (section "Second
+stepping of the grade"): ``REVISION`` at 0x01C reads 1. Its limits, ports,
+clocks, resets, modes and port budgets are the grade's. Only the outline,
+the pin coordinates and the feed points differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Four-lane grade
+     - Compact derivative
+   * - die (um)
+     - 2,456.32 x 1,536.88
+     - 2,291.68 x 1,431.04
+   * - core (um), 20 um inside the die
+     - 2,416.32 x 1,496.88
+     - 2,251.68 x 1,391.04
+   * - utilization at the floorplan
+     - 52%
+     - 60%
+   * - TopMetal1 stripes
+     - 32 ``VDD``, 32 ``VSS``
+     - 30 ``VDD``, 30 ``VSS``
+   * - chip straps over the block, feed points
+     - 9 ``VDD``, 8 ``VSS``; 288 and 256
+     - 8 ``VDD``, 7 ``VSS``; 240 and 210
+
+Every pin stands on the grade's edge, in the grade's order and at the
+grade's spacing, with the same layer and shape. Each edge's pins move
+together by a whole number of tracks: the west pins 13.44 um down, the east
+pins 164.64 um west (with the die's edge) and 13.44 um down, the north pins
+82.56 um west and 105.84 um down (with the die's edge), and the south pins
+82.56 um west. For example ``in_first`` stands at (0.36, 573.56) um and
+``core_clk`` at (1,461.44, 0.36) um.
+
+The chip instantiates the module ``prase_che_l4``, and the cell in the
+abstract, the Liberty models and the GDS is ``prase_che_l4`` as well,
+because the derivative's ports are the grade's. Its view files carry the
+name ``prase_che_l4_compact`` (``prase_che_l4_compact.lef``,
+``prase_che_l4_compact_slow.lib``, ``prase_che_l4_compact.gds`` and so on,
+written by ``make compact-handoff`` into
+``build/prase_che_l4_compact/handoff``), and the Liberty library names are
+``prase_che_l4_compact_slow`` and ``prase_che_l4_compact_fast``. A chip
+takes either the grade's or the derivative's views for that cell, never
+both.
+
+What the chip must do differently:
+
+* Plan the smaller macro, with the pins at the coordinates above, and run
+  timing, LVS and DRC of the chip with the derivative's views.
+* Feed the derivative from its 450 feed points: the chip's TopMetal2 straps
+  keep their 180 um period from the die's bottom edge, and the sign-off's
+  static drop is judged from exactly those points.
+* Keep its 20 um die margins beside the middle macro row free of chip
+  wiring, as for any other part of the block; the abstract obstructs them.

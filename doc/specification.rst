@@ -1009,8 +1009,9 @@ ends unless the table says otherwise:
 The placement has more nets across the middle row than these 277, 652 in
 all, because lane 0, the writer and the sequencer spread into the spine.
 They meet 1,765 vertical tracks on each of Metal2 and Metal4 across the
-spine, of which the router keeps 45% and 85% after its adjustments, and
-the grade routes with no overflow (review case G1, run r12).
+spine, of which the router kept 45% and 85% after its adjustments in run
+r12 (90% of Metal4 since run r14, section "Spare cells"), and the grade
+routes with no overflow (review case G1, run r12).
 
 Every pin keeps the two-lane block's edge, order and spacing, so that the
 chip connects either grade the same way. On each edge the two-lane pins'
@@ -1236,3 +1237,190 @@ data. That is 19 spare gates and 62 nets routed again. No cell was added,
 removed, moved or resized, and the clock tree and the fill are the first
 stepping's. The paths through the new gates keep 3.9 ns of setup slack and
 0.21 ns of hold slack or more (review cases E3 and E4).
+
+Compact derivative
+------------------
+
+The derivative ``prase_che_l4_compact`` is the grade's cost-down die: the
+function of the grade's second stepping on a smaller outline. Its RTL is
+the stepping's, the grade's RTL with the stepping's patch applied to a copy
+(``REVISION`` reads 1), synthesized and scan-inserted in a folder of its
+own. A cost-down die is a full mask set, so it takes the stepping's change
+as RTL rather than as rewired spares. Its limits are the grade's but for
+the outline.
+
+The derivative departs from the 52% rule of the two steppings and the grade
+by design. Its core holds the scan-inserted cells and the macros at 60%,
+1.6 times as wide as it is tall, by the same floorplan rule. With
+1,037,380 um2 of cells and 843,693 um2 of macros that gives a die of
+2,291.68 x 1,431.04 um (3.280 mm2) and a core of 2,251.68 x 1,391.04 um,
+at 60.06% (run r17). That is 495,583 um2 or 13.1% less than the grade's
+3.775 mm2.
+
+Outline and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The macros keep the grade's rows, columns and orientations. The data flow
+is the grade's, the banks' pins still face the lane channel, and the
+posterior and channel stores face the estimate channel, so no other
+arrangement shortens a path that crosses the middle row. The banks are
+784.48 um wide, so the spine is 682.72 um wide (847.36 in the grade). The
+core's free height is ``1,391.04 - 3 * 191.34 = 817.02`` um.
+
+The grade splits that height by each channel's cell area at 0.40 and 0.30.
+At 60% that split gives the lane channel 487.62 um, whose rows would hold
+its units at about 70% after growth (review case C1). The derivative splits
+at 0.60 and 0.55 instead. The lane channel's units (650,519 um2 with half
+the accumulator) get 525.42 um and the estimate channel's (331,081 um2)
+291.60 um under the posterior store and 364.16 um under the channel store.
+The lane channel's rows (less the halos in the macro columns) and the
+spine's south segment hold 1,243,300 um2, so the lane units fill them to
+52.3% before growth and 58.4% after it (x1.116 from the scan netlist to
+the routed layout, as in the grade). The lanes therefore take the spine's
+south segment as well: lane 1 puts 17% of its area there and lane 2 27%.
+
+The placer's target density is 0.56. The grade places at 0.55, but here
+the cells need 0.50 of the free area (the placer's own minimum), and at
+0.55 nothing would be left to keep the units apart (case C2). This table
+gives where the units land in the placement of run r17, by share of area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Lane channel
+     - Estimate channel
+     - Spine south
+     - Spine middle
+     - Spine north
+   * - Lanes 0 to 3
+     - 71 to 99%
+     - 0 to 5%
+     - 0 to 27%
+     - 0 to 5%
+     - 0
+   * - Input writer
+     - 72%
+     - 25%
+     - 0
+     - 3%
+     - 0
+   * - Output stage
+     - 87%
+     - 0
+     - 0
+     - 13%
+     - 0
+   * - Sample store wrapper
+     - 76%
+     - 24%
+     - 0
+     - 1%
+     - 0
+   * - Accumulator
+     - 33%
+     - 40%
+     - 0
+     - 26%
+     - 0
+   * - Estimate unit
+     - 2%
+     - 83%
+     - 0
+     - 4%
+     - 11%
+   * - Control unit
+     - 10%
+     - 54%
+     - 1%
+     - 31%
+     - 4%
+
+The worst 40 um bin of that placement holds 66.8%, against the 70% limit
+of the floorplan check. From placement to the routed layout the cells grew
+another 5.3% (1,108,110 to 1,167,233 um2, the tree, the repairs, hold to
+0.15 ns and the port diodes), so with that growth counted the worst bin
+comes to 70.4%, at the limit. The growth does not land evenly. The routed
+layout's worst bins are 89.6% at the west pins, where the port diodes and
+input buffers stand, and 75.8% and 77.4% in the estimate channel and the
+spine's north segment. The grade's routed layout has 83.6%, 75.0% and
+67.2% in the same zones, and both route with no violation.
+
+Part of the input writer and of the sequencer still land in the estimate
+channel's west end, and 303 nets have pins both below and above the middle
+row. Only the spine and the die's 20 um margins pass the middle row, since
+the macros block Metal1 to Metal4. In the first layout the west margin
+carried those wires on Metal2 and ran 26 Metal2 edges one track over. The
+derivative closes both margins beside the middle row to Metal2, so that
+those wires take Metal4 there: 34 nets pass bank 2 in the west margin, on
+35 of its 41 Metal4 tracks, with 2 of the router's kept tracks left. The
+router's tightest area is at the foot of that blockage, at 114% of what
+detailed routing can fill (review case D1). Closed to Metal4 as well, the
+margins sent the wires round bank 2's north-east corner into the spine,
+where one edge stayed over with every adjustment tried (run r17).
+
+The open router's global route of the clock stage's placement, before the
+route stage's repairs, counts 633 nets across the spine at the middle row,
+with demand 387 of 711 kept Metal2 tracks and 279 of 1,280 Metal4 tracks.
+23 of the cut's 94 Metal2 gcells are exactly full and none is over. The
+route stage's own global routes, before and after its repairs, have no
+edge over either (run r17).
+
+The router keeps 0.50 of Metal2 back (0.55 in the grade), 0.40 of Metal3
+(0.45) and 0.10 of Metal4, as in the grade. These were set while the
+corner overflowed, and are kept. Metal2 and Metal3 are 27% and 32% used
+over the core.
+
+Pins, grid and clock
+~~~~~~~~~~~~~~~~~~~~
+
+Every pin keeps the grade's edge and order and the two-lane block's spacing,
+centred on the derivative's region for its edge, exactly as in the grade.
+The shorter edges still hold each span with room: the west pins span
+199 um of the lane channel's 486 um mouth.
+
+The power grid is the grade's script. The chip's TopMetal2 straps keep
+their 180 um period from the die's bottom edge, so the derivative has 8 VDD
+and 7 VSS straps over 30 TopMetal1 stripes, 450 feed points against the
+grade's 544 (``signoff/prase_che_l4_compact.sources.toml``). The drop is
+judged from those points alone.
+
+The clock tree is the grade's, with every SRAM's leaf on a net whose driver
+stands within 150 um of it.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's islands are placed from the registers' positions, not on
+a grid. After global placement and a first legalization the flow writes
+every register's place (the SRAMs' capture registers also as a unit of
+their own), and ``flow/spare_sites.py`` picks island sites on a 10 um grid
+outside the macros' halos. It first covers every register, taking the site
+that serves the most registers not yet served, within 85 um (the 100 um
+reach less 15 um for the island's own width and legalization). Then it adds
+sites until each unit has 50 logic gates within reach. The islands are
+fixed and dont-touch, and the legalizer then clears their sites.
+
+An island is smaller than the grade's: an inverter, a NAND2, a NOR2, an
+A21OI, an O21AI and a MUX2, with two tie-low cells for their 14 inputs
+(105 um2, 8 cells). A constant 1 comes from the NAND2. The three aims pull
+against each other. An island 85 um from each register it serves covers
+about 14,500 um2 of rows, so the 2.3 mm2 of rows need 160 to 240 islands
+however they are chosen. At the grade's 19 cells (167 um2) that would be
+2.9% to 4.4% of the synthesized cell area; at 8 cells it is 1.8% to 2.8%.
+The aim of
+spares at most about 2% of the cell area therefore sets the island's size,
+and a fix that needs more gates than one island takes them from the next
+islands in reach.
+
+Run r17 placed 238 islands, 1,904 cells and 16,841 um2: 1.85% of the
+synthesized cell area and 1.46% of the routed one. Every register has 6 or
+more spare logic gates within 100 um (the farthest register's nearest spare
+is 89.6 um away), and every unit reaches 61 or more (the AHB slave 84). The
+check ``make compact-spare-reach`` measures both.
+
+Fourteen islands stand in the spine's middle segment, which the grade kept
+clear (case C3). Each island's two tie nets run inside it, and its gates
+have no other connection, so they take no track across the segment. Their
+112 cells take 1,473 um2 of its rows, where the control unit and the
+accumulator already stand.

@@ -14,25 +14,30 @@ against the two-lane block's 8,866, 60,186 cells at synthesis and 73,444
 placed on a 3.78 mm2 die, 1,463 of them spare cells. Its second stepping,
 `prase_che_l4_eco`, made in metal alone on those spares, sends a pilot
 element's LLR pair as (0, 0), holds the drop count at 255 and adds a
-`REVISION` register.
+`REVISION` register. The compact derivative, `prase_che_l4_compact`, is
+the grade's cost-down die: the second stepping's function, taken as RTL,
+on a 3.28 mm2 die at 60% utilization, 13.1% less die than the grade.
 
 ![Routed layout of the base stepping, run r09](doc/images/prase_che_routed.png)
 
 ![Routed layout of the four-lane grade with its spare cells, run r14](doc/images/prase_che_l4_routed.png)
 
-**Release 1.2** is commit a78ddb4. From a clean checkout with an empty
-build folder, `make -j2 signoff` built all four levels to GDS, the sign-off
-command printed SIGNOFF PASS on the base stepping, the second stepping, the
-four-lane grade and the grade's second stepping, the project's own checks
-passed with their listed misses, and `signoff run --release` printed
-SIGNOFF PASS on each (run r16, which tells how the run was resumed once
-after a fix of the make rules and once after the machine ran out of
-memory). The two-lane steppings are unchanged from release 1.0: their
-netlists and routed layouts are the same, byte for byte.
+![Routed layout of the compact derivative, run r17](doc/images/prase_che_l4_compact_routed.png)
+
+**Release 1.2** is commit a78ddb4. The sign-off command printed SIGNOFF
+PASS on the base stepping, the second stepping, the four-lane grade and the
+grade's second stepping, the project's own checks passed with their listed
+misses, and `signoff run --release` printed SIGNOFF PASS on each (run r16).
+That run was resumed in its built folder, once after a fix of the make
+rules and once after the machine ran out of memory, so it never showed the
+release command whole from a clean checkout. At a78ddb4, `make -j2 signoff`
+from a clean checkout stops in `levels`, where two sub-makes rewrite the
+grade's stage keys at once. Plain `make signoff` runs one sub-make at a
+time and has no such race. Release 1.3 fixes the rule.
 
     git checkout a78ddb4
-    make -j2 signoff    # every level to GDS, sign-off of each, own checks
-    make -j2 release    # signoff run --release on each level
+    make signoff        # every level to GDS, sign-off of each, own checks
+    make release        # signoff run --release on each level
 
 **Release 1.1** is commit 9c47cbd (run r13), with the grade as it was
 before its spare cells.
@@ -81,6 +86,35 @@ outline, pins, feed points and clock tree are the grade's
 (`runs/r15-grade-second-stepping.rst`, `doc/integration.rst`, "Second
 stepping of the grade").
 
+The compact derivative `prase_che_l4_compact` is **signed off** at the
+grade's limits: `signoff run signoff/prase_che_l4_compact.toml` printed
+SIGNOFF PASS on its layout (run r17), and the project's own checks pass on
+it, with equivalence of its routed netlist to the patched RTL, free and
+register by register, and the spare reach per register. It departs from
+the 52% rule of the steppings and the grade by design: 60% and 1.6:1 on its
+scan-inserted netlist give a die of **2,291.68 x 1,431.04 um** (3.280 mm2)
+and a core of 2,251.68 x 1,391.04 um, 495,583 um2 (13.1%) less than the
+grade (`doc/specification.rst`, "Compact derivative"). It is synthesized
+from the second stepping's patched RTL in its own folder, so `REVISION`
+reads 1, and laid out by the grade's stages with its own settings
+(`flow/prase_che_l4_compact/setup.tcl`, `make compact-TARGET`). Its pins
+keep the grade's edges, order and spacing. Its views carry the file name
+`prase_che_l4_compact`, and the cell in them is `prase_che_l4`
+(`doc/integration.rst`, "Compact derivative"). Its 238 islands of spare
+gates stand where the placed registers need them, and every register has
+6 or more spare logic gates within 100 um.
+
+Area recovered against the grade, from the sign-off runs r14 and r17:
+
+| Figure | Four-lane grade | Compact derivative | Change |
+|---|---|---|---|
+| die | 3,775,069 um2 | 3,279,486 um2 | -13.1% |
+| cell area, routed | 1,155,256 um2 | 1,167,233 um2 | +1.0% |
+| wire length | 3.720 m | 3.711 m | -0.2% |
+| power, sustained workload | 77.7 mW | 80.2 mW | +3.2% |
+| setup slack, core clock | +0.748 ns | +0.790 ns | |
+| hold slack | +0.070 ns | +0.073 ns | |
+
 ## Targets and results
 
 Timing is at the slow corner
@@ -89,27 +123,27 @@ corner (1.32 V, -40 C), both modes.
 
 The two steppings' figures are from run r11 (release 1.0), the grade's
 from run r14 and its second stepping's from run r15, all signed off again
-in the release run r16.
+in the release run r16, and the compact derivative's from run r17.
 
-| Target | Limit | Base stepping | Second stepping | Four-lane grade | Grade, second stepping | Run |
-|---|---|---|---|---|---|---|
-| window spacing, full windows | 16384/LANES + 904 = 9,096 (two lanes), 5,000 (four) cycles | 8,866 (ratio 0.975) | the same netlist function | 4,770 (ratio 0.954) | 4,770 | testbench `sustained`, r11, r14, r15 |
-| window latency | 16384/LANES + 400 = 8,592 (two lanes), 4,496 (four) cycles | 7,839 (ratio 0.912) | the same | 4,254 (ratio 0.946) | 4,254 | testbench `sustained`, r11, r14, r15 |
-| core clock setup | 8.333 ns, 250 ps uncertainty | +1.110 ns | +1.110 ns | +0.748 ns | +0.748 ns | r11, r14, r15 |
-| AHB clock setup | 20 ns, 600 ps uncertainty | met | met | met | met | r11, r14, r15 |
-| hold, both corners and modes | 40 ps (base), 60 ps (others) | +0.041 ns | +0.070 ns | +0.070 ns | +0.071 ns | r11, r14, r15 |
-| maximum transition | 1.2 ns (base), 0.8 ns (others) | 1.030 ns worst | 0.753 ns worst | 0.591 ns worst | 0.591 ns worst | r11, r14, r15 |
-| hold buffers | under 10% of cell area | 0.55% (377 cells, 4,625 um2) | 0.57% (408 cells, 4,855 um2) | 0.87% (890 cells, 9,999 um2) | 0.87% | r11, r14, r15, `make checks eco-checks l4-grade-checks l4-eco-checks` |
-| ECO budget | at most 1,000 cells added or resized, 3% moved (hold ECO); metal only (functional ECO) | | 32 added, 6 resized, 0 moved | | 0 added, removed, resized or moved; 19 spares used, 62 nets rerouted | r11, r15 |
-| spare cells | about 50 gates within 100 um of each unit's registers | none | none | 1,463 cells, 1.41% of cell area; 48 to 420 logic gates per unit | 1,136 gates left | r14, `make l4-spare-reach` |
-| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | met | met | met | r11, r14, r15 |
-| outline | 1.6:1, 52% | die 1.599:1, 51.96% at the floorplan, 54.3% routed | the same outline, 54.3% | die 1.598:1, 51.95% at the floorplan, 55.3% routed | the grade's outline, 55.3% | r11, r14, r15 |
-| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | the same | the same | the same | r11, r14, r15 |
-| static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.046% (0.55 mV) at the chip's 544 feed points | 0.046% | r11, r14, r15 |
-| power, sustained workload | | 54.5 mW | 54.5 mW | 77.7 mW | 77.6 mW | r11, r14, r15 |
-| clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.129 ns slow, 0.047 ns fast; `hclk` 7 ps | the same tree | r11, r14, `make checks` |
-| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | r09 to r15 |
-| size | planned size corrected to the trial synthesis; the grade's ceiling 116,800 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 73,444 placed | 60,214 at the patched RTL's synthesis, 73,444 placed | r02, r11, r14, r15 |
+| Target | Limit | Base stepping | Second stepping | Four-lane grade | Grade, second stepping | Compact derivative | Run |
+|---|---|---|---|---|---|---|---|
+| window spacing, full windows | 16384/LANES + 904 = 9,096 (two lanes), 5,000 (four) cycles | 8,866 (ratio 0.975) | the same netlist function | 4,770 (ratio 0.954) | 4,770 | 4,770 (the stepping's function) | testbench `sustained`, r11, r14, r15, r17 |
+| window latency | 16384/LANES + 400 = 8,592 (two lanes), 4,496 (four) cycles | 7,839 (ratio 0.912) | the same | 4,254 (ratio 0.946) | 4,254 | 4,254 | testbench `sustained`, r11, r14, r15, r17 |
+| core clock setup | 8.333 ns, 250 ps uncertainty | +1.110 ns | +1.110 ns | +0.748 ns | +0.748 ns | +0.790 ns | r11, r14, r15, r17 |
+| AHB clock setup | 20 ns, 600 ps uncertainty | met | met | met | met | met | r11, r14, r15, r17 |
+| hold, both corners and modes | 40 ps (base), 60 ps (others) | +0.041 ns | +0.070 ns | +0.070 ns | +0.071 ns | +0.073 ns | r11, r14, r15, r17 |
+| maximum transition | 1.2 ns (base), 0.8 ns (others) | 1.030 ns worst | 0.753 ns worst | 0.591 ns worst | 0.591 ns worst | 0.578 ns worst | r11, r14, r15, r17 |
+| hold buffers | under 10% of cell area | 0.55% (377 cells, 4,625 um2) | 0.57% (408 cells, 4,855 um2) | 0.87% (890 cells, 9,999 um2) | 0.87% | 1.69% (1,966 cells, 19,695 um2) | r11, r14, r15, r17, `make checks eco-checks l4-grade-checks l4-eco-checks compact-checks` |
+| ECO budget | at most 1,000 cells added or resized, 3% moved (hold ECO); metal only (functional ECO) | | 32 added, 6 resized, 0 moved | | 0 added, removed, resized or moved; 19 spares used, 62 nets rerouted |  | r11, r15 |
+| spare cells | about 50 logic gates within 100 um of each unit's registers; for the derivative also spare logic gates within 100 um of every register, and at most about 2% of cell area | none | none | 1,463 cells, 1.41% of cell area; 48 to 420 logic gates per unit | 1,136 gates left | 1,904 cells in 238 islands, 1.85% of the synthesized cell area; 61 to 612 logic gates per unit, 6 or more within 100 um of every register | r14, r17, `make grade-spare-reach compact-spare-reach` |
+| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | met | met | met | met | r11, r14, r15, r17 |
+| outline | 1.6:1, 52% (60% for the derivative) | die 1.599:1, 51.96% at the floorplan, 54.3% routed | the same outline, 54.3% | die 1.598:1, 51.95% at the floorplan, 55.3% routed | the grade's outline, 55.3% | die 1.601:1, 60.06% at the floorplan (the derivative's rule), 64.2% routed | r11, r14, r15, r17 |
+| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | the same | the same | the same | the same | r11, r14, r15, r17 |
+| static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.046% (0.55 mV) at the chip's 544 feed points | 0.046% | 0.066% (0.79 mV) at the chip's 450 feed points | r11, r14, r15, r17 |
+| power, sustained workload | | 54.5 mW | 54.5 mW | 77.7 mW | 77.6 mW | 80.2 mW | r11, r14, r15, r17 |
+| clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.129 ns slow, 0.047 ns fast; `hclk` 7 ps | the same tree | `core_clk` 0.120 ns slow, 0.048 ns fast; `hclk` 14 ps | r11, r14, r17, `make checks compact-checks` |
+| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | none (main rules in r17; whole deck: see r17) | r09 to r15, r17 |
+| size | planned size corrected to the trial synthesis; the grade's ceiling 116,800 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 73,444 placed | 60,214 at the patched RTL's synthesis, 73,444 placed | 60,214 at synthesis, 73,586 placed | r02, r11, r14, r15, r17 |
 
 The sign-off configurations run the kit's main DRC rules alone
 (`[decks] extra_rules = false`), as a release of this size does. The
@@ -119,11 +153,11 @@ spare cells in r14 (5,886 s, on the same GDS as its sign-off), and the
 grade's second stepping in r15 (6,725 s, on the GDS that signed off). The density rules fail on a block without metal
 fill, which the chip adds, and are for reference only (r09).
 
-`signoff/pending` holds three rows, all the project's own: the locked
-testbench's `registers` run on the grade's second stepping, the undecided
-register-by-register proof of its ECO netlist against the patched RTL, and
-the spare plan's reach per register and in logic gates beside the AHB
-slave. Each is explained under "What is closed and what is open".
+`signoff/pending` holds two rows, both the project's own: the locked
+testbench's `registers` run on the second stepping's function (the grade's
+second stepping and the compact derivative), and the grade's spare reach
+per register and in logic gates beside the AHB slave. Each is explained
+under "What is closed and what is open".
 
 ## What is closed and what is open
 
@@ -158,7 +192,19 @@ ECO as a scripted stage; its sign-off, own checks and hand-off views with
 the ECO script, the patches and the list of spares used. The estimate unit
 is broken down by sub-block in the specification ("Estimate unit by
 sub-block", `make l4-estimate-breakdown`), with what a later revision
-could recover.
+could recover. The register-by-register proof of its ECO netlist against
+the patched RTL, undecided in release 1.2, passes since the reference
+names its three registers that reset to 1 (`tools/README.rst`).
+
+Closed for the compact derivative: its plan in the specification
+("Compact derivative") with review cases C1 to C3 and an independent
+review of the fixed plan on the routed layout (cases D1 to D6), its
+synthesis from the patched RTL in its own folder, its layout with the
+grade's pins, its spare islands from the registers' positions with the
+reach check per register and its bad inputs, its sign-off and own checks,
+hand-off views under their own file names, and the four released levels'
+netlists and routed DEFs shown the same, byte for byte, after the flow's
+changes (run r17).
 
 Open:
 
@@ -169,17 +215,24 @@ Open:
   stepping signs off with a copy of the locked bench patched in that one
   expectation and in the folder of its cases (`eco/prase_che_l4_eco_bench.patch`).
   The locked testbench's runs on the ECO netlist were not made; the
-  sign-off's gate simulation ran the patched testbench on it.
-- `make equiv-rtl` on the stepping's ECO netlist ends undecided (unmatched
-  registers), a listed miss. The ECO netlist is proved register by register
-  against the stepping's synthesis, and that synthesis register by register
-  against the patched RTL (`tools/README.rst`).
-- The spare plan is weak per register: about half of each unit's registers
-  have no spare gate within 100 um of themselves (lane 3's `decision_llr`
+  sign-off's gate simulation ran the patched testbench on it. The compact
+  derivative has the same RTL and the same miss, and signs off the same
+  way.
+- The grade's spare plan is weak per register: 5,444 registers have fewer
+  than one island's 12 logic gates within 100 um (lane 3's `decision_llr`
   group lies 166 um from the nearest island), and the AHB slave reaches 48
-  logic gates plus 12 buffers, under the aim of about 50 logic gates. A
-  later layout would add an island row in the lane channel's upper band and
-  a third island beside the AHB slave (review cases E1 and E2).
+  logic gates plus 12 buffers, under the aim of about 50 logic gates. `make
+  grade-spare-reach` fails for exactly these and prints them as listed
+  misses (review cases E1 and E2). The compact derivative places its
+  islands from the registers' positions and meets both aims.
+- In the compact derivative about 35 wires from the input writer's and the
+  sequencer's cells in the estimate channel's west end pass bank 2 in the
+  die's west margin on Metal4, with 2 of the router's kept tracks left
+  there, and the worst 40 um bin of its placement comes to 70.4% with the
+  growth to routing counted. It routes with no overflow and no violation;
+  a later layout would keep those cells south of the middle row (review
+  cases C1 and D1). Regions for the units were tried and fail legalization,
+  since the placer keeps every other cell out of a region.
 - No spare flip-flop is placed; a fix that needs a new register costs a
   change of the base layers (specification, "Spare cells").
 - The two-lane steppings have no spare cells.
@@ -204,7 +257,8 @@ Open:
   an unknown value of the RTL may take any value (`make equiv`,
   `make eco-checks`, and CI for the placed one). `make equiv-rtl` also
   pairs every register of the synthesized, the routed base and the routed
-  ECO netlists, and of the grade's routed netlist, one to one with a
+  ECO netlists, of the grade's routed netlist, of its second stepping's ECO
+  netlist and of the compact derivative's routed netlist, one to one with a
   register of the RTL, and proved them equal register by register (mode
   strict). Its reference first loses the 106 register bits that no output
   reads and stores the three registers that reset to 1 inverted, as
@@ -229,8 +283,9 @@ mutants), the
 flow through global placement with its own checks, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of the placed
 design, the four-lane grade's testbench through the sign-off command
-with its synthesis count by unit, and the stepping testbench on both of the
-grade's steppings. Other targets: `make model` (reference model and cases),
+with its synthesis count by unit, the stepping testbench on both of the
+grade's steppings, and the compact derivative through placement with its
+floorplan checks and early sign-off. Other targets: `make model` (reference model and cases),
 `make bench` (the testbench alone), `make synth`, `make place`,
 `make layout-images`, `make routed-image`, `make gds handoff` (GDS,
 netlist, SPEF, LEF, Liberty at each corner and SDC by mode in
@@ -248,7 +303,10 @@ cases), `make l4-eco l4-eco-gds l4-eco-handoff` (its ECO, GDS and views in
 `make bench-l4-eco`, `make bench-l4-eco-locked`, `make stepping-bench` and
 `make stepping-cases-diff`; `make l4-spare-reach` on the grade. Any target runs on the four-lane grade as `make l4-TARGET`
 (`make l4-gds`, `make l4-handoff`, `make l4-grade-checks`,
-`make l4-global-route-figures`, `make bench-l4`), in `build/prase_che_l4`.
+`make l4-global-route-figures`, `make bench-l4`), in `build/prase_che_l4`,
+and on the compact derivative as `make compact-TARGET` (`make compact-gds`,
+`make compact-handoff`, `make compact-checks`, `make compact-unit-zones`),
+in `build/prase_che_l4_compact`.
 
 Each layout stage rebuilds when the content of its inputs changes, and the
 thread count is one of them, since a layout repeats exactly only at a fixed
@@ -266,15 +324,15 @@ Everything that names those four tools lives in `tools/`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; tops `prase_che` and `prase_che_l4` over the shared `prase_che_ports.svh` and `prase_che_body.svh` |
-| `designs/` | the design files of the four-lane grade and of its second stepping |
+| `designs/` | the design files of the four-lane grade and of its second stepping, which the compact derivative shares |
 | `tb/` | the top-level testbench, with a top for each lane count |
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated cases and the flow checks' bad inputs |
 | `tests/` | the own checks' testbenches: unknowns after reset, scan shift, three lanes, the grade's stepping |
 | `constraints/` | timing constraints for the `func` and `shift` modes |
-| `flow/` | floorplan, grid, placement, scan, spare cells, clock, routing, ECO and hand-off scripts, and the layout checks; `flow/prase_che_l4/` the grade's settings and its functional ECO |
+| `flow/` | floorplan, grid, placement, scan, spare cells, clock, routing, ECO and hand-off scripts, and the layout checks; `flow/prase_che_l4/` the grade's settings and its functional ECO; `flow/prase_che_l4_compact/` the compact derivative's settings |
 | `eco/` | the constraints that the second stepping adds; the grade's second stepping as patches to the RTL, model and testbench, its make rules and case comparison |
 | `tools/` | the tools' commands and versions |
-| `signoff/` | sign-off configurations of both steppings, the grade and its second stepping, locked limits, feed points and open items |
+| `signoff/` | sign-off configurations of both steppings, the grade, its second stepping and the compact derivative, locked limits, feed points and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the runs that decided something |
