@@ -574,7 +574,9 @@ routed layout of run r17 by a reviewer who had not worked on it.
    * - D5
      - Figures in the specification's section "Compact derivative": the
        saving is 495,583 um2, the estimate channel under the channel store
-       364.16 um, and the lane units fill 52.3% and 58.4%. The settings'
+       364.16 um, and the lane units' area was the grade's 650,519 um2
+       where the derivative's is 651,284 um2. The island's area was that of
+       an earlier, larger island. The settings'
        comment gave Metal3 as 36% used where the run shows 32%. The grade's
        section says that the router keeps 85% of Metal4, but the grade's
        settings keep 90% (adjustment 0.10).

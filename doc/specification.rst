@@ -1270,12 +1270,12 @@ core's free height is ``1,391.04 - 3 * 191.34 = 817.02`` um.
 The grade splits that height by each channel's cell area at 0.40 and 0.30.
 At 60% that split gives the lane channel 487.62 um, whose rows would hold
 its units at about 70% after growth (review case C1). The derivative splits
-at 0.60 and 0.55 instead. The lane channel's units (650,519 um2 with half
+at 0.60 and 0.55 instead. The lane channel's units (651,284 um2 with half
 the accumulator) get 525.42 um and the estimate channel's (331,081 um2)
 291.60 um under the posterior store and 364.16 um under the channel store.
 The lane channel's rows (less the halos in the macro columns) and the
 spine's south segment hold 1,243,300 um2, so the lane units fill them to
-52.3% before growth and 58.4% after it (x1.116 from the scan netlist to
+52.4% before growth and 58.5% after it (x1.116 from the scan netlist to
 the routed layout, as in the grade). The lanes therefore take the spine's
 south segment as well: lane 1 puts 17% of its area there and lane 2 27%.
 
@@ -1363,7 +1363,11 @@ The open router's global route of the clock stage's placement, before the
 route stage's repairs, counts 633 nets across the spine at the middle row,
 with demand 387 of 711 kept Metal2 tracks and 279 of 1,280 Metal4 tracks.
 23 of the cut's 94 Metal2 gcells are exactly full and none is over. The
-route stage's own global routes, before and after its repairs, have no
+same route cuts each channel at the spine's edges and at the die's
+quarters: the horizontal wires use 0.57 to 0.65 of the kept Metal3 tracks
+across the lane channel and 0.46 to 0.64 across the estimate channel, with
+Metal5 at 0.15 to 0.36 (``doc/images/prase_che_l4_compact_channels.txt``).
+The route stage's own global routes, before and after its repairs, have no
 edge over either (run r17).
 
 The router keeps 0.50 of Metal2 back (0.55 in the grade), 0.40 of Metal3
@@ -1403,18 +1407,18 @@ fixed and dont-touch, and the legalizer then clears their sites.
 
 An island is smaller than the grade's: an inverter, a NAND2, a NOR2, an
 A21OI, an O21AI and a MUX2, with two tie-low cells for their 14 inputs
-(105 um2, 8 cells). A constant 1 comes from the NAND2. The three aims pull
+(71 um2, 8 cells). A constant 1 comes from the NAND2. The three aims pull
 against each other. An island 85 um from each register it serves covers
 about 14,500 um2 of rows, so the 2.3 mm2 of rows need 160 to 240 islands
 however they are chosen. At the grade's 19 cells (167 um2) that would be
-2.9% to 4.4% of the synthesized cell area; at 8 cells it is 1.8% to 2.8%.
-The aim of
-spares at most about 2% of the cell area therefore sets the island's size,
+2.9% to 4.4% of the synthesized cell area; at 8 cells it is 1.2% to 1.9%.
+The aim of spares at most about 2% of the cell area therefore sets the
+island's size,
 and a fix that needs more gates than one island takes them from the next
 islands in reach.
 
 Run r17 placed 238 islands, 1,904 cells and 16,841 um2: 1.85% of the
-synthesized cell area and 1.46% of the routed one. Every register has 6 or
+synthesized cell area and 1.44% of the routed one. Every register has 6 or
 more spare logic gates within 100 um (the farthest register's nearest spare
 is 89.6 um away), and every unit reaches 61 or more (the AHB slave 84). The
 check ``make compact-spare-reach`` measures both.
