@@ -167,3 +167,24 @@ Layout figures are at the slow corner unless the record says otherwise.
      - 0
      - 845,799, 846,000, 1,155,256 and 1,155,256
      - ``r16-release.rst``
+   * - r17
+     - compact derivative at 60%: four trial placements, ten layouts,
+       SIGNOFF PASS on the tenth; the whole DRC deck on its GDS; the four
+       released levels rebuilt byte for byte
+     - +0.790
+     - 0
+     - +0.073 (60 ps)
+     - 0
+     - 0 (main and extra rules)
+     - 1,167,233
+     - ``r17-compact-derivative.rst``
+   * - r18
+     - release 1.3: ``make -j2 signoff`` and ``make -j2 release`` from a
+       clean checkout, SIGNOFF PASS on all five levels, ``--release`` on each
+     - +1.110, +1.110, +0.748, +0.748, +0.790
+     - 0
+     - +0.041, +0.070, +0.070, +0.071, +0.073
+     - 0
+     - 0
+     - 845,799, 846,000, 1,155,256, 1,155,256 and 1,167,233
+     - ``r18-release.rst``

@@ -175,3 +175,13 @@ Spare reach
 more spare logic gates within 100 um, the farthest register's nearest
 spare lies 89.6 um away, and every unit reaches 61 to 612 logic gates (the
 AHB slave 84). The check passes.
+
+The whole DRC deck
+------------------
+
+``signoff run --only drc`` with ``extra_rules`` and ``density`` on, in a
+scratch copy of the derivative's configuration, on the GDS that signed off
+(SHA-256 54d8dc72..., from the routed DEF 649bbef8...): the main and the
+extra rules (862 rules) found no marker, and only the density rules fail,
+as on the grade (5,055 s). The GDS of a later build from the same DEF
+differs from it only in the library's time stamp.

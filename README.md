@@ -24,6 +24,19 @@ on a 3.28 mm2 die at 60% utilization, 13.1% less die than the grade.
 
 ![Routed layout of the compact derivative, run r17](doc/images/prase_che_l4_compact_routed.png)
 
+**Release 1.3** is commit 3bcb84e. From a clean checkout with an empty
+build folder, `make -j2 signoff` built all five levels to GDS and the
+sign-off command printed SIGNOFF PASS on the base stepping, the second
+stepping, the four-lane grade, the grade's second stepping and the compact
+derivative, the project's own checks passed with their two listed misses,
+and `make -j2 release` ran `signoff run --release` on each level
+(run r18; `--release` printed SIGNOFF PASS on all five). The run was not stopped or resumed. The four levels
+of release 1.2 kept their netlists and routed layouts, byte for byte.
+
+    git checkout 3bcb84e
+    make -j2 signoff    # every level to GDS, sign-off of each, own checks
+    make -j2 release    # signoff run --release on each level
+
 **Release 1.2** is commit a78ddb4. The sign-off command printed SIGNOFF
 PASS on the base stepping, the second stepping, the four-lane grade and the
 grade's second stepping, the project's own checks passed with their listed
@@ -142,7 +155,7 @@ in the release run r16, and the compact derivative's from run r17.
 | static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.046% (0.55 mV) at the chip's 544 feed points | 0.046% | 0.066% (0.79 mV) at the chip's 450 feed points | r11, r14, r15, r17 |
 | power, sustained workload | | 54.5 mW | 54.5 mW | 77.7 mW | 77.6 mW | 80.2 mW | r11, r14, r15, r17 |
 | clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.129 ns slow, 0.047 ns fast; `hclk` 7 ps | the same tree | `core_clk` 0.120 ns slow, 0.048 ns fast; `hclk` 14 ps | r11, r14, r17, `make checks compact-checks` |
-| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | none (main rules in r17; whole deck: see r17) | r09 to r15, r17 |
+| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | none (main and extra rules in r17, on the GDS that signed off) | r09 to r15, r17 |
 | size | planned size corrected to the trial synthesis; the grade's ceiling 116,800 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 73,444 placed | 60,214 at the patched RTL's synthesis, 73,444 placed | 60,214 at synthesis, 73,586 placed | r02, r11, r14, r15, r17 |
 
 The sign-off configurations run the kit's main DRC rules alone
@@ -150,8 +163,10 @@ The sign-off configurations run the kit's main DRC rules alone
 final databases passed a run with the extra rules as well: the base in
 r09 (3,518 s), the second stepping in r10, and the four-lane grade with its
 spare cells in r14 (5,886 s, on the same GDS as its sign-off), and the
-grade's second stepping in r15 (6,725 s, on the GDS that signed off). The density rules fail on a block without metal
-fill, which the chip adds, and are for reference only (r09).
+grade's second stepping in r15 (6,725 s, on the GDS that signed off), and
+the compact derivative in r17 (5,055 s, on the GDS that signed off). The
+density rules fail on a block without metal fill, which the chip adds, and
+are for reference only (r09).
 
 `signoff/pending` holds two rows, both the project's own: the locked
 testbench's `registers` run on the second stepping's function (the grade's
