@@ -14,8 +14,9 @@ where REVISION's constant 1 comes from (E2); the gate-level simulations of
 E6 and E7 were not repeated on it, and its equivalence runs stand for it.
 Cases C1 to C3 are from a review of the compact derivative's job on paper,
 before its plan, and were answered by the plan and its trial placements.
-Cases D1 onward are from a review of the derivative's fixed plan on its
-routed layout of run r17 by a reviewer who had not worked on it.
+Cases D1 onward are from an independent review of the derivative's fixed
+plan on its routed layout of run r17, worked from the plan, the settings
+and the layout's files alone.
 
 .. list-table::
    :header-rows: 1

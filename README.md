@@ -30,8 +30,9 @@ sign-off command printed SIGNOFF PASS on the base stepping, the second
 stepping, the four-lane grade, the grade's second stepping and the compact
 derivative, the project's own checks passed with their two listed misses,
 and `make -j2 release` ran `signoff run --release` on each level
-(run r18; `--release` printed SIGNOFF PASS on all five). The run was not stopped or resumed. The four levels
-of release 1.2 kept their netlists and routed layouts, byte for byte.
+(run r18), which printed SIGNOFF PASS on all five. The run was not
+stopped or resumed. The four levels of release 1.2 kept their netlists and
+routed layouts, byte for byte.
 
     git checkout 3bcb84e
     make -j2 signoff    # every level to GDS, sign-off of each, own checks
