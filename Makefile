@@ -196,6 +196,19 @@ compact-checks:
 	$(MAKE) compact-grade-checks
 	$(MAKE) compact-spare-reach
 
+# The six-lane grade: the second stepping's function on six lanes, from the
+# patched RTL, with its own settings and folder (make l6-TARGET, such as make
+# l6-place). Its pins keep the grade's edges and order.
+L6_DIR = build/prase_che_l6
+L6_CONFIG = signoff/prase_che_l6.toml
+L6_VARS = DESIGN_TOP=prase_che_l6 DESIGN_JSON=designs/prase_che_l6.json LANE_PARAMETER= LANES=6 \
+  BUILD_DIR=$(L6_DIR) FLOW_BLOCK=flow/prase_che_l6 FLOW_PARENT=flow/prase_che_l4 \
+  CONFIG=$(L6_CONFIG) LAYOUT_SDC="constraints/prase_che.sdc constraints/prase_che_l4.sdc" \
+  FLOORPLAN_EXTRA=$(BASE_FLOORPLAN_DEF) PIN_ORDER_DEF=$(BASE_FLOORPLAN_DEF)
+
+l6-%: $(FLOORPLAN_DB) stepping-inputs
+	$(MAKE) $* $(L6_VARS)
+
 # the release bars on every level
 $(addprefix release-,$(SIGNOFF_LEVELS)): release-%: levels
 	$(SIGNOFF) run signoff/$*.toml --release --out $(BUILD_DIR)/../signoff/release_$*

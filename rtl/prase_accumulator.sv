@@ -31,13 +31,15 @@ module prase_accumulator
   output logic                window_sums_valid
 );
 
-  // row sum widths: four lanes add two bits to each lane result
+  // row sum widths: four lanes add two bits to each lane result, five and
+  // six lanes three
   // A lane's noise is two squares of at most 32767, below 2^31, so its top
   // bit is never read.
-  localparam int CORR_W   = 23;
-  localparam int ENERGY_W = 18;
-  localparam int POWER_W  = 26;
-  localparam int NOISE_W  = 33;
+  localparam int GROWTH   = LANES > 4 ? 3 : 2;
+  localparam int CORR_W   = 21 + GROWTH;
+  localparam int ENERGY_W = 16 + GROWTH;
+  localparam int POWER_W  = 24 + GROWTH;
+  localparam int NOISE_W  = 31 + GROWTH;
   localparam int ROW_W    = 2 * CORR_W + ENERGY_W;
 
   // clock gate, open while a row step or a result is in flight
@@ -179,10 +181,10 @@ module prase_accumulator
   logic [NOISE_W-1:0]       spine_noise;
 
   // offset of the products off
-  localparam logic [2:0] OFFSET = 3'(LANES);
+  localparam logic [CORR_W-21:0] OFFSET = (CORR_W-20)'(LANES);
 
-  assign spine_m_i    = {spine_row[20 +: 3] - OFFSET, spine_row[0 +: 20]};
-  assign spine_m_q    = {spine_row[M_Q_AT + 20 +: 3] - OFFSET, spine_row[M_Q_AT +: 20]};
+  assign spine_m_i    = {spine_row[20 +: CORR_W-20] - OFFSET, spine_row[0 +: 20]};
+  assign spine_m_q    = {spine_row[M_Q_AT + 20 +: CORR_W-20] - OFFSET, spine_row[M_Q_AT +: 20]};
   assign spine_energy = spine_row[ENERGY_AT +: ENERGY_W];
   assign spine_power  = spine_row[0 +: POWER_W];
   assign spine_noise  = spine_row[NOISE_AT +: NOISE_W];

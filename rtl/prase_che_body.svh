@@ -1,5 +1,20 @@
 // Body of the tracker's top level, shared by its grades; the including
-// module sets LANES
+// module sets LANES, and defines PRASE_ROWS_OF_SIX for five or six lanes
+
+  // Five and six lanes store rows of six slots in three banks a pair, and
+  // six lanes take one group a cycle in the estimate unit.
+  localparam int ROW_SLOTS = LANES > 4 ? 6 : 4;
+  localparam bit FULL_GROUP_RATE = LANES == 6;
+
+`ifdef PRASE_ROWS_OF_SIX
+  if (LANES < 5) begin : g_rows_of_six
+    prase_rows_of_six_need_five_or_six_lanes u_stop ();
+  end
+`else
+  if (LANES > 4) begin : g_rows_of_four
+    prase_rows_of_four_need_two_to_four_lanes u_stop ();
+  end
+`endif
 
   // scan chains are stitched in the layout
   assign scan_out = '0;
@@ -21,7 +36,7 @@
   logic           wr_en;
   logic           wr_pair;
   logic [8:0]     wr_row;
-  logic [127:0]   wr_data;
+  logic [ROW_SLOTS*32-1:0] wr_data;
 
   // sequencer
   row_token_t     token_lead;
@@ -66,7 +81,8 @@
   result_t        result;
 
   prase_control #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .FULL_GROUP_RATE(FULL_GROUP_RATE)
   ) u_control (
     .hclk          (hclk),
     .hresetn       (hresetn),
@@ -103,7 +119,9 @@
     .result        (result)
   );
 
-  prase_input_writer u_input_writer (
+  prase_input_writer #(
+    .ROW_SLOTS(ROW_SLOTS)
+  ) u_input_writer (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
@@ -130,7 +148,8 @@
   );
 
   prase_sample_store #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .ROW_SLOTS(ROW_SLOTS)
   ) u_sample_store (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
@@ -144,7 +163,11 @@
     .lane_slot (lane_slot)
   );
 
+`ifdef PRASE_ROWS_OF_SIX
+  prase_posterior_store_wide #(
+`else
   prase_posterior_store #(
+`endif
     .LANES(LANES)
   ) u_posterior_store (
     .clk           (core_clk),
@@ -207,7 +230,9 @@
     .window_sums_valid (window_sums_valid)
   );
 
-  prase_estimate u_estimate (
+  prase_estimate #(
+    .FULL_GROUP_RATE(FULL_GROUP_RATE)
+  ) u_estimate (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
@@ -228,12 +253,21 @@
     .result_snr        (est_snr)
   );
 
+`ifdef PRASE_ROWS_OF_SIX
+  prase_output_wide #(
+    .LANES(LANES)
+  ) u_output (
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .row_valid        ({lane_slot[4*32+25], lane_slot[2*32+25]}),
+`else
   prase_output #(
     .LANES(LANES)
   ) u_output (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
+`endif
     .config_window    (config_window),
     .lane_token       (lane_token),
     .lane_llr         (lane_llr),

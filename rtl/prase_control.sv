@@ -9,7 +9,8 @@
 module prase_control
   import prase_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter bit FULL_GROUP_RATE = 1'b0
 ) (
   // fabric
   input  logic           hclk,
@@ -198,7 +199,8 @@ module prase_control
 
   // pass sequencer
   prase_sequencer #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .FULL_GROUP_RATE(FULL_GROUP_RATE)
   ) u_sequencer (
     .clk           (core_clk),
     .rst_n         (core_reset_n),

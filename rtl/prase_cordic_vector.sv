@@ -3,11 +3,15 @@
 //
 // Four stages each hold an item for two cycles and run two iterations a
 // cycle, so one core does the 16 iterations of an item every other cycle,
-// which is as often as items can come. A stage takes iterations 4s, 4s+1 from
-// the stage before and then 4s+2, 4s+3 from itself. The mode travels with the
-// item: vectoring steers by the sign of y, rotation by the sign of z.
+// which is as often as items can come below the full group rate. A stage
+// takes iterations 4s, 4s+1 from the stage before and then 4s+2, 4s+3 from
+// itself. At the full rate eight stages take an item a cycle, with the same
+// latency. The mode travels with the item: vectoring steers by the sign of
+// y, rotation by the sign of z.
 
-module prase_cordic_vector (
+module prase_cordic_vector #(
+  parameter bit FULL_RATE = 1'b0
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
@@ -100,11 +104,42 @@ module prase_cordic_vector (
     end
   end
 
-  assign done = stage[3].valid && stage[3].second;
-  assign rotated = stage[3].rotate;
-  assign x_out = stage[3].x;
-  assign y_out = stage[3].y;
-  assign z_out = stage[3].z;
-  assign busy = stage[0].valid || stage[1].valid || stage[2].valid || stage[3].valid;
+  // full rate, one item a cycle
+  item_t full [8];
+  logic  full_busy;
+
+  if (FULL_RATE) begin : g_full
+    for (genvar s = 0; s < 8; s++) begin : g_stage
+      item_t result;
+
+      always_comb begin
+        result = iterate(iterate(s == 0 ? entry : full[s == 0 ? 0 : s-1], 2*s, 1'b0), 2*s + 1, 1'b0);
+        result.valid = s == 0 ? start : full[s == 0 ? 0 : s-1].valid;
+        result.second = 1'b1;
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) full[s] <= '0;
+        else full[s] <= result;
+      end
+    end
+
+    always_comb begin
+      full_busy = 1'b0;
+      for (int s = 0; s < 8; s++) full_busy |= full[s].valid;
+    end
+  end else begin : g_half
+    for (genvar s = 0; s < 8; s++) begin : g_stage
+      assign full[s] = '0;
+    end
+    assign full_busy = 1'b0;
+  end
+
+  assign done = FULL_RATE ? full[7].valid : stage[3].valid && stage[3].second;
+  assign rotated = FULL_RATE ? full[7].rotate : stage[3].rotate;
+  assign x_out = FULL_RATE ? full[7].x : stage[3].x;
+  assign y_out = FULL_RATE ? full[7].y : stage[3].y;
+  assign z_out = FULL_RATE ? full[7].z : stage[3].z;
+  assign busy = FULL_RATE ? full_busy : stage[0].valid || stage[1].valid || stage[2].valid || stage[3].valid;
 
 endmodule

@@ -1,9 +1,11 @@
 // Estimate unit: channel and phase of each M pass group, the line fit and its
 // solve, the phase generator of the E pass, and the window SNR
 //
-// Groups come at most every other cycle, so the divider takes a group's I
-// part on its group_sum cycle and its Q part on the next, and the CORDIC core
-// runs two iterations a cycle on half as many stages. The core vectors group
+// Below the full group rate groups come at most every other cycle, so the
+// divider takes a group's I part on its group_sum cycle and its Q part on the
+// next, and the CORDIC core runs two iterations a cycle on half as many
+// stages. At the full rate (six lanes) a second divider takes the Q part and
+// the core has a stage for every two iterations. The core vectors group
 // sums in the M pass and rotates the model channel in the E pass, which never
 // overlap. The channel word leaves 10 cycles after group_sum, solve_done 116
 // cycles after the pass's last group_sum, h_model LEAD + 2 cycles after
@@ -11,7 +13,9 @@
 
 module prase_estimate
   import prase_pkg::*;
-(
+#(
+  parameter bit FULL_GROUP_RATE = 1'b0
+) (
   input  logic           clk,
   input  logic           rst_n,
   input  logic           scan_en,
@@ -39,7 +43,8 @@ module prase_estimate
 );
 
   localparam int STREAM = 9;
-  localparam int INFO_STAGES = 5;
+  localparam int INFO_STAGES = FULL_GROUP_RATE ? 9 : 5;
+  localparam int STEP_STAGE = FULL_GROUP_RATE ? 7 : 4;
 
   typedef struct packed {
     logic       first;
@@ -100,7 +105,7 @@ module prase_estimate
 
   assign stream_busy = valid != '0;
 
-  // group information, kept two cycles a register
+  // group information, kept two cycles a register below the full rate
   group_info_t info [1:INFO_STAGES];
   group_info_t arriving;
 
@@ -120,7 +125,7 @@ module prase_estimate
     if (s == 1) begin : g_first
       assign take = group_sum.valid;
     end else begin : g_later
-      assign take = valid[2*s - 2];
+      assign take = valid[FULL_GROUP_RATE ? s - 1 : 2*s - 2];
     end
 
     prase_clock_gate u_gate (
@@ -153,6 +158,24 @@ module prase_estimate
   always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) h_first <= '0;
     else h_first <= h;
+  end
+
+  // at the full rate the Q part has a divider of its own
+  logic signed [15:0] h_second;
+  logic [18:0]        energy_second;
+
+  if (FULL_GROUP_RATE) begin : g_second_divider
+    prase_group_divider u_group_divider (
+      .clk        (work_clk),
+      .rst_n      (rst_n),
+      .corr       (held_corr_q),
+      .energy     (held_energy),
+      .h          (h_second),
+      .energy_out (energy_second)
+    );
+  end else begin : g_shared_divider
+    assign h_second = '0;
+    assign energy_second = '0;
   end
 
   // shared CORDIC: vectoring of the held sums, or rotation for the phasor
@@ -192,7 +215,9 @@ module prase_estimate
 
   assign cordic_start = valid[1] || rotate_start;
 
-  prase_cordic_vector u_cordic (
+  prase_cordic_vector #(
+    .FULL_RATE(FULL_GROUP_RATE)
+  ) u_cordic (
     .clk     (work_clk),
     .rst_n   (rst_n),
     .start   (cordic_start),
@@ -220,7 +245,7 @@ module prase_estimate
       chan_wr_data.spare <= '0;
       chan_wr_data.has_ref <= info[INFO_STAGES].has_ref;
       chan_wr_data.angle <= z_out;
-      chan_wr_data.h_q <= h;
+      chan_wr_data.h_q <= FULL_GROUP_RATE ? h_second : h;
       chan_wr_data.h_i <= h_first;
     end
   end
@@ -246,6 +271,7 @@ module prase_estimate
   logic [31:0]        phase_start;
   logic [30:0]        phase_step;
   logic [23:0]        predicted;
+  logic [23:0]        predicted_late;
 
   prase_regression u_regression (
     .clk             (work_clk),
@@ -260,8 +286,8 @@ module prase_estimate
     .group_symbol    (info[INFO_STAGES].symbol),
     .group_angle     (z_out),
     .group_magnitude (x_out[24:0]),
-    .group_energy    (energy),
-    .predicted       (predicted),
+    .group_energy    (FULL_GROUP_RATE ? energy_second : energy),
+    .predicted       (FULL_GROUP_RATE ? predicted_late : predicted),
     .busy            (fit_busy),
     .done            (solve_done),
     .offset          (offset),
@@ -290,13 +316,24 @@ module prase_estimate
 
   // phase generator
   // In the M pass it moves with the group two cycles before the unwrap,
-  // when the previous group's information still stands in the last stage.
+  // when the previous group's information still stands in the next stage.
+  // At the full rate the next group moves it a cycle before the unwrap, so
+  // the fit reads the prediction a cycle late from a register.
   logic group_load;
   logic group_step;
 
-  assign group_load = valid[STREAM-2] && info[INFO_STAGES-1].first;
-  assign group_step = valid[STREAM-2] && !info[INFO_STAGES-1].first
-                    && info[INFO_STAGES-1].symbol != info[INFO_STAGES].symbol;
+  assign group_load = valid[STREAM-2] && info[STEP_STAGE].first;
+  assign group_step = valid[STREAM-2] && !info[STEP_STAGE].first
+                    && info[STEP_STAGE].symbol != info[STEP_STAGE+1].symbol;
+
+  if (FULL_GROUP_RATE) begin : g_predicted_late
+    always_ff @(posedge work_clk or negedge rst_n) begin
+      if (!rst_n) predicted_late <= '0;
+      else predicted_late <= predicted;
+    end
+  end else begin : g_predicted
+    assign predicted_late = '0;
+  end
 
   prase_phasor u_phasor (
     .clk              (work_clk),

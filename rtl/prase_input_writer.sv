@@ -13,7 +13,9 @@
 
 module prase_input_writer
   import prase_pkg::*;
-(
+#(
+  parameter int ROW_SLOTS = 4
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -46,7 +48,7 @@ module prase_input_writer
   output logic          wr_en,
   output logic          wr_pair,
   output logic [8:0]    wr_row,
-  output logic [127:0]  wr_data
+  output logic [ROW_SLOTS*32-1:0] wr_data
 );
 
   logic        data_clk;
@@ -301,6 +303,21 @@ module prase_input_writer
   logic [8:0] window_groups;
   logic [8:0] window_symbols;
 
+  // The four-slot gearbox's outputs are left unread with rows of six, so
+  // synthesis removes it.
+  logic         narrow_space, narrow_space_next, narrow_settled, narrow_active;
+  logic         narrow_wr_en, narrow_wr_pair, narrow_done;
+  logic [8:0]   narrow_wr_row;
+  logic [127:0] narrow_wr_data;
+  logic [9:0]   narrow_rows;
+  logic [8:0]   narrow_groups, narrow_symbols;
+  logic         wide_space, wide_space_next, wide_settled, wide_active;
+  logic         wide_wr_en, wide_wr_pair, wide_done;
+  logic [8:0]   wide_wr_row;
+  logic [191:0] wide_wr_data;
+  logic [9:0]   wide_rows;
+  logic [8:0]   wide_groups, wide_symbols;
+
   prase_row_gearbox u_gearbox (
     .clk             (clk),
     .data_clk        (data_clk),
@@ -313,20 +330,66 @@ module prase_input_writer
     .append          (append),
     .append_count    (beat_count),
     .append_elements (beat_elements),
-    .space           (gearbox_space),
-    .space_next      (gearbox_space_next),
-    .settled         (gearbox_settled),
-    .active          (gearbox_active),
+    .space           (narrow_space),
+    .space_next      (narrow_space_next),
+    .settled         (narrow_settled),
+    .active          (narrow_active),
     .pair            (pair),
-    .wr_en           (wr_en),
-    .wr_pair         (wr_pair),
-    .wr_row          (wr_row),
-    .wr_data         (wr_data),
-    .rows_done       (gearbox_done),
-    .rows            (window_rows),
-    .groups          (window_groups),
-    .symbols         (window_symbols)
+    .wr_en           (narrow_wr_en),
+    .wr_pair         (narrow_wr_pair),
+    .wr_row          (narrow_wr_row),
+    .wr_data         (narrow_wr_data),
+    .rows_done       (narrow_done),
+    .rows            (narrow_rows),
+    .groups          (narrow_groups),
+    .symbols         (narrow_symbols)
   );
+
+  if (ROW_SLOTS == 6) begin : g_wide
+    prase_row_gearbox_wide u_gearbox (
+      .clk             (clk),
+      .data_clk        (data_clk),
+      .rst_n           (rst_n),
+      .start           (take),
+      .length          ({1'b0, desc_head.length_m1} + 12'd1),
+      .tones           (desc_head.tones),
+      .span_m1         (desc_head.span_m1),
+      .flush           (flush),
+      .append          (append),
+      .append_count    (beat_count),
+      .append_elements (beat_elements),
+      .space           (wide_space),
+      .space_next      (wide_space_next),
+      .settled         (wide_settled),
+      .active          (wide_active),
+      .pair            (pair),
+      .wr_en           (wide_wr_en),
+      .wr_pair         (wide_wr_pair),
+      .wr_row          (wide_wr_row),
+      .wr_data         (wide_wr_data),
+      .rows_done       (wide_done),
+      .rows            (wide_rows),
+      .groups          (wide_groups),
+      .symbols         (wide_symbols)
+    );
+  end else begin : g_narrow
+    assign {wide_space, wide_space_next, wide_settled, wide_active} = '0;
+    assign {wide_wr_en, wide_wr_pair, wide_done, wide_wr_row, wide_wr_data} = '0;
+    assign {wide_rows, wide_groups, wide_symbols} = '0;
+  end
+
+  assign gearbox_space      = ROW_SLOTS == 6 ? wide_space : narrow_space;
+  assign gearbox_space_next = ROW_SLOTS == 6 ? wide_space_next : narrow_space_next;
+  assign gearbox_settled    = ROW_SLOTS == 6 ? wide_settled : narrow_settled;
+  assign gearbox_active     = ROW_SLOTS == 6 ? wide_active : narrow_active;
+  assign gearbox_done       = ROW_SLOTS == 6 ? wide_done : narrow_done;
+  assign wr_en              = ROW_SLOTS == 6 ? wide_wr_en : narrow_wr_en;
+  assign wr_pair            = ROW_SLOTS == 6 ? wide_wr_pair : narrow_wr_pair;
+  assign wr_row             = ROW_SLOTS == 6 ? wide_wr_row : narrow_wr_row;
+  assign wr_data            = ROW_SLOTS == 6 ? (ROW_SLOTS*32)'(wide_wr_data) : (ROW_SLOTS*32)'(narrow_wr_data);
+  assign window_rows        = ROW_SLOTS == 6 ? wide_rows : narrow_rows;
+  assign window_groups      = ROW_SLOTS == 6 ? wide_groups : narrow_groups;
+  assign window_symbols     = ROW_SLOTS == 6 ? wide_symbols : narrow_symbols;
 
   // hand-over, one cycle after the last row write
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,7 +1,8 @@
 // Row step counter for one pass: row, group, symbol and sub-beat, one token a
-// cycle. A group of one row step is preceded by an empty cycle, so that group
-// ends lie at least two cycles apart and the estimate unit can work at half
-// rate.
+// cycle. Below the full group rate a group of one row step is preceded by an
+// empty cycle, so that group ends lie at least two cycles apart and the
+// estimate unit can work at half rate. Paced groups (the six-lane output's
+// last E pass) are followed by an empty cycle instead.
 
 module prase_row_stepper
   import prase_pkg::*;
@@ -21,6 +22,8 @@ module prase_row_stepper
   input  logic [1:0] rows_per_group_m1,
   input  logic [2:0] span_m1,
   input  logic       two_subs,
+  input  logic       full_rate,
+  input  logic       pace_groups,
   input  logic       pair,
 
   output row_token_t token
@@ -76,7 +79,8 @@ module prase_row_stepper
         token.row <= token.row + 9'd1;
         token.pass_last <= next_row_last && !two_subs;
         token.group_last <= next_group_last;
-        if (token.group_last && !two_subs && (rows_per_group_m1 == 2'd0 || next_row_last)) begin
+        if (token.group_last && (pace_groups && token.pass_e && token.last_iter
+            || !full_rate && !two_subs && (rows_per_group_m1 == 2'd0 || next_row_last))) begin
           token.valid <= 1'b0;
           bubble <= 1'b1;
         end

@@ -1,16 +1,18 @@
-// Sample store, four banks holding the two sample pairs
+// Sample store, two or three banks for each of the two sample pairs
 //
 // The input writer fills whole rows of the loading pair while the engine reads
 // the other pair, one row on each row step's first sub-beat. Every read word is
 // captured straight off the macro pins, and a capture register is clocked only
 // in the cycle after its bank was read, so a second sub-beat reuses the row. The
 // lanes then take their slots from the captured pair. With two lanes, each lane
-// reads only the bank of its own column.
+// reads only the bank of its own column. Rows of six slots (five and six
+// lanes) take three banks a pair.
 
 module prase_sample_store
   import prase_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int ROW_SLOTS = 4
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -19,15 +21,16 @@ module prase_sample_store
   input  logic                wr_en,
   input  logic                wr_pair,
   input  logic [8:0]          wr_row,
-  input  logic [127:0]        wr_data,
+  input  logic [ROW_SLOTS*32-1:0] wr_data,
 
   input  row_token_t          token,
   output row_token_t          row_token,
   output logic [LANES*32-1:0] lane_slot
 );
 
-  localparam int BANKS = 4;
-  localparam int SLOTS = 4;
+  localparam int PAIR_BANKS = ROW_SLOTS / 2;
+  localparam int BANKS = 2 * PAIR_BANKS;
+  localparam int SLOTS = ROW_SLOTS;
 
   // bank access
   logic                  read;
@@ -41,11 +44,11 @@ module prase_sample_store
   assign read = token.valid && token.sub == 2'd0;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_access
-    assign bank_write[bank]  = wr_en && wr_pair == 1'(bank / 2);
-    assign bank_read[bank]   = read && token.pair == 1'(bank / 2);
+    assign bank_write[bank]  = wr_en && wr_pair == 1'(bank / PAIR_BANKS);
+    assign bank_read[bank]   = read && token.pair == 1'(bank / PAIR_BANKS);
     assign bank_enable[bank] = (bank_write[bank] || bank_read[bank]) && !test_mode;
     assign bank_address[bank*9 +: 9] = bank_write[bank] ? wr_row : token.row;
-    assign bank_din[bank*64 +: 64]   = wr_data[(bank % 2)*64 +: 64];
+    assign bank_din[bank*64 +: 64]   = wr_data[(bank % PAIR_BANKS)*64 +: 64];
   end
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_bank [BANKS-1:0] (
@@ -109,7 +112,7 @@ module prase_sample_store
   // slot selection
   logic [SLOTS*32-1:0] pair_row;
 
-  assign pair_row = row_token.pair ? row_word[255:128] : row_word[127:0];
+  assign pair_row = row_token.pair ? row_word[BANKS*64-1:SLOTS*32] : row_word[SLOTS*32-1:0];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_slot
     logic [31:0] chosen;

@@ -9,7 +9,8 @@
 module prase_sequencer
   import prase_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter bit FULL_GROUP_RATE = 1'b0
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -25,13 +26,13 @@ module prase_sequencer
   output window_config_t config_window
 );
 
-  // Five or six lanes need a third bank per window and a second posterior
-  // macro. An unknown module stops elaboration for any unsupported count.
-  if (LANES < 2 || LANES > 4) begin : g_lanes_unsupported
+  // An unknown module stops elaboration for any unsupported count.
+  if (LANES < 2 || LANES > 6) begin : g_lanes_unsupported
     prase_lanes_not_supported u_stop ();
   end
 
-  localparam logic TWO_SUBS = LANES < 4;
+  // Five lanes take a row of six slots in two sub-beats.
+  localparam logic TWO_SUBS = LANES < 4 || LANES == 5;
 
   // last E row step to the next pass: lead, store read, lane, gather
   localparam int DRAIN = LEAD + 2 + LANE_LAT + 4;
@@ -56,6 +57,7 @@ module prase_sequencer
   logic [1:0] rows_per_group_m1;
   logic [2:0] span_m1;
   logic       pair;
+  logic       pace_groups;
 
   // pass flags, held from the lead start to the next
   logic pass_e;
@@ -144,11 +146,23 @@ module prase_sequencer
       span_m1 <= window.desc.span_m1;
       pair <= window.pair;
       unique case (window.desc.tones)
-        TONES_12: rows_per_group_m1 <= 2'd2;
-        TONES_6:  rows_per_group_m1 <= 2'd1;
+        TONES_12: rows_per_group_m1 <= LANES > 4 ? 2'd1 : 2'd2;
+        TONES_6:  rows_per_group_m1 <= LANES > 4 ? 2'd0 : 2'd1;
         default:  rows_per_group_m1 <= 2'd0;
       endcase
     end
+  end
+
+  // The output port takes a beat of four LLRs a cycle, so with rows of six
+  // the last E pass leaves an empty cycle after every 12- and 6-tone group.
+  if (LANES == 6) begin : g_pace
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) pace_groups <= 1'b0;
+      else if (state == STATE_IDLE && window_load)
+        pace_groups <= window.desc.tones == TONES_12 || window.desc.tones == TONES_6;
+    end
+  end else begin : g_no_pace
+    assign pace_groups = 1'b0;
   end
 
   // pass flags
@@ -184,6 +198,8 @@ module prase_sequencer
     .rows_per_group_m1 (rows_per_group_m1),
     .span_m1           (span_m1),
     .two_subs          (TWO_SUBS),
+    .full_rate         (FULL_GROUP_RATE),
+    .pace_groups       (pace_groups),
     .pair              (pair),
     .token             (token_lead)
   );
@@ -200,6 +216,8 @@ module prase_sequencer
     .rows_per_group_m1 (rows_per_group_m1),
     .span_m1           (span_m1),
     .two_subs          (TWO_SUBS),
+    .full_rate         (FULL_GROUP_RATE),
+    .pace_groups       (pace_groups),
     .pair              (pair),
     .token             (token)
   );
