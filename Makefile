@@ -22,6 +22,7 @@ include flow/global_route.mk
 include flow/checks/checks.mk
 include flow/checks/eco.mk
 include eco/stepping.mk
+include tb/lanes6.mk
 include flow/breakdown.mk
 include flow/spare_sites.mk
 

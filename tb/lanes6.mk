@@ -1,0 +1,209 @@
+# Six-lane grade: its testbenches on the second stepping's patched RTL, and
+# the S1 test of full windows of every tone size
+
+lanes6_default_goal := $(.DEFAULT_GOAL)
+
+BENCH_L6_DIR = build/bench_l6
+BENCH_L6_DESIGN = designs/prase_che_l6.json
+BENCH_L6_RTL = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BENCH_L6_DESIGN)))
+BENCH_L6_RUN_COUNT = 10
+
+.PHONY: bench-l6 bench-l6-locked bench-l6-first stepping-bench-l6 s1-l6 s1-l6-case s1-l6-bad s1-l6-bad-case
+
+# Verilator as tb/bench.mk runs it
+# $(call bench_l6_build,top module,include folders,sources)
+define bench_l6_build
+	mkdir -p $(@D)
+	$(VERILATOR) $(STEPPING_FLAGS) $(2) $(3) $(BENCH_MODELS) --top-module $(1) \
+	  -Mdir $(@D)/obj -o ../$(@F) > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
+endef
+
+# Every run of the design file's list, run from a folder, with its time and
+# last line. A run fails on BENCH FAIL or on any last line but BENCH PASS,
+# the list must hold exactly ten runs, and the sustained run must report six
+# lanes. With "locked" the registers run is the listed miss of
+# bench-l4-eco-locked: it must fail, with every mismatch at 0x01C, where the
+# second stepping answers REVISION.
+# $(call bench_l6_runs,binary,folder to run in,log folder[,locked])
+define bench_l6_runs
+	@mkdir -p $(3); status=0; total=0; count=0; \
+	while read -r args; do \
+	  count=$$(( count + 1 )); \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(abspath $(3))/$$name.log; \
+	  start=$$(date +%s%N); \
+	  env -C $(2) $(abspath $(1)) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  total=$$(( total + took )); \
+	  last=$$(grep -v "^- " $$log | tail -n 1); \
+	  printf '%-28s %6d ms  %s\n' "$$name" "$$took" "$$last"; \
+	  passed=1; \
+	  if grep -q '^BENCH FAIL' $$log || [ "$$last" != "BENCH PASS" ]; then passed=0; fi; \
+	  if [ "$(4)" != locked ] || [ "$$name" != "test=registers" ]; then \
+	    [ $$passed -eq 1 ] || status=1; continue; fi; \
+	  lines=$$(grep -cE '^[0-9.]+ ns: mismatch: ' $$log); \
+	  named=$$(grep -E '^[0-9.]+ ns: mismatch: ' $$log | grep -ci '[^0-9a-f]01c[^0-9a-f]'); \
+	  counted=$$(sed -n 's/^BENCH FAIL (\([0-9]*\) mismatches.*/\1/p' $$log); \
+	  if [ $$passed -eq 0 ] && [ $$lines -gt 0 ] && [ "$$named" = "$$lines" ] && [ "$$counted" = "$$lines" ]; then \
+	    echo "  listed miss: $$lines mismatches, all at 0x01C"; grep -E '^[0-9.]+ ns: mismatch: ' $$log | sed 's/^/  /'; \
+	  else \
+	    echo "  registers: not the expected miss ($$lines mismatch lines, $$named at 0x01C, $${counted:-no} counted)"; \
+	    status=1; fi; \
+	done < <($(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_L6_DESIGN)); \
+	printf '%-28s %6d ms\n' "all runs" "$$total"; \
+	if [ $$count -ne $(BENCH_L6_RUN_COUNT) ]; then echo "$$count runs in $(BENCH_L6_DESIGN), $(BENCH_L6_RUN_COUNT) expected"; status=1; fi; \
+	sustained=$(abspath $(3))/test=sustained.log; \
+	grep -h '^FIGURE' $$sustained 2>/dev/null | sed 's/^/  sustained: /'; \
+	grep -qx 'FIGURE lanes 6' $$sustained 2>/dev/null || { echo "the sustained run did not report six lanes"; status=1; }; \
+	exit $$status
+endef
+
+# The patched bench (the stepping's case folder and REVISION) under the
+# six-lane top. The simulator searches the include folders ahead of the top's
+# own, so the top in tb/ takes the patched body, as the design file gives it.
+BENCH_L6 = $(BENCH_L6_DIR)/patched/prase_che_l6_tb
+
+$(BENCH_L6): $(STEPPING_RTL) $(STEPPING_TB) tb/prase_che_l6_tb.sv $(BENCH_MODELS) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_tb,-I$(STEPPING_DIR)/tb -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) tb/prase_che_l6_tb.sv)
+
+bench-l6: $(BENCH_L6) $(STEPPING_CASES)
+	$(call bench_l6_runs,$(BENCH_L6),.,$(BENCH_L6_DIR)/patched)
+
+# The locked bench, unchanged, on the patched RTL and the stepping's cases
+BENCH_L6_LOCKED_DIR = $(BENCH_L6_DIR)/locked
+BENCH_L6_LOCKED = $(BENCH_L6_LOCKED_DIR)/prase_che_l6_tb
+
+$(BENCH_L6_LOCKED): $(STEPPING_RTL) tb/prase_che_l6_tb.sv $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_tb,-Itb -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) tb/prase_che_l6_tb.sv)
+
+bench-l6-locked: $(BENCH_L6_LOCKED) $(STEPPING_CASES)
+	mkdir -p $(BENCH_L6_LOCKED_DIR)/tests
+	ln -sfn $(abspath $(STEPPING_DIR)/cases) $(BENCH_L6_LOCKED_DIR)/tests/cases
+	$(call bench_l6_runs,$(BENCH_L6_LOCKED),$(BENCH_L6_LOCKED_DIR),$(BENCH_L6_LOCKED_DIR)/logs,locked)
+
+# The locked bench and the locked cases in tests/cases on the unpatched RTL
+# at six lanes (the first stepping's function). Every run must pass, which
+# shows that the cases do not depend on the lane count.
+BENCH_L6_FIRST = $(BENCH_L6_DIR)/first/prase_che_l6_tb
+BENCH_L6_FIRST_RTL = $(patsubst $(STEPPING_DIR)/%,%,$(BENCH_L6_RTL))
+
+$(BENCH_L6_FIRST): tb/prase_che_l6_tb.sv $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_HEADERS) $(BENCH_L6_FIRST_RTL) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_tb,-Itb -Irtl,$(BENCH_L6_FIRST_RTL) tb/prase_che_l6_tb.sv)
+
+bench-l6-first: $(BENCH_L6_FIRST)
+	$(call bench_l6_runs,$(BENCH_L6_FIRST),.,$(BENCH_L6_DIR)/first)
+
+# The stepping bench on the six-lane top. A wrapper under the four-lane
+# grade's module name lets the bench instantiate the six-lane grade as it is.
+# The second stepping's expectations must pass, and the first's must be
+# refused on each of the three changes.
+BENCH_L6_STEPPING_DIR = $(BENCH_L6_DIR)/stepping
+BENCH_L6_STEPPING = $(BENCH_L6_STEPPING_DIR)/prase_che_l4_stepping_tb
+BENCH_L6_STEPPING_FILES = $(filter-out %/prase_che_l4.sv,$(BENCH_L6_RTL)) tests/lanes6/prase_che_l6_as_l4.sv $(STEPPING_OWN_BENCH)
+
+$(BENCH_L6_STEPPING): $(STEPPING_OWN_BENCH) tests/lanes6/prase_che_l6_as_l4.sv $(STEPPING_RTL) $(BENCH_MODELS) \
+  $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l4_stepping_tb,-I$(STEPPING_DIR)/rtl,$(BENCH_L6_STEPPING_FILES))
+
+stepping-bench-l6: $(BENCH_L6_STEPPING)
+	@status=0; log=$(BENCH_L6_STEPPING_DIR)/second.log; \
+	if $(call stepping_run,$(BENCH_L6_STEPPING),2,$$log); then result=PASS; else result=FAIL; status=1; fi; \
+	echo "six lanes, stepping 2 expected: $$result"; \
+	grep -E '^(drop|pilot|stepping) |mismatch|^BENCH' $$log | sed 's/^/  /'; \
+	log=$(BENCH_L6_STEPPING_DIR)/first.log; \
+	if $(call stepping_run,$(BENCH_L6_STEPPING),1,$$log); then \
+	  echo "six lanes, stepping 1 expected: NOT refused, log $$log"; status=1; \
+	elif ! grep -q '^BENCH FAIL' $$log; then \
+	  echo "six lanes, stepping 1 expected: ended without a verdict, log $$log"; status=1; \
+	else \
+	  missed=""; \
+	  for kind in 'mismatch: .*01c' 'mismatch: row . pilot slot' 'mismatch: drop '; do \
+	    grep -q "$$kind" $$log || missed="$$missed '$$kind'"; done; \
+	  if [ -z "$$missed" ]; then echo "six lanes, stepping 1 expected: refused as expected on all three changes"; \
+	  else echo "six lanes, stepping 1 expected: refused, but no mismatch of$$missed"; status=1; fi; \
+	  for kind in 'mismatch: .*01c' 'mismatch: row . pilot slot' 'mismatch: drop '; do \
+	    grep -m 1 "$$kind" $$log | sed 's/^/  /'; done; \
+	fi; exit $$status
+
+# S1: two full windows of each tone size back to back, every output against
+# the second stepping's model, latency and spacing against the limits
+BENCH_S1_CASE = tests/cases/lanes6/s1
+BENCH_S1_SOURCES = tests/lanes6/prase_che_l6_s1_tb.sv tests/lanes6/prase_che_s1_bench.svh
+BENCH_S1 = $(BENCH_L6_DIR)/s1/prase_che_l6_s1_tb
+
+$(BENCH_S1): $(STEPPING_RTL) $(BENCH_S1_SOURCES) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_s1_tb,-Itests/lanes6 -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) tests/lanes6/prase_che_l6_s1_tb.sv)
+
+# regenerates the committed case with the stepping's model
+s1-l6-case: $(STEPPING_MODEL)
+	$(PYTHON) tests/lanes6/make_s1_case.py --model $(STEPPING_DIR)/model --out $(dir $(BENCH_S1_CASE))
+
+# $(call bench_s1_run,binary,case folder,log): the exit status says whether the run passed
+define bench_s1_run
+	$(1) +cases=$(2)/ +period_ns=$(BENCH_PERIOD) > $(3) 2>&1; \
+	  last=$$(grep -v '^- ' $(3) | tail -n 1); \
+	  ! grep -q '^BENCH FAIL' $(3) && [ "$$last" = "BENCH PASS" ]
+endef
+
+s1-l6: $(BENCH_S1) $(STEPPING_MODEL)
+	$(PYTHON) $(STEPPING_DIR)/model/prase_model.py $(BENCH_S1_CASE)
+	@log=$(BENCH_L6_DIR)/s1/s1.log; \
+	if $(call bench_s1_run,$(BENCH_S1),$(BENCH_S1_CASE),$$log); then result=PASS; else result=FAIL; fi; \
+	grep -E '^(window|FIGURE|run s1)|mismatch' $$log | sed 's/^/  /'; \
+	echo "S1 at six lanes: $$result, log $$log"; [ $$result = PASS ]
+
+# The S1 test must fail on a build that keeps the four-lane group rate, and
+# on its latency or spacing checks alone.
+BENCH_HALF_RATE_DIR = $(BENCH_L6_DIR)/half_rate
+BENCH_HALF_RATE_PATCH = tests/cases/lanes6/half_rate.patch
+BENCH_HALF_RATE_RTL = $(BENCH_HALF_RATE_DIR)/rtl/.patched
+BENCH_HALF_RATE = $(BENCH_HALF_RATE_DIR)/prase_che_l6_s1_tb
+BENCH_HALF_RATE_FILES = $(patsubst $(STEPPING_DIR)/rtl/%,$(BENCH_HALF_RATE_DIR)/rtl/%,$(BENCH_L6_RTL)) tests/lanes6/prase_che_l6_s1_tb.sv
+
+$(BENCH_HALF_RATE_RTL): $(STEPPING_RTL) $(BENCH_HALF_RATE_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -p $(STEPPING_DIR)/rtl/*.sv $(STEPPING_DIR)/rtl/*.svh $(@D)/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(BENCH_HALF_RATE_DIR) -i $(abspath $(BENCH_HALF_RATE_PATCH)) \
+	  > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; echo "$(BENCH_HALF_RATE_PATCH) does not apply"; exit 1; }
+	! grep -E 'offset|fuzz|Reversed' $(@D)/patch.log || { echo "$(BENCH_HALF_RATE_PATCH) applies only with an offset or fuzz"; exit 1; }
+	touch $@
+
+$(BENCH_HALF_RATE): $(BENCH_HALF_RATE_RTL) $(BENCH_S1_SOURCES) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_s1_tb,-Itests/lanes6 -I$(BENCH_HALF_RATE_DIR)/rtl,$(BENCH_HALF_RATE_FILES))
+
+s1-l6-bad: $(BENCH_HALF_RATE)
+	@log=$(BENCH_HALF_RATE_DIR)/s1.log; \
+	if $(call bench_s1_run,$(BENCH_HALF_RATE),$(BENCH_S1_CASE),$$log); then \
+	  echo "half rate: S1 NOT refused, log $$log"; exit 1; fi; \
+	grep -E '^(window|FIGURE)' $$log | sed 's/^/  /'; \
+	lines=$$(grep -cE '^[0-9.]+ ns: mismatch: ' $$log); \
+	limits=$$(grep -cE '^[0-9.]+ ns: mismatch: (latency|spacing): ' $$log); \
+	counted=$$(sed -n 's/^BENCH FAIL (\([0-9]*\) mismatches.*/\1/p' $$log); \
+	grep -E '^[0-9.]+ ns: mismatch: ' $$log | sed 's/^[0-9.]* ns: /  /'; \
+	if [ $$limits -gt 0 ] && [ "$$limits" = "$$lines" ] && [ "$$counted" = "$$lines" ]; then \
+	  echo "half rate: S1 refused as expected, on $$limits latency and spacing checks alone"; \
+	else \
+	  echo "half rate: not the expected refusal ($$lines mismatch lines, $$limits on limits, $${counted:-no} counted), log $$log"; \
+	  exit 1; fi
+
+# The S1 test must refuse a copy of its case with one LLR changed.
+BENCH_S1_SPOILED_DIR = $(BENCH_L6_DIR)/s1_spoiled
+BENCH_S1_SPOIL_PATCH = tests/cases/lanes6/s1_llr.patch
+
+s1-l6-bad-case: $(BENCH_S1) $(BENCH_S1_SPOIL_PATCH)
+	rm -rf $(BENCH_S1_SPOILED_DIR)
+	mkdir -p $(BENCH_S1_SPOILED_DIR)
+	cp -r $(BENCH_S1_CASE) $(BENCH_S1_SPOILED_DIR)/
+	patch -s -p1 --fuzz=0 -d $(BENCH_S1_SPOILED_DIR) < $(BENCH_S1_SPOIL_PATCH)
+	@log=$(BENCH_S1_SPOILED_DIR)/s1.log; \
+	if $(call bench_s1_run,$(BENCH_S1),$(BENCH_S1_SPOILED_DIR)/s1,$$log); then \
+	  echo "spoiled case: S1 NOT refused, log $$log"; exit 1; fi; \
+	lines=$$(grep -cE '^[0-9.]+ ns: mismatch: ' $$log); \
+	beats=$$(grep -cE '^[0-9.]+ ns: mismatch: window [0-9]+, output beat ' $$log); \
+	grep -E '^[0-9.]+ ns: mismatch: ' $$log | sed 's/^[0-9.]* ns: /  /'; \
+	if [ $$beats -eq 1 ] && [ $$lines -eq 1 ]; then echo "spoiled case: S1 refused as expected, on the changed beat"; \
+	else echo "spoiled case: not the expected refusal ($$lines mismatch lines, $$beats on output beats), log $$log"; \
+	  exit 1; fi
+
+.DEFAULT_GOAL := $(lanes6_default_goal)
