@@ -597,3 +597,61 @@ and the layout's files alone.
        congestion reports when it starts.
      - Run r17. Closed.
 
+Six-lane grade
+--------------
+
+A reviewer given the requirements and the whole plan with its six-lane
+section worked full and narrow windows through the schedule and recomputed
+the budgets, before the six-lane RTL was written. These cases are numbered
+as that review numbers them, apart from the first table's S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Narrow allocations missed both six-lane budgets. With the estimate
+       unit at a group every other cycle, a window of 256 one-row groups
+       takes 512 cycles a pass, so its spacing would be about 4,770
+       cycles and its latency 4,254, against 3,635 and 3,131.
+     - serious
+     - At six lanes the group divider, the CORDIC, the group information
+       and the phase prediction take one group a cycle, and a one-row
+       group has no empty cycle (specification, section "Six-lane grade").
+     - ``make s1-l6``: two full windows each of 12, 6, 3 and 1 tones, every
+       beat against the model. Latency at most 3,065 and spacing at most
+       3,581 cycles. ``make s1-l6-bad`` fails it on a build that keeps the
+       grade's group rate (4,247 and 4,761 cycles on the narrow windows).
+       The synthesis count of the estimate unit is 22,629 cells. Closed.
+   * - S2
+     - The last iteration is longer than ``4,096/6`` cycles, because the
+       output port takes four LLR pairs a beat with no ready and the last
+       E pass needs 513 cycles.
+     - minor
+     - The specification states that the last iteration is bound by the
+       output port and that only the spacing and latency are limits.
+     - The sustained run at six lanes (``make bench-l6``): spacing 3,581
+       and latency 3,065 cycles. Closed.
+   * - S3
+     - Budget figures. The last pass is 513 cycles, so the spacing margin
+       is 54 cycles, and the latency margin 67. The channels had been given
+       1,200 um of a free height of 1,198 um.
+     - minor
+     - Figures corrected, and the outline follows S1's size.
+     - The specification's cycle budget, counted from the testbench: 54
+       and 66 cycles of margin (the writer's last rows take one cycle
+       more than planned). The outline and channel heights are those of
+       the floorplan. Closed.
+   * - S4
+     - The control unit did not fit in the west spine's north segment (about
+       48,400 um2 of rows against about 52,000 um2 after scan insertion).
+     - minor
+     - The AHB slave and the crossings stay under the ``ahb_`` pins, and
+       the sequencer sits at the estimate channel's west end beside the
+       spine.
+     - The trial placement's worst bin and where each unit lands.

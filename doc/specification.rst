@@ -170,9 +170,14 @@ With four lanes a row takes one cycle and lane ``i`` takes slot ``i``. With
 two or three lanes a row takes two cycles (sub-beats 0 and 1). With two,
 lane ``i`` takes slots ``2i`` and ``2i+1``, so lane 0 reads only the pair's
 west bank and lane 1 only its east bank. With three, lane ``i`` takes slot
-``3*sub + i``, and a slot of 4 or more is empty. Elaboration stops with an
-error for five or six lanes, which need a third bank per window and a second
-posterior macro that this version does not build.
+``3*sub + i``, and a slot of 4 or more is empty. Five and six lanes store
+rows of six slots in a third bank per window, as the section "Six-lane
+grade" describes. With five lanes a row takes two cycles, lane ``i`` taking
+slot ``i`` and lane 0 also slot 5, so five lanes run the locked testbench
+at less than the four-lane rate (6,147 cycles a full window against the
+4,181 that five lanes would need). The plan's realignment register, which
+would pack six slots into five lanes, is not built. Elaboration stops with
+an error for any other count.
 
 Numerics
 --------
@@ -1428,3 +1433,225 @@ clear (case C3). Each island's two tie nets run inside it, and its gates
 have no other connection, so they take no track across the segment. Their
 112 cells take 1,473 um2 of its rows, where the control unit and the
 accumulator already stand.
+
+Six-lane grade
+--------------
+
+The six-lane grade ``prase_che_l6`` is the top speed grade, the grade's
+block with ``LANES`` = 6 under a top of its own that shares the ports and
+body. It has the function of the grade's second stepping, so it is built
+from the stepping's patched copy of the RTL and ``REVISION`` reads 1. Its
+limits are the grade's, with the full window spaced at most
+``16,384/6 + 904`` = 3,635 cycles apart and a latency of at most
+``16,384/6 + 400`` = 3,131 cycles. The six-lane logic sits behind
+``LANES`` and the top's define of rows of six, so the other levels
+elaborate to the same netlists as before, byte for byte.
+
+Rows of six
+~~~~~~~~~~~
+
+A row holds six slots. A group still starts a new row and fills slots from
+0, so a 12-tone group takes two rows, a 6-tone group one full row, and
+3-tone and single-tone groups one row each. A full 12-tone window is 342
+rows, the last of them holding two elements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Instances
+     - Macro
+     - Row ``r`` of pair ``p``
+   * - sample store
+     - ``u_sample_store.u_bank[0..5]``
+     - 512x64
+     - word ``r`` of banks ``3p`` to ``3p+2``, slots ``2k`` and ``2k+1``
+       in bank ``3p+k``
+   * - posterior store
+     - ``u_posterior_store.u_sram[0..1]``
+     - 512x64
+     - word ``r``, slots 0 to 2 in macro 0 and 3 to 5 in macro 1, bits
+       47:0
+   * - channel store
+     - ``u_channel_store.u_sram``
+     - 256x64
+     - as in the grade
+
+Pair 0 is banks 0 to 2 and pair 1 banks 3 to 5. Lane ``i`` takes slot
+``i``, so lanes 0 and 1 read bank ``3p``, lanes 2 and 3 bank ``3p+1``,
+lanes 4 and 5 bank ``3p+2``, and every lane reads and writes one posterior
+macro. Each posterior macro has its own capture register and clock gate at
+its pins.
+
+The writer's gearbox holds twelve elements. Each cycle it cuts a row of up
+to six elements of one group from the front and shifts the rest down, so
+the three beats of a full group make two rows. All three banks of the
+loading pair take a row in the same cycle. The last beat of a full window
+can leave two rows, one cycle more than with rows of four.
+
+Output beats
+~~~~~~~~~~~~
+
+The output port keeps its beat of four LLR pairs, so the output stream is
+the same at every lane count. A 12-tone group leaves as three beats: slots
+0 to 3 of its first row, slots 4 and 5 with the second row's 0 and 1, and
+the second row's 2 to 5. A 6-tone group leaves as two beats, the second
+with two empty slots, and 3-tone and single-tone groups as one. A row's
+first beat leaves at once and its second one in the next cycle, so the
+output stage buffers at most six LLR pairs. The port has no ready, so in
+the last E pass the sequencer leaves an empty cycle after every 12-tone and
+6-tone group: two rows in three cycles at 12 tones, a row every other cycle
+at 6.
+
+The last iteration is therefore bound by the output port. Its E pass takes
+513 cycles over a full window rather than 342, and the iteration about 855
+cycles rather than ``4,096/6`` = 683. Only the window's spacing and latency
+are limits, and the slow last pass does not delay the first LLR.
+
+Estimate unit at one group a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With six lanes a 6-, 3- or 1-tone group is one row, so a narrow window
+brings a group sum, and in the E pass a new symbol, every cycle. At the
+grade's half rate a window of 256 one-row groups would take 512 cycles a
+pass and about 4,250 cycles of latency, over the full window's. Six lanes
+therefore run the estimate stream at one group a cycle, and the sequencer
+leaves no empty cycle before a one-row group.
+
+* A second group divider takes the Q part, a cycle after the I part enters
+  the first, so both leave in the same cycle as before.
+* The CORDIC core has eight stages of two iterations each, and takes a new
+  item every cycle with the same latency of eight cycles.
+* The group information moves through nine registers, one a cycle.
+* The next group moves the phase generator a cycle before the unwrap, so
+  the fit reads the prediction from a register a cycle late.
+
+The fit itself already took a group a cycle. The unit grows from 18,220
+to 22,629 cells.
+
+Cycle budget
+~~~~~~~~~~~~
+
+With ``P`` = 342 row steps a pass, a full window of four iterations is
+seven passes of ``P``, the output-bound last E pass and the grade's gaps and
+fills. The latency is seven passes and the grade's gaps, fills and the
+writer's last rows. Each term is counted from the testbench's figures:
+
+.. list-table:: Full 12-tone window, four iterations
+   :header-rows: 1
+
+   * - Term
+     - Spacing
+     - Latency
+   * - seven passes of 342 row steps
+     - 2,394
+     - 2,394
+   * - last E pass
+     - 513
+     -
+   * - gaps after the M passes, drains after the E passes, lead and fill
+     - 674
+     - 670
+   * - the writer's second row after the last beat
+     -
+     - 1
+   * - total
+     - 3,581
+     - 3,065
+   * - limit
+     - 3,635
+     - 3,131
+   * - margin
+     - 54
+     - 66
+
+No register was added for the floorplan, so the margins stand as counted.
+A register added to a gap, a lane or the fill would take four cycles from
+both margins (one each in four gaps or passes).
+
+.. list-table:: Full windows of each tone size, four iterations (``make s1-l6``)
+   :header-rows: 1
+
+   * - Tones
+     - Elements
+     - Latency
+     - Spacing
+   * - 12
+     - 2,048
+     - 3,065
+     - 3,581
+   * - 6
+     - 1,536
+     - 2,462
+     - 2,976
+   * - 3
+     - 768
+     - 2,463
+     - 2,723
+   * - 1
+     - 256
+     - 2,465
+     - 2,725
+
+No allocation's window takes longer than a full 12-tone window. The
+6-tone window's last E pass is bound by the port (512 beats), which is why
+its spacing exceeds the 3- and 1-tone windows'. A build that keeps the
+grade's group rate takes 4,247 cycles of latency and 4,761 of spacing on
+the narrow windows, and ``make s1-l6-bad`` shows the test failing on it.
+
+Size
+~~~~
+
+The trial synthesis of the frozen RTL (``make l6-synth``) gives 85,395
+cells, against the plan's 88,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - control
+     - 2,388
+     - 610
+     - 46,028
+   * - input writer
+     - 5,569
+     - 680
+     - 77,093
+   * - lanes 0 to 5, each
+     - 7,826
+     - 1,005
+     - 114,390
+   * - accumulator tree
+     - 3,929
+     - 673
+     - 64,650
+   * - estimate unit
+     - 22,629
+     - 2,825
+     - 329,958
+   * - output stage
+     - 2,053
+     - 473
+     - 36,922
+   * - stores (wrappers)
+     - 1,834
+     - 635
+     - 40,988
+   * - top level
+     - 37
+     - 0
+     - 370
+   * - total
+     - 85,395
+     - 11,926
+     - 1,282,346
+
+The writer's twelve-element gearbox, at 4,869 cells, is most of the
+writer's growth: every element place takes any of seven shifted elements
+or any of four new ones. The estimate unit grew by half the plan's 8,500
+cells, because the divider and CORDIC stages are smaller than estimated.
+The netlist is equivalent to the patched RTL, free and register by
+register.
