@@ -205,10 +205,18 @@ L6_CONFIG = signoff/prase_che_l6.toml
 L6_VARS = DESIGN_TOP=prase_che_l6 DESIGN_JSON=designs/prase_che_l6.json LANE_PARAMETER= LANES=6 \
   BUILD_DIR=$(L6_DIR) FLOW_BLOCK=flow/prase_che_l6 FLOW_PARENT=flow/prase_che_l4 \
   CONFIG=$(L6_CONFIG) LAYOUT_SDC="constraints/prase_che.sdc constraints/prase_che_l4.sdc" \
-  FLOORPLAN_EXTRA=$(BASE_FLOORPLAN_DEF) PIN_ORDER_DEF=$(BASE_FLOORPLAN_DEF)
+  FLOORPLAN_EXTRA=$(BASE_FLOORPLAN_DEF) PIN_ORDER_DEF=$(BASE_FLOORPLAN_DEF) SPARE_REACH_OPTIONS="--register-need 6"
 
 l6-%: $(FLOORPLAN_DB) stepping-inputs
 	$(MAKE) $* $(L6_VARS)
+
+# the project's own checks on the six-lane grade, with its spare reach, as
+# on the compact derivative
+.PHONY: l6-checks
+
+l6-checks:
+	$(MAKE) l6-grade-checks
+	$(MAKE) l6-spare-reach
 
 # the release bars on every level
 $(addprefix release-,$(SIGNOFF_LEVELS)): release-%: levels

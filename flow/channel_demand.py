@@ -266,18 +266,22 @@ def find_cuts(macros, die, figures, units):
     if len(rows) != 3:
         raise DemandError(f"expected three rows of macros, found {len(rows)}")
     south, middle, north = rows
-    if len(middle) != 2:
-        raise DemandError(f"expected two macros in the middle row, found {len(middle)}")
-    west, east = sorted(middle, key=lambda macro: macro["x0"])
-    spine_low, spine_high = west["x1"], east["x0"]
-    if spine_high <= spine_low:
-        raise DemandError(f"the middle row's macros {west['name']} and {east['name']} leave no spine")
+    if len(middle) not in (2, 3):
+        raise DemandError(f"expected two or three macros in the middle row, found {len(middle)}")
+    middle = sorted(middle, key=lambda macro: macro["x0"])
+    spines = []
+    for west, east in zip(middle, middle[1:]):
+        if east["x0"] <= west["x1"]:
+            raise DemandError(f"the middle row's macros {west['name']} and {east['name']} leave no spine")
+        spines.append((west["x1"], east["x0"]))
+    names = ["spine"] if len(spines) == 1 else ["west spine", "east spine"]
 
     cuts = []
-    middle_y = (min(west["y0"], east["y0"]) + max(west["y1"], east["y1"])) // 2
-    cuts.append({"name": "spine, middle row", "axis": "y",
-                 "boundary": nearest_boundary(figures["grid_y"], middle_y),
-                 "nominal": middle_y, "low": spine_low, "high": spine_high})
+    middle_y = (min(macro["y0"] for macro in middle) + max(macro["y1"] for macro in middle)) // 2
+    for name, (spine_low, spine_high) in zip(names, spines):
+        cuts.append({"name": f"{name}, middle row", "axis": "y",
+                     "boundary": nearest_boundary(figures["grid_y"], middle_y),
+                     "nominal": middle_y, "low": spine_low, "high": spine_high})
 
     # A channel cut at x runs from the lower row's macro on that side up to
     # the upper row's macro on that side.
@@ -285,8 +289,10 @@ def find_cuts(macros, die, figures, units):
         return min(row, key=lambda macro: max(macro["x0"] - x, x - macro["x1"], 0))
 
     width = die[2] - die[0]
-    positions = [("spine west edge", spine_low), ("spine east edge", spine_high),
-                 ("die quarter", die[0] + width // 4), ("die three quarters", die[0] + 3 * width // 4)]
+    positions = []
+    for name, (spine_low, spine_high) in zip(names, spines):
+        positions += [(f"{name} west edge", spine_low), (f"{name} east edge", spine_high)]
+    positions += [("die quarter", die[0] + width // 4), ("die three quarters", die[0] + 3 * width // 4)]
     for channel, lower, upper in (("lane channel", south, middle), ("estimate channel", middle, north)):
         for label, x in positions:
             boundary = nearest_boundary(figures["grid_x"], x)

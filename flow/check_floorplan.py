@@ -280,7 +280,8 @@ def macro_roles(lef, components):
         if "256x64" in record["master"]:
             role = "channel"
         elif "posterior" in name.lower():
-            role = "posterior"
+            index = re.search(r"(\d+)\D*$", name)
+            role = f"posterior_{index.group(1)}" if index else "posterior"
         else:
             match = re.search(r"bank\D*(\d+)", name)
             role = f"bank_{match.group(1)}" if match else name
@@ -320,6 +321,14 @@ def check_macros(settings, lef, placed, floorplan):
             faults.append(f"{name} is {box[0] - llx:.3f} um off the west core edge")
         if column == "east" and abs(box[2] - urx) > 0.001:
             faults.append(f"{name} is {urx - box[2]:.3f} um off the east core edge")
+        # the centre column stands on the site grid, so within half a site of the middle
+        if column == "centre":
+            site = placed["rows"][0][4]
+            offset = (box[0] + box[2]) / 2 - (llx + urx) / 2
+            if abs(offset) > site / 2 + 0.001:
+                faults.append(f"{name} is {offset:.3f} um off the core's middle")
+        if column not in ("west", "centre", "east"):
+            faults.append(f"{name} stands in no column: {column}")
         if row == "south" and abs(box[1] - lly) > 0.001:
             faults.append(f"{name} is {box[1] - lly:.3f} um off the south core edge")
         if row == "north" and abs(box[3] - ury) > 0.001:

@@ -10,6 +10,12 @@ from check_floorplan import CheckFailed, macro_box, master_of, read_def, read_le
 
 ZONES = ["lane channel", "estimate channel", "spine south", "spine middle", "spine north", "other"]
 
+# With a centre column the lane channel is split by column and spine, and
+# each spine has its own segments.
+ZONES_TWO_SPINES = ["lane west", "lane w-spine", "lane centre", "lane e-spine", "lane east", "estimate channel",
+                    "w-spine south", "w-spine middle", "w-spine north", "e-spine south", "e-spine middle",
+                    "e-spine north", "other"]
+
 
 def unit_of(name):
     parts = name.split("/")
@@ -23,13 +29,20 @@ def unit_of(name):
 
 
 def macro_bands(lef, components):
+    """Spines as (west, east) edges, west to east, and the rows' edges."""
     boxes = [macro_box(lef, record) for record in components.values()
              if master_of(lef, record["master"])["class"] == "BLOCK"]
-    if len(boxes) != 6:
-        raise CheckFailed(f"{len(boxes)} macros, the three rows of two need six")
-    middle_x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2
-    west = max(b[2] for b in boxes if b[2] < middle_x)
-    east = min(b[0] for b in boxes if b[0] > middle_x)
+    if len(boxes) not in (6, 9):
+        raise CheckFailed(f"{len(boxes)} macros, three rows of two or of three need six or nine")
+    columns = []
+    for box in sorted(boxes):
+        if columns and box[0] < columns[-1][1]:
+            columns[-1] = (columns[-1][0], max(columns[-1][1], box[2]))
+        else:
+            columns.append((box[0], box[2]))
+    if len(columns) != len(boxes) // 3:
+        raise CheckFailed(f"macros stand in {len(columns)} columns, not {len(boxes) // 3}")
+    spines = [(columns[index][1], columns[index + 1][0]) for index in range(len(columns) - 1)]
     rows = sorted({(round(b[1], 2), round(b[3], 2)) for b in boxes})
     if len(rows) < 3:
         raise CheckFailed(f"macros stand in {len(rows)} rows, not three")
@@ -38,11 +51,14 @@ def macro_bands(lef, components):
     middle = [row for row in rows if row[0] > south_top and row[1] < north_bottom]
     if not middle:
         raise CheckFailed("no middle macro row between the south and north rows")
-    return west, east, south_top, min(b for b, _ in middle), max(t for _, t in middle), north_bottom
+    return spines, south_top, min(b for b, _ in middle), max(t for _, t in middle), north_bottom
 
 
 def zone_of(x, y, bands):
-    west, east, south_top, middle_bottom, middle_top, north_bottom = bands
+    spines, south_top, middle_bottom, middle_top, north_bottom = bands
+    if len(spines) == 2:
+        return zone_of_two_spines(x, y, bands)
+    west, east = spines[0]
     spine = west <= x <= east
     if south_top <= y < middle_bottom:
         return "lane channel"
@@ -54,6 +70,31 @@ def zone_of(x, y, bands):
         return "spine middle"
     if spine and y >= north_bottom:
         return "spine north"
+    return "other"
+
+
+def zone_of_two_spines(x, y, bands):
+    spines, south_top, middle_bottom, middle_top, north_bottom = bands
+    (west_a, west_b), (east_a, east_b) = spines
+    if south_top <= y < middle_bottom:
+        if x < west_a:
+            return "lane west"
+        if x <= west_b:
+            return "lane w-spine"
+        if x < east_a:
+            return "lane centre"
+        if x <= east_b:
+            return "lane e-spine"
+        return "lane east"
+    if middle_top <= y < north_bottom:
+        return "estimate channel"
+    for name, (left, right) in (("w-spine", spines[0]), ("e-spine", spines[1])):
+        if left <= x <= right:
+            if y < south_top:
+                return f"{name} south"
+            if middle_bottom <= y < middle_top:
+                return f"{name} middle"
+            return f"{name} north"
     return "other"
 
 
@@ -105,20 +146,24 @@ def main():
         spread((record["x"], record["y"], record["x"] + master["width"], record["y"] + master["height"]),
                llx, lly, size, columns, rows, used)
 
-    west, east, south_top, middle_bottom, middle_top, north_bottom = bands
-    print(f"zones: spine x {west:.1f} to {east:.1f} um, lane channel y {south_top:.1f} to {middle_bottom:.1f}, "
-          f"middle row y {middle_bottom:.1f} to {middle_top:.1f}, estimate channel y {middle_top:.1f} to "
-          f"{north_bottom:.1f}")
-    print(f"{'unit':20s} {'um2':>9s}" + "".join(f" {zone:>16s}" for zone in ZONES))
+    spines, south_top, middle_bottom, middle_top, north_bottom = bands
+    zones = ZONES if len(spines) == 1 else ZONES_TWO_SPINES
+    width = 16 if len(spines) == 1 else 14
+    spine_text = ", ".join(f"x {west:.1f} to {east:.1f}" for west, east in spines)
+    print(f"zones: spine{'s' if len(spines) > 1 else ''} {spine_text} um, lane channel y {south_top:.1f} to "
+          f"{middle_bottom:.1f}, middle row y {middle_bottom:.1f} to {middle_top:.1f}, estimate channel y "
+          f"{middle_top:.1f} to {north_bottom:.1f}")
+    print(f"{'unit':20s} {'um2':>9s}" + "".join(f" {zone:>{width}s}" for zone in zones))
     totals = defaultdict(float)
     for unit in sorted(area):
         whole = sum(area[unit].values())
-        print(f"{unit:20s} {whole:9.0f}" + "".join(f" {100 * area[unit][zone] / whole:15.1f}%" for zone in ZONES))
-        for zone in ZONES:
+        print(f"{unit:20s} {whole:9.0f}"
+              + "".join(f" {100 * area[unit][zone] / whole:{width - 1}.1f}%" for zone in zones))
+        for zone in zones:
             totals[zone] += area[unit][zone]
 
     print(f"bins of {size:.0f} um with at least half their area in rows, cell area x {arguments.growth:g}:")
-    for zone in ZONES:
+    for zone in zones:
         worst, where, count, row_area = 0.0, None, 0, 0.0
         for row in range(rows):
             for column in range(columns):
@@ -139,7 +184,7 @@ def main():
                   f"at ({where[0]:.0f}, {where[1]:.0f})")
 
     crossing = 0
-    through_spine = 0
+    through_spine = [0] * len(spines)
     for net, record in placed["nets"].items():
         points = [position[comp] for comp, _ in record["connections"] if comp in position]
         for comp, _ in record["connections"]:
@@ -155,10 +200,15 @@ def main():
         high = max(y for _, y in points)
         if low < middle_bottom and high > middle_top:
             crossing += 1
-            if any(west <= x <= east for x, _ in points):
-                through_spine += 1
-    print(f"nets with pins both below and above the middle row: {crossing}, "
-          f"{through_spine} of them with a pin in the spine's columns")
+            for index, (west, east) in enumerate(spines):
+                if any(west <= x <= east for x, _ in points):
+                    through_spine[index] += 1
+    if len(spines) == 1:
+        print(f"nets with pins both below and above the middle row: {crossing}, "
+              f"{through_spine[0]} of them with a pin in the spine's columns")
+    else:
+        print(f"nets with pins both below and above the middle row: {crossing}, {through_spine[0]} of them "
+              f"with a pin in the west spine's columns, {through_spine[1]} in the east spine's")
     return 0
 
 

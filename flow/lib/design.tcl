@@ -84,6 +84,7 @@ proc cell_area_by_unit {{twins {}}} {
 }
 
 # macros by their place in the floorplan
+# A block with two posterior macros numbers them by their index.
 proc macro_role {inst} {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
@@ -91,6 +92,9 @@ proc macro_role {inst} {
     return channel
   }
   if {[string match -nocase *posterior* $name]} {
+    if {[regexp {(\d+)\D*$} $name -> index]} {
+      return posterior_$index
+    }
     return posterior
   }
   if {[regexp {bank\D*(\d+)} $name -> index]} {
@@ -150,11 +154,23 @@ proc read_def_pins {path} {
   return [list [expr {double($right - $left) / $units}] [expr {double($top - $bottom) / $units}] $pins]
 }
 
+# whether a port connects to no cell
+proc port_is_idle {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
+}
+
 # Pins in the order and at the spacing of another layout of the block. On
 # each edge the pins keep their offsets from the middle of their span, and
 # that middle moves to the middle of this layout's region for the edge. The
 # shift is a whole number of track pitches, so every pin stays on its track.
-proc place_pins_in_order {def regions} {
+# With idle_free set, a port that connects to no cell takes no wire, so it
+# is left out of the span and may stand anywhere on its edge.
+proc place_pins_in_order {def regions {idle_free 0}} {
   lassign [read_def_pins $def] old_width old_height pins
   set die [[ord::get_db_block] getDieArea]
   set width [from_dbu [$die dx]]
@@ -164,6 +180,9 @@ proc place_pins_in_order {def regions} {
   set spans {}
   foreach pin $pins {
     lassign $pin name layer x y - - edge
+    if {$idle_free && [port_is_idle $name]} {
+      continue
+    }
     set along [expr {$edge in {left right} ? $y : $x}]
     if {![dict exists $spans $edge]} {
       dict set spans $edge [list $along $along]
@@ -196,6 +215,10 @@ proc place_pins_in_order {def regions} {
     }
     lassign [dict get $bounds $edge] start end
     set along [expr {$edge in {left right} ? $y : $x}]
+    if {$idle_free && [port_is_idle $name]} {
+      set start 0.0
+      set end [expr {$edge in {left right} ? $height : $width}]
+    }
     if {$along < $start || $along > $end} {
       flow_fail "pin $name lands at $along um, outside the $edge region $start-$end"
     }

@@ -97,7 +97,13 @@ proc macro_size {inst} {
   return [list [from_dbu [$master getWidth]] [from_dbu [$master getHeight]]]
 }
 lassign [macro_size [dict get $macros bank_0]] bank_width bank_height
-lassign [macro_size [dict get $macros posterior]] - north_height
+set north_height 0.0
+dict for {role place} $macro_rows {
+  if {[lindex $place 1] eq "north"} {
+    lassign [macro_size [dict get $macros $role]] - height
+    set north_height [expr {max($north_height, $height)}]
+  }
+}
 set channel_free [expr {$core_height - 2 * $bank_height - $north_height}]
 
 set lane_area 0.0
@@ -124,12 +130,22 @@ if {$lane_height < 2 * $macro_halo || $estimate_height < 2 * $macro_halo} {
 }
 
 # macros
+# A centre column stands in the middle of the core on the site grid, and
+# leaves a spine on either side of it.
 set middle_y [expr {$core_lly + $bank_height + $lane_height}]
+set centre_x [expr {$core_llx + [snap_near [expr {($core_width - $bank_width) / 2}] $site_width]}]
+set columns {}
 dict for {role place} $macro_rows {
   lassign $place column row orientation
+  dict set columns $column 1
   set inst [dict get $macros $role]
   lassign [macro_size $inst] width height
-  set x [expr {$column eq "west" ? $core_llx : $core_urx - $width}]
+  switch $column {
+    west {set x $core_llx}
+    centre {set x [expr {$core_llx + [snap_near [expr {($core_width - $width) / 2}] $site_width]}]}
+    east {set x [expr {$core_urx - $width}]}
+    default {flow_fail "macro $role stands in no column: $column"}
+  }
   switch $row {
     south {set y $core_lly}
     middle {set y $middle_y}
@@ -174,13 +190,27 @@ if {[llength $margin_blockage_layers]} {
   }
 }
 
+# spines between the columns, west to east
+if {[dict exists $columns centre]} {
+  set spines [list [list [expr {$core_llx + $bank_width}] $centre_x] \
+    [list [expr {$centre_x + $bank_width}] [expr {$core_urx - $bank_width}]]]
+} else {
+  set spines [list [list [expr {$core_llx + $bank_width}] [expr {$core_urx - $bank_width}]]]
+}
+
 # pins
 # West and east pins stand at the lane channel's mouths, north and south pins
-# over the spine, clear of the macros and their halos.
+# over the spine that pin_spine names, clear of the macros and their halos
+# unless pin_overhang lets them reach over the macros beside it.
 set lane_bottom [expr {$core_lly + $bank_height + $macro_halo}]
 set lane_top [expr {$middle_y - $macro_halo}]
-set spine_left [expr {$core_llx + $bank_width + $macro_halo}]
-set spine_right [expr {$core_urx - $bank_width - $macro_halo}]
+lassign [lindex $spines $pin_spine] spine_west spine_east
+set spine_left [expr {$spine_west + $macro_halo}]
+set spine_right [expr {$spine_east - $macro_halo}]
+if {$pin_overhang > 0} {
+  set spine_left [expr {$spine_left - $pin_overhang}]
+  set spine_right [expr {$spine_right + $pin_overhang}]
+}
 set pin_regions [list \
   left "left:$lane_bottom-$lane_top" \
   right "right:$lane_bottom-$lane_top" \
@@ -199,7 +229,7 @@ foreach {edge patterns} $pin_edges {
   set_io_pin_constraint -pin_names $names -region [dict get $pin_regions $edge]
 }
 if {[info exists pin_order_from] && $pin_order_from ne ""} {
-  place_pins_in_order [flow_setting $pin_order_from] $pin_regions
+  place_pins_in_order [flow_setting $pin_order_from] $pin_regions $pin_idle_free
 } else {
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
@@ -222,8 +252,17 @@ puts $report [format "lane channel         %.2f um high, units %.0f um2, density
   $lane_height $lane_area [expr {100 * $lane_area / ($lane_height * $core_width)}]]
 puts $report [format "estimate channel     %.2f um high, units %.0f um2, density %.1f %%" \
   $estimate_height $estimate_area [expr {100 * $estimate_area / ($estimate_height * $core_width)}]]
-puts $report [format "spine                %.2f um wide, other units %.0f um2" \
-  [expr {$core_width - 2 * $bank_width}] $spine_area]
+if {[llength $spines] == 1} {
+  puts $report [format "spine                %.2f um wide, other units %.0f um2" \
+    [expr {$core_width - 2 * $bank_width}] $spine_area]
+} else {
+  foreach spine $spines name {west east} {
+    lassign $spine left right
+    puts $report [format "%-20s %.2f um wide, x = %.2f to %.2f um" "$name spine" \
+      [expr {$right - $left}] $left $right]
+  }
+  puts $report [format "other units          %.0f um2" $spine_area]
+}
 puts $report [format "middle row at        y = %.2f um" $middle_y]
 puts $report "unit areas (um2):"
 foreach unit [lsort [dict keys $units]] {

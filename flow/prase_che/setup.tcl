@@ -114,6 +114,11 @@ set pin_edges {
   bottom {core_clk core_rst_n scan_* test_mode}
 }
 
+# north and south pins over the first spine from the west, within its halos
+set pin_spine 0
+set pin_overhang 0.0
+set pin_idle_free 0
+
 # placement
 set place_density 0.55
 set bin_size 40.0

@@ -172,3 +172,28 @@ for row in range(10):
                      f"{um(MARGIN + row * ROW)} ) {'N' if row % 2 == 0 else 'FS'} ;")
 write("density_bin.def", header("density_bin.def", (0, 0, 240.0, 240.0 + 1.26))
       + rows(MARGIN, MARGIN, 199.68, 200.34, full=True) + section("COMPONENTS", cells))
+
+# macros: three columns of three, the centre column's south bank 10 um east
+# of the core's middle
+WIDE_W = 2920.80
+WIDE_H = 1810.62
+centre = MARGIN + round((WIDE_W - BANK[0]) / 2 / SITE) * SITE
+east = MARGIN + WIDE_W - BANK[0]
+middle = MARGIN + BANK[1] + 778.68
+north = MARGIN + WIDE_H - BANK[1]
+sram = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+places = [
+    ("u_sample_store/u_bank_0", sram, MARGIN, MARGIN, "FS"),
+    ("u_sample_store/u_bank_1", sram, centre + 10.0, MARGIN, "FS"),
+    ("u_sample_store/u_bank_2", sram, east, MARGIN, "FS"),
+    ("u_sample_store/u_bank_3", sram, MARGIN, middle, "N"),
+    ("u_sample_store/u_bank_4", sram, centre, middle, "N"),
+    ("u_sample_store/u_bank_5", sram, east, middle, "N"),
+    ("u_posterior_store/u_sram_0", sram, MARGIN, north, "N"),
+    ("u_channel_store/u_sram", "RM_IHPSG13_1P_256x64_c2_bm_bist", centre, MARGIN + WIDE_H - CHANNEL[1], "N"),
+    ("u_posterior_store/u_sram_1", sram, east, north, "N"),
+]
+floorplan_case("macros_centre.def", outline_die(width=WIDE_W, height=WIDE_H),
+               core=(MARGIN, MARGIN, WIDE_W, WIDE_H),
+               components=[f"- {name} {master} + FIXED ( {um(x)} {um(y)} ) {orient} + HALO 20000 20000 20000 20000 ;"
+                           for name, master, x, y, orient in places])
