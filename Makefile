@@ -28,7 +28,7 @@ include flow/spare_sites.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci check-function check-flow check-grade check-compact early signoff release checks grade-checks eco-checks \
+.PHONY: all ci ci-parts check-function check-flow check-grade check-compact check-l6 early signoff release checks grade-checks eco-checks \
   compact-checks \
   check-cases level-inputs levels l4-eco-synth l4-eco-checks $(addprefix signoff-,$(SIGNOFF_LEVELS)) \
   $(addprefix release-,$(SIGNOFF_LEVELS))
@@ -36,7 +36,13 @@ include flow/spare_sites.mk
 all: place
 
 # the README's test command: what continuous integration runs
-ci: check-function check-flow check-grade check-compact
+# The checks below share only the stepping's sources and the two-lane
+# floorplan, which are built first, so two of them run side by side.
+ci:
+	$(MAKE) stepping-inputs $(FLOORPLAN_DB)
+	$(MAKE) -j2 ci-parts
+
+ci-parts: check-function check-flow check-grade check-compact check-l6
 
 # testbench, coverage and mutants on the RTL, through the sign-off command
 check-function:
@@ -63,6 +69,16 @@ check-grade:
 check-compact:
 	$(MAKE) compact-place
 	$(SIGNOFF) run $(L4C_CONFIG) --early $(L4C_DIR)/place/prase_che_l4.def
+
+# the six-lane grade's function checks at six lanes (its testbench through
+# the sign-off command, the locked testbench and the S1 test), its placement
+# with the floorplan checks, and the early sign-off of the placed design
+check-l6:
+	$(SIGNOFF) run $(L6_CONFIG) --only lock,design,bench --out build/signoff/check_l6
+	$(MAKE) bench-l6-locked
+	$(MAKE) s1-l6
+	$(MAKE) l6-place
+	$(SIGNOFF) run $(L6_CONFIG) --early $(L6_DIR)/place/prase_che_l6.def --out build/signoff/check_l6_early
 
 # the project's own checks on the routed design: no unknown control output
 # after reset, a shift through every chain, hold-buffer share, utilization,
@@ -102,7 +118,7 @@ eco-checks: eco-gds
 # at a time.
 LEVEL_INPUTS = gds handoff $(POWER_SOURCES_BUILT)
 SIGNOFF_INPUTS = $(LEVEL_INPUTS) eco-gds eco-handoff
-SIGNOFF_LEVELS = prase_che prase_che_eco prase_che_l4 prase_che_l4_eco prase_che_l4_compact
+SIGNOFF_LEVELS = prase_che prase_che_eco prase_che_l4 prase_che_l4_eco prase_che_l4_compact prase_che_l6
 
 level-inputs: $(LEVEL_INPUTS)
 
@@ -113,6 +129,7 @@ levels: $(SIGNOFF_INPUTS)
 	$(MAKE) l4-eco-synth
 	$(MAKE) eco-gds eco-handoff $(L4_VARS)
 	$(MAKE) compact-level-inputs
+	$(MAKE) l6-level-inputs
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: levels
 	$(SIGNOFF) run signoff/$*.toml
@@ -124,8 +141,11 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) grade-spare-reach
 	$(MAKE) l4-eco-checks
 	$(MAKE) compact-checks
+	$(MAKE) l6-checks
 	$(MAKE) stepping-bench
 	$(MAKE) bench-l4-eco-locked
+	$(MAKE) bench-l6-locked
+	$(MAKE) s1-l6
 
 # The four-lane grade runs the same targets with its own top, design file,
 # settings and build folder: make l4-TARGET, such as make l4-place. Its pins

@@ -908,3 +908,98 @@ What the chip must do differently:
   static drop is judged from exactly those points.
 * Keep its 20 um die margins beside the middle macro row free of chip
   wiring, as for any other part of the block; the abstract obstructs them.
+
+Six-lane grade
+--------------
+
+The six-lane grade ``prase_che_l6`` is the top speed grade. Its function is
+the grade's second stepping's, taken as RTL, so software and the decoder
+treat it as that stepping (section "Second stepping of the grade") and
+``REVISION`` at 0x01C reads 1. Its ports, clocks, resets, modes and port
+budgets are the grade's. The chip instantiates the module ``prase_che_l6``,
+and its views carry that name (``make l6-handoff`` writes them into
+``build/prase_che_l6/handoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Four-lane grade
+     - Six-lane grade
+   * - die (um)
+     - 2,456.32 x 1,536.88
+     - 2,960.80 x 1,850.62
+   * - core (um), 20 um inside the die
+     - 2,416.32 x 1,496.88
+     - 2,920.80 x 1,810.62
+   * - utilization at the floorplan
+     - 52%
+     - 52%
+   * - SRAMs
+     - six
+     - nine
+   * - TopMetal1 stripes
+     - 32 ``VDD``, 32 ``VSS``
+     - 38 ``VDD``, 39 ``VSS``
+   * - chip straps over the block, feed points
+     - 9 ``VDD``, 8 ``VSS``; 288 and 256
+     - 10 ``VDD``, 10 ``VSS``; 380 and 390
+   * - power, sustained workload
+     - 77.7 mW
+     - 114.6 mW
+
+The nine SRAMs stand in three columns and three rows, every one R0 or MX:
+the sample banks 0 to 2 on the south core edge, banks 3 to 5 in the middle
+row, and the posterior macros 0 and 1 with the channel store between them on
+the north core edge. The west and east columns touch the core edges, so the
+chip sees the block's obstructions over all nine.
+
+Every pin keeps the grade's edge, order, spacing, layer and shape, and each
+edge's pins move together by a whole number of tracks. The west pins move
+113.40 um up and the east pins 113.40 um up and 504.48 um east (with the
+die's edge). The north pins move 556.32 um west and 313.74 um up (with the
+die's edge), so that the AHB pins stand over the west spine. The south pins
+move 437.28 um west. For example ``in_first`` stands at (0.36, 700.40) um,
+``core_clk`` at (1,106.72, 0.36) um and ``ahb_hsel`` at (957.44, 1,850.26)
+um. ``ahb_htrans[0]``, which the slave never reads, keeps its place in the
+order at (355.52, 1,850.26) um, over posterior macro 0.
+
+Full windows are spaced 3,581 cycles apart, one every 29.8 us at 120 MHz,
+and a window's latency from its last input beat to its first output beat is
+3,065 cycles. Narrow allocations are faster, since their groups take one row
+each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Allocation
+     - Latency (cycles)
+     - Spacing (cycles)
+   * - 12 tones, 2,048 elements
+     - 3,065
+     - 3,581
+   * - 6 tones, 1,536 elements
+     - 2,462
+     - 2,976
+   * - 3 tones, 768 elements
+     - 2,463
+     - 2,723
+   * - single tone, 256 elements
+     - 2,465
+     - 2,725
+
+The output port still carries a beat of four LLR pairs a cycle at most, with
+the same beats and order as the other levels. The last iteration of a
+window is therefore bound by the port: its E pass takes two rows of six
+every three cycles at 12 tones, and sends a full window's 512 beats in 513
+cycles, nearly one a cycle. That iteration takes about 855 cycles rather
+than ``4,096/6`` = 683, which the spacing above includes. Only the
+window's spacing and latency are limits.
+
+What the chip must do differently:
+
+* Plan the larger macro with the pins above, and run timing, LVS and DRC of
+  the chip with the six-lane grade's views.
+* Feed the block from its 770 feed points, with the chip's TopMetal2 straps
+  on their 180 um period from the die's bottom edge.
+* Budget 114.6 mW for the block on the sustained workload.

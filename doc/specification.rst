@@ -382,9 +382,15 @@ with ``W`` (about 4 cycles) for the writer's last row.
      - 5,000
      - 4,246
      - 4,496
+   * - 6
+     - 3,581
+     - 3,635
+     - 3,065
+     - 3,131
 
 The four-lane figures are from the RTL with a six-cycle lane; the seven-cycle
-lane adds 8 cycles to each.
+lane adds 8 cycles to each. The six-lane figures are the seven-cycle lane's
+(section "Six-lane grade").
 
 A group takes at least two cycles in every pass. With four lanes a group of
 one row (3 tones or 1 tone, or a short last group) is preceded by one empty
@@ -392,7 +398,8 @@ cycle, in which the sequencer issues no row step. So group sums reach the estima
 most every other cycle, and the phasor generator needs a new symbol at most
 every other cycle, which lets both run their CORDIC and divider steps on
 half as much hardware. A pass over 256 one-row groups still takes 512
-cycles, no more than a full window's.
+cycles, no more than a full window's. Six lanes take a group a cycle
+instead (section "Six-lane grade").
 
 Every stage has a fixed latency, so the latency depends on the descriptor
 only.
@@ -1655,3 +1662,120 @@ or any of four new ones. The estimate unit grew by half the plan's 8,500
 cells, because the divider and CORDIC stages are smaller than estimated.
 The netlist is equivalent to the patched RTL, free and register by
 register.
+
+Floorplan of the six-lane grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the grade's rule on the scan-inserted netlist. With
+1,455,836 um2 of cells and 1,294,000 um2 of macros at 52% and 1.6:1 the
+die is 2,960.80 x 1,850.62 um (5.479 mm2) and the core 2,920.80 x 1,810.62
+um, at 52.00% (run r19). It was fixed at the RTL freeze.
+
+The nine macros stand in three columns and three rows. Each window's three
+banks share a row, bank ``3p+k`` in column ``k``, so the two lanes that
+read column ``k`` sit between both of its banks. The south row's banks face
+north (MX) and the middle row's face south (R0), into the lane channel. The
+north row holds posterior macro 0 in the west column, the channel store in
+the centre and posterior macro 1 in the east, all facing south into the
+estimate channel. The outer columns touch the core edges and the centre
+column stands in the middle on the site grid, which leaves a west spine of
+283.52 um and an east spine of 283.84 um.
+
+The free height, ``1,810.62 - 3 * 191.34`` = 1,236.60 um, is split by the
+channels' cell areas at the grade's densities of 0.40 and 0.30: the lane
+channel gets 778.68 um and the estimate channel 457.92 um (530.48 um under
+the channel store). A split at one density would give 858.06 and 378.54
+um, and the estimate unit with the accumulator's last stages (about
+408,000 um2) would stand at about 71% in the estimate channel.
+
+Every north-south net crosses the middle row in a spine or a die margin.
+The global route of the clock stage's placement counts them at the middle
+row (``doc/images/prase_che_l6_channels.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine
+     - Nets
+     - Metal2 used of kept
+     - Metal4 used of kept
+   * - west
+     - 310
+     - 99 of 266
+     - 216 of 531
+   * - east
+     - 218
+     - 83 of 266
+     - 138 of 532
+
+No spine gcell edge overflows, and the worst ones are exactly full on Metal2
+(6 of 39 in the west spine).
+
+The pins keep the grade's edges, order and spacing. The grade's north pins
+span 632.64 um, much more than the west spine's 244 um between its halos,
+only because ``ahb_htrans[0]``, which the slave never reads, stands 549 um
+west of the others. The floorplan leaves a pin that connects to nothing out
+of the span that it centres, so the other 88 north pins (84 um) stand over
+the west spine and ``ahb_htrans[0]`` over posterior macro 0. Centred on all
+89, the 88 stood over the channel store, and the global route ran 435 gcell
+edges over in the die's north margin. The 14 south pins span 631.68 um
+and reach up to 200 um over banks 0 and 1 beside the west spine.
+
+The trial placement put the units here, by share of each unit's area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Where it lands
+   * - lanes 0 and 1
+     - 44% and 63% under the west column, the rest in the west spine's
+       part of the lane channel
+   * - lanes 2 and 3
+     - lane 2 72% under the centre column; lane 3 44% there and 47% in the
+       east spine's part of the lane channel
+   * - lanes 4 and 5
+     - 81% and 84% under the east column
+   * - input writer
+     - 86% at the lane channel's west mouth
+   * - output stage
+     - 33% in the east spine's part of the lane channel, 33% under the east
+       column, 12% in the east spine's middle segment
+   * - accumulator
+     - 65% in the lane channel under the centre column, 32% in the estimate
+       channel
+   * - estimate unit
+     - 90% in the estimate channel
+   * - sequencer
+     - at the estimate channel's west end, beside the west spine
+   * - AHB slave and crossings
+     - in the estimate channel just below the west spine's north segment
+
+The sequencer lands where review case S4 puts it. The AHB slave and the
+crossings (about 40,000 um2) would fill the west spine's north segment
+(about 47,000 um2 of rows) to about 86%, so the placer keeps them just
+south of it. The output stage sits nearer the east spine than the east
+mouth, where the lanes' LLRs come from. No placement region was set, since
+a region keeps every other cell out (compact derivative).
+
+The worst 40 um bin of the placement is 69.0%, at the input writer beside
+the ``in_`` pins. With the growth to routing counted (6.45% here) it is
+73.5%, over the 70% aim. The routed layout's densest bins are 93.2% at the
+``in_`` pins (the port diodes and input buffers) and 87.5% beside banks 4
+and 5, and it routes with no violation. A placer density of 0.50 brought
+the worst bin to 66.2%, but spread the lanes and cost 0.9 to 1.2 ns of
+placed setup slack, so the layout keeps 0.55. The writer's twelve-element
+gearbox is most of that bin's cells.
+
+The clock tree is the grade's: the ``core_clk`` root's first inverter stands
+at the pin and its first branch in the lane channel at (1,513, 867) um. An
+SRAM's clock is hung early on a tree net only where one lies within 150 um,
+as in the grade.
+The grid is the grade's script, with 38 ``VDD`` and 39 ``VSS`` TopMetal1
+stripes and 770 feed points under the chip's TopMetal2 straps.
+
+The spare islands are the compact derivative's, placed from the registers'
+positions: 340 islands of 8 cells, 2,720 cells and 24,059 um2, 1.88% of the
+synthesized cell area. Every register has 6 or more spare logic gates
+within 100 um (the farthest register's nearest spare is 90.6 um away), and
+every unit reaches 74 or more (the AHB slave 90).
