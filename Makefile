@@ -77,6 +77,7 @@ check-l6:
 	$(SIGNOFF) run $(L6_CONFIG) --only lock,design,bench --out build/signoff/check_l6
 	$(MAKE) bench-l6-locked
 	$(MAKE) s1-l6
+	$(MAKE) s1-l6-short
 	$(MAKE) l6-place
 	$(SIGNOFF) run $(L6_CONFIG) --early $(L6_DIR)/place/prase_che_l6.def --out build/signoff/check_l6_early
 
@@ -146,6 +147,7 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) bench-l4-eco-locked
 	$(MAKE) bench-l6-locked
 	$(MAKE) s1-l6
+	$(MAKE) s1-l6-short
 
 # The four-lane grade runs the same targets with its own top, design file,
 # settings and build folder: make l4-TARGET, such as make l4-place. Its pins

@@ -631,7 +631,7 @@ as that review numbers them, apart from the first table's S1 to S4.
    * - S2
      - The last iteration is longer than ``4,096/6`` cycles, because the
        output port takes four LLR pairs a beat with no ready and the last
-       E pass needs 513 cycles.
+       E pass needs 513 cycles (512 as built).
      - minor
      - The specification states that the last iteration is bound by the
        output port and that only the spacing and latency are limits.
@@ -644,9 +644,10 @@ as that review numbers them, apart from the first table's S1 to S4.
      - minor
      - Figures corrected, and the outline follows S1's size.
      - The specification's cycle budget, counted from the testbench: 54
-       and 66 cycles of margin (the writer's last rows take one cycle
-       more than planned). The outline and channel heights are those of
-       the floorplan. Closed.
+       and 66 cycles of margin (the last E pass takes 512 cycles, and the
+       writer's second row after the last beat one cycle in both). The
+       outline and channel heights are those of the floorplan (run r19).
+       Closed.
    * - S4
      - The control unit did not fit in the west spine's north segment (about
        48,400 um2 of rows against about 52,000 um2 after scan insertion).
@@ -654,4 +655,115 @@ as that review numbers them, apart from the first table's S1 to S4.
      - The AHB slave and the crossings stay under the ``ahb_`` pins, and
        the sequencer sits at the estimate channel's west end beside the
        spine.
-     - The trial placement's worst bin and where each unit lands.
+     - The trial placements of run r19: the sequencer lands at the
+       estimate channel's west end as planned, but the AHB slave and the
+       crossings (about 40,000 um2) land just south of the west spine's
+       north segment, which they would fill to about 86%. The worst bin
+       (73.5% with growth, at the writer) is elsewhere. Open, listed in
+       the README.
+
+A second reviewer, who had not worked on the grade, read its changes
+against the plan after its first sign-off run, from the specification, the
+settings, the RTL diff, the testbench additions and the layout's files, and
+ran no tool but reads of those files. Cases V1 onward are that review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The run record and the README claimed SIGNOFF PASS while the only
+       finished sign-off report failed on the record check, and the GDS had
+       been written again after that run.
+     - serious
+     - The claim waits for the sign-off run with ``--record`` on the final
+       GDS, and the run record names the GDS it read.
+     - Run r19. Closed.
+   * - V2
+     - The floorplan judges a pin idle before the scan chains are
+       stitched, so the five ``scan_in`` pins were left out of the south
+       span as well and stand up to 329 um over bank 0, outside the pin
+       region, although they are live.
+     - minor
+     - The documents state it. The rule should judge idleness on the
+       stitched netlist and keep the region check for every pin.
+     - Not fixed: the pins route and shift-mode setup has 27 ns of slack.
+       Open, listed in the README.
+   * - V3
+     - The budget gave the last E pass as 513 cycles; the RTL issues 512,
+       with the writer's extra row in the spacing as well.
+     - minor
+     - Budget table corrected (512, and one cycle for the writer's row in
+       both columns).
+     - S1 test figures, ``8 * 256 + 674 + 1`` = 2,723 at 3 tones. Closed.
+   * - V4
+     - A register in a lane costs eight cycles of margin, one in each pass,
+       not four.
+     - minor
+     - Corrected in the specification.
+     - Closed.
+   * - V5
+     - When an empty cycle comes right before a pass's last row, the
+       stepper raises ``pass_last`` on the empty token and the sequencer
+       leaves the pass a cycle early. At six lanes this happens only in the
+       6-tone last E pass; the drain then starts a cycle before the last
+       lead row. No read follows, and the grade already does the same with
+       one-row last groups.
+     - minor
+     - None in the RTL; stated here.
+     - The testbench's runs and the S1 test pass with it. An assertion on
+       the drain's start is not written. Open.
+   * - V6
+     - The cost of a placer density of 0.50 was quoted as 0.9 to 1.2 ns,
+       comparing trials with the old pins against the final layout.
+     - minor
+     - Quoted as 0.54 to 0.85 ns against trials with the same pins, and
+       marked as not repeated with the final pins.
+     - Closed.
+   * - V7
+     - The reason given for the channel split (the estimate unit at 71%)
+       does not follow from the figures: at one density both channels
+       would be near 39%.
+     - minor
+     - The split is argued from trials a and b (76.9% and -0.404 ns
+       against 72.3% and -0.299 ns).
+     - Closed.
+   * - V8
+     - Case S4 had no outcome, and the AHB slave lands outside the segment
+       that its fix names.
+     - minor
+     - S4's outcome recorded as open.
+     - Closed as a record; the placement stays open.
+   * - V9
+     - No case at six lanes has a 12-tone window of length 12k+5 or 12k+6
+       (a one-row group with a second beat in a paced pass) or a 6-tone
+       window with a short last group.
+     - minor
+     - A six-lane case with such lengths, back to back.
+     - ``make s1-l6-short``: 12-tone windows of 2,045, 2,046, 5 and 17
+       elements, 6-tone windows of 1,531, 1,535 and 1, 3-tone 767 and
+       single-tone 255 and 200, every beat against the model and within
+       the limits. Closed.
+   * - V10
+     - The group divider's and the phasor's header comments said groups and
+       symbols come at most every other cycle.
+     - minor
+     - Comments corrected.
+     - Closed.
+   * - V11
+     - The grade's locked limits carry no outline, so the sign-off does not
+       hold the six-lane die to the frozen outline.
+     - minor
+     - Listed as pending until the limit joins the locked file.
+     - Open.
+   * - V12
+     - The specification cited run r19 before its record was committed,
+       and called the gearbox most of the writer's growth.
+     - minor
+     - Record committed; the gearbox is said to replace the four-slot one.
+     - Closed.

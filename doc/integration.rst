@@ -991,8 +991,8 @@ each:
 The output port still carries a beat of four LLR pairs a cycle at most, with
 the same beats and order as the other levels. The last iteration of a
 window is therefore bound by the port: its E pass takes two rows of six
-every three cycles at 12 tones, and sends a full window's 512 beats in 513
-cycles, nearly one a cycle. That iteration takes about 855 cycles rather
+every three cycles at 12 tones, and sends a full window's 512 beats in 512
+cycles, one a cycle. That iteration takes about 854 cycles rather
 than ``4,096/6`` = 683, which the spacing above includes. Only the
 window's spacing and latency are limits.
 

@@ -1511,8 +1511,9 @@ the last E pass the sequencer leaves an empty cycle after every 12-tone and
 at 6.
 
 The last iteration is therefore bound by the output port. Its E pass takes
-513 cycles over a full window rather than 342, and the iteration about 855
-cycles rather than ``4,096/6`` = 683. Only the window's spacing and latency
+512 cycles over a full window rather than 342 (342 rows and 170 empty
+cycles, none after the last row), and the iteration about 854 cycles rather
+than ``4,096/6`` = 683. Only the window's spacing and latency
 are limits, and the slow last pass does not delay the first LLR.
 
 Estimate unit at one group a cycle
@@ -1554,13 +1555,13 @@ writer's last rows. Each term is counted from the testbench's figures:
      - 2,394
      - 2,394
    * - last E pass
-     - 513
+     - 512
      -
    * - gaps after the M passes, drains after the E passes, lead and fill
      - 674
      - 670
    * - the writer's second row after the last beat
-     -
+     - 1
      - 1
    * - total
      - 3,581
@@ -1573,8 +1574,10 @@ writer's last rows. Each term is counted from the testbench's figures:
      - 66
 
 No register was added for the floorplan, so the margins stand as counted.
-A register added to a gap, a lane or the fill would take four cycles from
-both margins (one each in four gaps or passes).
+A register added to a lane or to the fill adds a cycle to each of the eight
+passes, so it takes eight cycles from both margins. One added to the gap
+after each M pass takes four. The narrow windows' figures follow the same
+terms, for example ``8 * 256 + 674 + 1`` = 2,723 for 3 tones.
 
 .. list-table:: Full windows of each tone size, four iterations (``make s1-l6``)
    :header-rows: 1
@@ -1656,9 +1659,9 @@ cells, against the plan's 88,000:
      - 11,926
      - 1,282,346
 
-The writer's twelve-element gearbox, at 4,869 cells, is most of the
-writer's growth: every element place takes any of seven shifted elements
-or any of four new ones. The estimate unit grew by half the plan's 8,500
+The writer's twelve-element gearbox (4,869 cells) replaces the four-slot
+one and is why the writer grows by 3,061 cells: every element place takes
+any of seven shifted elements or any of four new ones. The estimate unit grew by half the plan's 8,500
 cells, because the divider and CORDIC stages are smaller than estimated.
 The netlist is equivalent to the patched RTL, free and register by
 register.
@@ -1685,8 +1688,9 @@ The free height, ``1,810.62 - 3 * 191.34`` = 1,236.60 um, is split by the
 channels' cell areas at the grade's densities of 0.40 and 0.30: the lane
 channel gets 778.68 um and the estimate channel 457.92 um (530.48 um under
 the channel store). A split at one density would give 858.06 and 378.54
-um, and the estimate unit with the accumulator's last stages (about
-408,000 um2) would stand at about 71% in the estimate channel.
+um. The trial placements decided between them: at one density the worst
+bin was 76.9% and placed setup -0.404 ns, at the grade's split 72.3% and
+-0.299 ns (run r19).
 
 Every north-south net crosses the middle row in a spine or a die margin.
 The global route of the clock stage's placement counts them at the middle
@@ -1719,7 +1723,13 @@ of the span that it centres, so the other 88 north pins (84 um) stand over
 the west spine and ``ahb_htrans[0]`` over posterior macro 0. Centred on all
 89, the 88 stood over the channel store, and the global route ran 435 gcell
 edges over in the die's north margin. The 14 south pins span 631.68 um
-and reach up to 200 um over banks 0 and 1 beside the west spine.
+and reach up to 200 um over banks 0 and 1 beside the west spine. The
+floorplan judges a pin idle on the netlist before the scan chains are
+stitched, so it also took the five ``scan_in`` pins for idle: they keep
+the south edge's order and spacing but stand up to 329 um over bank 0,
+outside the region, and their wires run in the die's south margin. They
+route and shift-mode setup has 27 ns of slack, but the rule should judge
+the stitched netlist (listed as open).
 
 The trial placement put the units here, by share of each unit's area:
 
@@ -1763,8 +1773,10 @@ the ``in_`` pins. With the growth to routing counted (6.45% here) it is
 73.5%, over the 70% aim. The routed layout's densest bins are 93.2% at the
 ``in_`` pins (the port diodes and input buffers) and 87.5% beside banks 4
 and 5, and it routes with no violation. A placer density of 0.50 brought
-the worst bin to 66.2%, but spread the lanes and cost 0.9 to 1.2 ns of
-placed setup slack, so the layout keeps 0.55. The writer's twelve-element
+the worst bin to 66.2%, but spread the lanes and cost 0.54 to 0.85 ns of
+placed setup slack against the same settings at 0.55, so the layout keeps
+0.55. That trial was made before the final pin placement and was not
+repeated with it. The writer's twelve-element
 gearbox is most of that bin's cells.
 
 The clock tree is the grade's: the ``core_clk`` root's first inverter stands

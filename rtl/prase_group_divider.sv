@@ -1,7 +1,8 @@
 // Least-squares channel part h = sat16(trunc(128*C/Q)), one part a cycle
 //
-// The I and Q parts of a group enter on consecutive cycles and share the
-// stages, which is enough because groups come at most every other cycle.
+// Below the full group rate the I and Q parts of a group enter on
+// consecutive cycles and share the stages, which is enough because groups
+// come at most every other cycle. At the full rate each part has a divider.
 // Stage 1 takes the magnitude, checks for a quotient of 2^15 or more (which
 // saturates) and does the first quotient bit, and each later stage does two
 // more, so the 15 bits leave the eighth register. Sign, saturation and the

@@ -6,7 +6,8 @@
 // top 24 bits. In the E pass a symbol change of the token starts a rotation
 // of (a, 0) by P's bits 28:13 in the shared CORDIC, and h_model takes the
 // result exactly LEAD + 2 cycles after token_lead. Symbols change at most
-// every other cycle, as often as the CORDIC takes a new item.
+// as often as the CORDIC takes a new item: every other cycle below the full
+// group rate, every cycle at it.
 
 module prase_phasor
   import prase_pkg::*;

@@ -8,7 +8,7 @@ BENCH_L6_DESIGN = designs/prase_che_l6.json
 BENCH_L6_RTL = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BENCH_L6_DESIGN)))
 BENCH_L6_RUN_COUNT = 10
 
-.PHONY: bench-l6 bench-l6-locked bench-l6-first stepping-bench-l6 s1-l6 s1-l6-case s1-l6-bad s1-l6-bad-case
+.PHONY: bench-l6 bench-l6-locked bench-l6-first stepping-bench-l6 s1-l6 s1-l6-short s1-l6-case s1-l6-bad s1-l6-bad-case
 
 # Verilator as tb/bench.mk runs it
 # $(call bench_l6_build,top module,include folders,sources)
@@ -134,9 +134,10 @@ BENCH_S1 = $(BENCH_L6_DIR)/s1/prase_che_l6_s1_tb
 $(BENCH_S1): $(STEPPING_RTL) $(BENCH_S1_SOURCES) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
 	$(call bench_l6_build,prase_che_l6_s1_tb,-Itests/lanes6 -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) tests/lanes6/prase_che_l6_s1_tb.sv)
 
-# regenerates the committed case with the stepping's model
+# regenerates the committed cases with the stepping's model
 s1-l6-case: $(STEPPING_MODEL)
 	$(PYTHON) tests/lanes6/make_s1_case.py --model $(STEPPING_DIR)/model --out $(dir $(BENCH_S1_CASE))
+	$(PYTHON) tests/lanes6/make_s1_case.py --model $(STEPPING_DIR)/model --out $(dir $(BENCH_S1_CASE)) --short
 
 # $(call bench_s1_run,binary,case folder,log): the exit status says whether the run passed
 define bench_s1_run
@@ -151,6 +152,17 @@ s1-l6: $(BENCH_S1) $(STEPPING_MODEL)
 	if $(call bench_s1_run,$(BENCH_S1),$(BENCH_S1_CASE),$$log); then result=PASS; else result=FAIL; fi; \
 	grep -E '^(window|FIGURE|run s1)|mismatch' $$log | sed 's/^/  /'; \
 	echo "S1 at six lanes: $$result, log $$log"; [ $$result = PASS ]
+
+# the same testbench on windows with short last groups, each checked against
+# the model beat by beat and against the same limits
+BENCH_S1_SHORT_CASE = tests/cases/lanes6/s1_short
+
+s1-l6-short: $(BENCH_S1) $(STEPPING_MODEL)
+	$(PYTHON) $(STEPPING_DIR)/model/prase_model.py $(BENCH_S1_SHORT_CASE)
+	@log=$(BENCH_L6_DIR)/s1/s1_short.log; \
+	if $(call bench_s1_run,$(BENCH_S1) +short_windows,$(BENCH_S1_SHORT_CASE),$$log); then result=PASS; else result=FAIL; fi; \
+	grep -E '^(window|FIGURE|run s1)|mismatch' $$log | sed 's/^/  /'; \
+	echo "S1 short windows at six lanes: $$result, log $$log"; [ $$result = PASS ]
 
 # The S1 test must fail on a build that keeps the four-lane group rate, and
 # on its latency or spacing checks alone.

@@ -24,9 +24,8 @@ set macro_rows {
 # channels
 # The free height is split at the grade's densities of 0.40 and 0.30, which
 # gives the estimate channel 458 um under the posterior macros. At one
-# density it would get 379 um, and the estimate unit with the accumulator's
-# last stages (408,000 um2) would stand at 71% in the 1,360 um under the
-# channel store and its spines.
+# density it would get 379 um, and the trial placement's worst bin rose
+# from 72.3% to 76.9% with placed setup 0.1 ns worse.
 
 # pins
 # The north and south pins keep the two-lane block's spacing over the west
@@ -36,7 +35,9 @@ set macro_rows {
 # 88 pins (84 um) sit over the spine. Centred on all 89, the 88 stood over
 # the channel store, and the global route overflowed by 435 in the die's
 # north margin. The 14 south pins span 631.68 um and reach up to 200 um over
-# the banks beside the spine, with their wires in the south margin.
+# the banks beside the spine, with their wires in the south margin. Pins are
+# judged idle before scan stitching, so the scan inputs stand further out,
+# up to 329 um over bank 0.
 set pin_spine 0
 set pin_overhang 200.0
 set pin_idle_free 1

@@ -58,6 +58,7 @@
 
   // run settings
   string  case_dir = "tests/cases/lanes6/s1/";
+  bit     short_windows = 1'b0;
   real    core_period_ns = 8.333;
   real    core_half_ns = 4.167;
   real    hclk_period_ns = 20.0;
@@ -209,11 +210,12 @@
       return 0;
     end
 
-    // every window is full for its tone size, with four iterations
+    // every window is full for its tone size, with four iterations, unless
+    // the run takes short windows
     for (int k = 0; k < windows; k++) begin
       logic [31:0] desc;
       desc = case_desc[k];
-      if (int'(desc[10:0]) + 1 != FULL_LENGTH[tone_code(desc)] || desc[18:17] != 2'd3)
+      if ((!short_windows && int'(desc[10:0]) + 1 != FULL_LENGTH[tone_code(desc)]) || desc[18:17] != 2'd3)
         mismatch($sformatf("window %0d: descriptor %h is not a full window of tone size %0d and four iterations", k, desc,
                            TONES[tone_code(desc)]));
       if (case_res[k][55:48] != desc[31:24] || case_in[win_in_first[k]][107:100] != desc[31:24])
@@ -432,6 +434,7 @@
   initial begin : main
     longint bound;
     void'($value$plusargs("cases=%s", case_dir));
+    short_windows = $test$plusargs("short_windows");
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.333;
     core_half_ns = real'($rtoi(core_period_ns * 500.0 + 0.5)) / 1000.0;
     core_period_ns = 2.0 * core_half_ns;
