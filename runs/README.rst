@@ -188,3 +188,14 @@ Layout figures are at the slow corner unless the record says otherwise.
      - 0
      - 845,799, 846,000, 1,155,256, 1,155,256 and 1,167,233
      - ``r18-release.rst``
+   * - r19
+     - six-lane grade: the six-lane RTL and testbenches, four trial
+       placements, two layouts, SIGNOFF PASS on the second; the five
+       released levels rebuilt byte for byte
+     - +0.723
+     - 0
+     - +0.120 (60 ps)
+     - 0
+     - 0 (main rules)
+     - 1,661,796
+     - ``r19-six-lane-grade.rst``

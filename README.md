@@ -16,13 +16,19 @@ placed on a 3.78 mm2 die, 1,463 of them spare cells. Its second stepping,
 element's LLR pair as (0, 0), holds the drop count at 255 and adds a
 `REVISION` register. The compact derivative, `prase_che_l4_compact`, is
 the grade's cost-down die: the second stepping's function, taken as RTL,
-on a 3.28 mm2 die at 60% utilization, 13.1% less die than the grade.
+on a 3.28 mm2 die at 60% utilization, 13.1% less die than the grade. The
+six-lane grade, `prase_che_l6`, is the top speed grade: the second
+stepping's function on six lanes, with a third sample bank per window and a
+second posterior macro, one window per 3,581 cycles, 85,395 cells at
+synthesis and 105,398 placed on a 5.48 mm2 die.
 
 ![Routed layout of the base stepping, run r09](doc/images/prase_che_routed.png)
 
 ![Routed layout of the four-lane grade with its spare cells, run r14](doc/images/prase_che_l4_routed.png)
 
 ![Routed layout of the compact derivative, run r17](doc/images/prase_che_l4_compact_routed.png)
+
+![Routed layout of the six-lane grade, run r19](doc/images/prase_che_l6_routed.png)
 
 **Release 1.3** is commit 3bcb84e. From a clean checkout with an empty
 build folder, `make -j2 signoff` built all five levels to GDS and the
@@ -118,6 +124,45 @@ keep the grade's edges, order and spacing. Its views carry the file name
 gates stand where the placed registers need them, and every register has
 6 or more spare logic gates within 100 um.
 
+The six-lane grade `prase_che_l6` is **signed off** at the grade's limits
+with six lanes: `signoff run signoff/prase_che_l6.toml` printed SIGNOFF
+PASS on its layout (run r19), and the project's own checks pass on it, with
+equivalence of its routed netlist to the patched RTL, free and register by
+register, and the spare reach per register. Its top module
+`rtl/prase_che_l6.sv` shares the ports and body, and the six-lane logic
+(rows of six slots in three banks a window, two posterior macros, the
+output's repacking into beats of four, and the estimate unit at one group a
+cycle) sits behind `LANES` and the top's define of rows of six, so the
+five other levels keep their netlists and routed layouts, byte for byte.
+It is built from the second stepping's patched RTL, so `REVISION` reads 1.
+Its outline is fixed at its RTL freeze: 52% and 1.6:1 on its scan-inserted
+netlist give a die of **2,960.80 x 1,850.62 um** (5.479 mm2) and a core of
+2,920.80 x 1,810.62 um (`doc/specification.rst`, "Six-lane grade"). Its
+nine SRAMs stand in three columns and three rows, and its pins keep the
+grade's edges, order and spacing (`doc/integration.rst`, "Six-lane
+grade"). Its 340 islands of spare gates stand where the placed registers
+need them, 1.88% of the synthesized cell area, and every register has 6 or
+more spare logic gates within 100 um. Full windows of every allocation meet
+the six-lane budgets (`make s1-l6`). Five lanes build and pass the
+testbench's function but miss their rate; see "What is closed and what is
+open".
+
+The six-lane grade beside the four-lane grade, from the sign-off runs r14
+and r19:
+
+| Figure | Four-lane grade | Six-lane grade | Change |
+|---|---|---|---|
+| window spacing, full window | 4,770 cycles | 3,581 cycles | 1.33 times the throughput |
+| latency, full window | 4,254 cycles | 3,065 cycles | -28% |
+| die | 3,775,069 um2 | 5,479,316 um2 | +45.1% |
+| cells at synthesis | 60,186 | 85,395 | +41.9% |
+| cell area, routed | 1,155,256 um2 | 1,661,796 um2 | +43.8% |
+| SRAMs | 6 | 9 | |
+| power, sustained workload | 77.7 mW | 114.6 mW | +47.5% |
+| energy per full window | 3.09 uJ | 3.42 uJ | +10.7% |
+| setup slack, core clock | +0.748 ns | +0.723 ns | |
+| hold slack | +0.070 ns | +0.120 ns | |
+
 Area recovered against the grade, from the sign-off runs r14 and r17:
 
 | Figure | Four-lane grade | Compact derivative | Change |
@@ -139,25 +184,25 @@ The two steppings' figures are from run r11 (release 1.0), the grade's
 from run r14 and its second stepping's from run r15, all signed off again
 in the release run r16, and the compact derivative's from run r17.
 
-| Target | Limit | Base stepping | Second stepping | Four-lane grade | Grade, second stepping | Compact derivative | Run |
-|---|---|---|---|---|---|---|---|
-| window spacing, full windows | 16384/LANES + 904 = 9,096 (two lanes), 5,000 (four) cycles | 8,866 (ratio 0.975) | the same netlist function | 4,770 (ratio 0.954) | 4,770 | 4,770 (the stepping's function) | testbench `sustained`, r11, r14, r15, r17 |
-| window latency | 16384/LANES + 400 = 8,592 (two lanes), 4,496 (four) cycles | 7,839 (ratio 0.912) | the same | 4,254 (ratio 0.946) | 4,254 | 4,254 | testbench `sustained`, r11, r14, r15, r17 |
-| core clock setup | 8.333 ns, 250 ps uncertainty | +1.110 ns | +1.110 ns | +0.748 ns | +0.748 ns | +0.790 ns | r11, r14, r15, r17 |
-| AHB clock setup | 20 ns, 600 ps uncertainty | met | met | met | met | met | r11, r14, r15, r17 |
-| hold, both corners and modes | 40 ps (base), 60 ps (others) | +0.041 ns | +0.070 ns | +0.070 ns | +0.071 ns | +0.073 ns | r11, r14, r15, r17 |
-| maximum transition | 1.2 ns (base), 0.8 ns (others) | 1.030 ns worst | 0.753 ns worst | 0.591 ns worst | 0.591 ns worst | 0.578 ns worst | r11, r14, r15, r17 |
-| hold buffers | under 10% of cell area | 0.55% (377 cells, 4,625 um2) | 0.57% (408 cells, 4,855 um2) | 0.87% (890 cells, 9,999 um2) | 0.87% | 1.69% (1,966 cells, 19,695 um2) | r11, r14, r15, r17, `make checks eco-checks l4-grade-checks l4-eco-checks compact-checks` |
-| ECO budget | at most 1,000 cells added or resized, 3% moved (hold ECO); metal only (functional ECO) | | 32 added, 6 resized, 0 moved | | 0 added, removed, resized or moved; 19 spares used, 62 nets rerouted |  | r11, r15 |
-| spare cells | about 50 logic gates within 100 um of each unit's registers; for the derivative also spare logic gates within 100 um of every register, and at most about 2% of cell area | none | none | 1,463 cells, 1.41% of cell area; 48 to 420 logic gates per unit | 1,136 gates left | 1,904 cells in 238 islands, 1.85% of the synthesized cell area; 61 to 612 logic gates per unit, 6 or more within 100 um of every register | r14, r17, `make grade-spare-reach compact-spare-reach` |
-| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | met | met | met | met | r11, r14, r15, r17 |
-| outline | 1.6:1, 52% (60% for the derivative) | die 1.599:1, 51.96% at the floorplan, 54.3% routed | the same outline, 54.3% | die 1.598:1, 51.95% at the floorplan, 55.3% routed | the grade's outline, 55.3% | die 1.601:1, 60.06% at the floorplan (the derivative's rule), 64.2% routed | r11, r14, r15, r17 |
-| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | the same | the same | the same | the same | r11, r14, r15, r17 |
-| static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.046% (0.55 mV) at the chip's 544 feed points | 0.046% | 0.066% (0.79 mV) at the chip's 450 feed points | r11, r14, r15, r17 |
-| power, sustained workload | | 54.5 mW | 54.5 mW | 77.7 mW | 77.6 mW | 80.2 mW | r11, r14, r15, r17 |
-| clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.129 ns slow, 0.047 ns fast; `hclk` 7 ps | the same tree | `core_clk` 0.120 ns slow, 0.048 ns fast; `hclk` 14 ps | r11, r14, r17, `make checks compact-checks` |
-| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | none (main and extra rules in r17, on the GDS that signed off) | r09 to r15, r17 |
-| size | planned size corrected to the trial synthesis; the grade's ceiling 116,800 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 73,444 placed | 60,214 at the patched RTL's synthesis, 73,444 placed | 60,214 at synthesis, 73,586 placed | r02, r11, r14, r15, r17 |
+| Target | Limit | Base stepping | Second stepping | Four-lane grade | Grade, second stepping | Compact derivative | Six-lane grade | Run |
+|---|---|---|---|---|---|---|---|---|
+| window spacing, full windows | 16384/LANES + 904 = 9,096 (two lanes), 5,000 (four), 3,635 (six) cycles | 8,866 (ratio 0.975) | the same netlist function | 4,770 (ratio 0.954) | 4,770 | 4,770 (the stepping's function) | 3,581 (ratio 0.985); narrow allocations at most 2,976 (`make s1-l6`) | testbench `sustained`, r11, r14, r15, r17, r19 |
+| window latency | 16384/LANES + 400 = 8,592 (two lanes), 4,496 (four), 3,131 (six) cycles | 7,839 (ratio 0.912) | the same | 4,254 (ratio 0.946) | 4,254 | 4,254 | 3,065 (ratio 0.979); narrow at most 2,465 | testbench `sustained`, r11, r14, r15, r17, r19 |
+| core clock setup | 8.333 ns, 250 ps uncertainty | +1.110 ns | +1.110 ns | +0.748 ns | +0.748 ns | +0.790 ns | +0.723 ns | r11, r14, r15, r17, r19 |
+| AHB clock setup | 20 ns, 600 ps uncertainty | met | met | met | met | met | met | r11, r14, r15, r17, r19 |
+| hold, both corners and modes | 40 ps (base), 60 ps (others) | +0.041 ns | +0.070 ns | +0.070 ns | +0.071 ns | +0.073 ns | +0.120 ns | r11, r14, r15, r17, r19 |
+| maximum transition | 1.2 ns (base), 0.8 ns (others) | 1.030 ns worst | 0.753 ns worst | 0.591 ns worst | 0.591 ns worst | 0.578 ns worst | 0.710 ns worst | r11, r14, r15, r17, r19 |
+| hold buffers | under 10% of cell area | 0.55% (377 cells, 4,625 um2) | 0.57% (408 cells, 4,855 um2) | 0.87% (890 cells, 9,999 um2) | 0.87% | 1.69% (1,966 cells, 19,695 um2) | 1.68% (2,645 cells, 27,969 um2) | r11, r14, r15, r17, r19, `make checks eco-checks l4-grade-checks l4-eco-checks compact-checks l6-checks` |
+| ECO budget | at most 1,000 cells added or resized, 3% moved (hold ECO); metal only (functional ECO) | | 32 added, 6 resized, 0 moved | | 0 added, removed, resized or moved; 19 spares used, 62 nets rerouted |  |   | r11, r15, r19 |
+| spare cells | about 50 logic gates within 100 um of each unit's registers; for the derivative also spare logic gates within 100 um of every register, and at most about 2% of cell area | none | none | 1,463 cells, 1.41% of cell area; 48 to 420 logic gates per unit | 1,136 gates left | 1,904 cells in 238 islands, 1.85% of the synthesized cell area; 61 to 612 logic gates per unit, 6 or more within 100 um of every register | 2,720 cells in 340 islands, 1.88% of the synthesized cell area; 74 or more logic gates per unit, 6 or more within 100 um of every register | r14, r17, r19, `make grade-spare-reach compact-spare-reach l6-spare-reach` |
+| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | met | met | met | met | met | r11, r14, r15, r17, r19 |
+| outline | 1.6:1, 52% (60% for the derivative) | die 1.599:1, 51.96% at the floorplan, 54.3% routed | the same outline, 54.3% | die 1.598:1, 51.95% at the floorplan, 55.3% routed | the grade's outline, 55.3% | die 1.601:1, 60.06% at the floorplan (the derivative's rule), 64.2% routed | die 1.600:1, 52.00% at the floorplan, 55.9% routed | r11, r14, r15, r17, r19 |
+| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | the same | the same | the same | the same | the same | r11, r14, r15, r17, r19 |
+| static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.046% (0.55 mV) at the chip's 544 feed points | 0.046% | 0.066% (0.79 mV) at the chip's 450 feed points | 0.072% (0.87 mV) at the chip's 770 feed points | r11, r14, r15, r17, r19 |
+| power, sustained workload | | 54.5 mW | 54.5 mW | 77.7 mW | 77.6 mW | 80.2 mW | 114.6 mW | r11, r14, r15, r17, r19 |
+| clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.129 ns slow, 0.047 ns fast; `hclk` 7 ps | the same tree | `core_clk` 0.120 ns slow, 0.048 ns fast; `hclk` 14 ps | `core_clk` 0.136 ns slow, 0.058 ns fast; `hclk` 4 ps | r11, r14, r17, r19, `make checks compact-checks l6-checks` |
+| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | none (main and extra rules in r17, on the GDS that signed off) | none (main rules in r19) | r09 to r15, r17, r19 |
+| size | planned size corrected to the trial synthesis; the grades' ceilings 116,800 and 176,000 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 73,444 placed | 60,214 at the patched RTL's synthesis, 73,444 placed | 60,214 at synthesis, 73,586 placed | 85,395 at synthesis, 105,398 placed (ceiling 176,000) | r02, r11, r14, r15, r17, r19 |
 
 The sign-off configurations run the kit's main DRC rules alone
 (`[decks] extra_rules = false`), as a release of this size does. The
@@ -169,11 +214,13 @@ the compact derivative in r17 (5,055 s, on the GDS that signed off). The
 density rules fail on a block without metal fill, which the chip adds, and
 are for reference only (r09).
 
-`signoff/pending` holds two rows, both the project's own: the locked
+`signoff/pending` holds five rows, all the project's own: the locked
 testbench's `registers` run on the second stepping's function (the grade's
-second stepping and the compact derivative), and the grade's spare reach
-per register and in logic gates beside the AHB slave. Each is explained
-under "What is closed and what is open".
+second stepping, the compact derivative and the six-lane grade), the
+grade's spare reach per register and in logic gates beside the AHB slave,
+the six-lane grade's worst placement bin, the five-lane rate, and the
+six-lane grade's outline, which its locked limits do not yet hold. Each is
+explained under "What is closed and what is open".
 
 ## What is closed and what is open
 
@@ -222,8 +269,51 @@ hand-off views under their own file names, and the four released levels'
 netlists and routed DEFs shown the same, byte for byte, after the flow's
 changes (run r17).
 
+Closed for the six-lane grade: its plan in the specification ("Six-lane
+grade") with review cases S1 to S4 of the six-lane grade in
+`doc/design_review.rst`; the six-lane RTL behind `LANES` (rows of six in
+three banks a window, the writer's packing of three beats into two rows,
+two posterior macros, the output's repacking with the port-bound last E
+pass, and the estimate unit at one group a cycle); the patched testbench's
+ten runs at six lanes, the locked testbench with its listed miss, the
+stepping testbench, coverage and mutants at six lanes; the S1 test of full
+windows of 12, 6, 3 and 1 tones, seen to fail on a build that keeps the
+grade's group rate; the trial synthesis by unit and its proof against the
+patched RTL, free and register by register; the outline, floorplan and
+layout with its sign-off, own checks, spare islands and hand-off views; and
+the five other levels' netlists and routed DEFs shown the same, byte for
+byte, after the RTL and flow changes (run r19).
+
 Open:
 
+- The six-lane grade's trial placement has its worst 40 um bin at 69.0%
+  beside the `in_` pins, 73.5% with the growth to routing counted, over
+  the 70% aim. The input writer's twelve-element gearbox crowds the lane
+  channel's west mouth, and the port diodes and input buffers fill the
+  routed bins there to 93.2%. A placer density of 0.50 brings the bin to
+  66.2% but costs 0.54 to 0.85 ns of placed setup slack (tried before the
+  final pin placement). The layout routes with no violation.
+- In the six-lane grade the AHB slave and the crossings land just south
+  of the west spine's north segment, which they would fill to about 86%,
+  and the output stage nearer the east spine than the east mouth. The
+  north pins stand over the west spine, with the grade's spacing, and
+  `ahb_htrans[0]`, which the slave never reads, over posterior macro 0
+  (specification, "Floorplan of the six-lane grade"). The floorplan judged
+  pins idle before scan stitching, so the five `scan_in` pins stand up to
+  329 um over bank 0, outside the south pin region; they route, with 27 ns
+  of shift-mode slack (review case V2).
+- The six-lane grade's locked limits carry no outline, so the sign-off does
+  not hold its die to the frozen 2,960.80 x 1,850.62 um (case V11).
+- A pass that ends after an empty cycle leaves the sequencer's pass a
+  cycle early, as in the four-lane grade (review case V5); it was traced
+  by reading, and no assertion covers it.
+- Five lanes elaborate on the three-bank mapping and pass the testbench's
+  function, but take a row in two cycles: the sustained run spaces windows
+  6,147 cycles apart with a latency of 5,460, against the 4,181 and 4,177
+  that five lanes would need (`make` has no five-lane target in CI; the
+  testbench top is `tests/lanes/prase_che_lanes5_tb.sv`). The plan's
+  realignment register, which would pack six slots into five lanes, is not
+  built. Three lanes still run at the two-lane rate.
 - The locked testbench, reading the stepping's cases, passes nine of its
   ten runs on the patched RTL. Its `registers` run expects the first
   stepping's ERROR at 0x01C and fails there, twice, by design of the
@@ -233,7 +323,7 @@ Open:
   The locked testbench's runs on the ECO netlist were not made; the
   sign-off's gate simulation ran the patched testbench on it. The compact
   derivative has the same RTL and the same miss, and signs off the same
-  way.
+  way, and so does the six-lane grade (`make bench-l6-locked`).
 - The grade's spare plan is weak per register: 5,444 registers have fewer
   than one island's 12 logic gates within 100 um (lane 3's `decision_llr`
   group lies 166 um from the nearest island), and the AHB slave reaches 48
@@ -260,7 +350,7 @@ Open:
   extraction rules hold one model); the sign-off scales capacitance by 1.12
   and 0.88 for its corners.
 - Three lanes run at the two-lane rate (`make bench-lanes3` fails the
-  three-lane limits); five and six lanes are not built.
+  three-lane limits).
 - The fast corner takes the cells at -40 C and the SRAMs at -55 C, the
   kit's only fast SRAM view.
 - The `hclk` tree's root stays at its registers' centre, east of the spine's
@@ -282,7 +372,9 @@ Open:
   bad inputs end undecided rather than as a difference, and are listed
   there as misses.
 - The grade's seven surviving mutants are argued in `tb/mutants.rst`, by
-  reasoning and simulation of the locked bench's runs, not by proof.
+  reasoning and simulation of the locked bench's runs, not by proof. At six
+  lanes the draw leaves six of them and a new one, the iteration count's
+  reset, argued there to change no output.
 - In the grade only the posterior and channel stores' clocks are hung
   early; a leaf may move only 150 um up the tree, and the four banks found
   no net within that reach. Their reads and the hold at their inputs
@@ -300,8 +392,11 @@ flow through global placement with its own checks, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of the placed
 design, the four-lane grade's testbench through the sign-off command
 with its synthesis count by unit, the stepping testbench on both of the
-grade's steppings, and the compact derivative through placement with its
-floorplan checks and early sign-off. Other targets: `make model` (reference model and cases),
+grade's steppings, the compact derivative through placement with its
+floorplan checks and early sign-off, and the six-lane grade's testbench
+through the sign-off command, its locked testbench and S1 test, and its
+placement with the floorplan checks and early sign-off. The parts run two
+at a time. Other targets: `make model` (reference model and cases),
 `make bench` (the testbench alone), `make synth`, `make place`,
 `make layout-images`, `make routed-image`, `make gds handoff` (GDS,
 netlist, SPEF, LEF, Liberty at each corner and SDC by mode in
@@ -320,9 +415,14 @@ cases), `make l4-eco l4-eco-gds l4-eco-handoff` (its ECO, GDS and views in
 `make stepping-cases-diff`; `make l4-spare-reach` on the grade. Any target runs on the four-lane grade as `make l4-TARGET`
 (`make l4-gds`, `make l4-handoff`, `make l4-grade-checks`,
 `make l4-global-route-figures`, `make bench-l4`), in `build/prase_che_l4`,
-and on the compact derivative as `make compact-TARGET` (`make compact-gds`,
+on the compact derivative as `make compact-TARGET` (`make compact-gds`,
 `make compact-handoff`, `make compact-checks`, `make compact-unit-zones`),
-in `build/prase_che_l4_compact`.
+in `build/prase_che_l4_compact`, and on the six-lane grade as
+`make l6-TARGET` (`make l6-gds`, `make l6-handoff`, `make l6-checks`), in
+`build/prase_che_l6`. The six-lane testbenches: `make bench-l6`,
+`make bench-l6-locked`, `make bench-l6-first` (the locked testbench on the
+unpatched RTL), `make stepping-bench-l6`, `make s1-l6`, `make s1-l6-short`
+(windows with short last groups) and `make s1-l6-bad`.
 
 Each layout stage rebuilds when the content of its inputs changes, and the
 thread count is one of them, since a layout repeats exactly only at a fixed
@@ -339,16 +439,16 @@ Everything that names those four tools lives in `tools/`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; tops `prase_che` and `prase_che_l4` over the shared `prase_che_ports.svh` and `prase_che_body.svh` |
-| `designs/` | the design files of the four-lane grade and of its second stepping, which the compact derivative shares |
+| `rtl/` | SystemVerilog, one module per file; tops `prase_che`, `prase_che_l4` and `prase_che_l6` over the shared `prase_che_ports.svh` and `prase_che_body.svh` |
+| `designs/` | the design files of the four-lane grade, of its second stepping, which the compact derivative shares, and of the six-lane grade |
 | `tb/` | the top-level testbench, with a top for each lane count |
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated cases and the flow checks' bad inputs |
-| `tests/` | the own checks' testbenches: unknowns after reset, scan shift, three lanes, the grade's stepping |
+| `tests/` | the own checks' testbenches: unknowns after reset, scan shift, three and five lanes, the grade's stepping, the six-lane S1 test |
 | `constraints/` | timing constraints for the `func` and `shift` modes |
-| `flow/` | floorplan, grid, placement, scan, spare cells, clock, routing, ECO and hand-off scripts, and the layout checks; `flow/prase_che_l4/` the grade's settings and its functional ECO; `flow/prase_che_l4_compact/` the compact derivative's settings |
+| `flow/` | floorplan, grid, placement, scan, spare cells, clock, routing, ECO and hand-off scripts, and the layout checks; `flow/prase_che_l4/` the grade's settings and its functional ECO; `flow/prase_che_l4_compact/` the compact derivative's settings; `flow/prase_che_l6/` the six-lane grade's |
 | `eco/` | the constraints that the second stepping adds; the grade's second stepping as patches to the RTL, model and testbench, its make rules and case comparison |
 | `tools/` | the tools' commands and versions |
-| `signoff/` | sign-off configurations of both steppings, the grade, its second stepping and the compact derivative, locked limits, feed points and open items |
+| `signoff/` | sign-off configurations of both steppings, the grade, its second stepping, the compact derivative and the six-lane grade, locked limits, feed points and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the runs that decided something |
