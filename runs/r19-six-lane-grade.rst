@@ -127,6 +127,16 @@ patched RTL free and register by register, and the spare reach (every
 register 6 or more spare logic gates within 100 um, the farthest 90.6 um
 from its nearest spare, every unit 74 or more).
 
+The whole DRC deck
+------------------
+
+``signoff run --only drc`` with ``extra_rules`` and ``density`` on, in a
+scratch copy of the grade's configuration, on the GDS that signed off
+(SHA-256 e9dd3ca1...): the main and the extra rules (862 rules) found no
+marker, and only the density and filler-coverage rules fail, as on the
+other levels without fill (9,276 s). The run overlapped the last hour of
+the record run and the first sign-offs of the release run r20.
+
 Released levels
 ---------------
 
