@@ -199,3 +199,13 @@ Layout figures are at the slow corner unless the record says otherwise.
      - 0 (main rules)
      - 1,661,796
      - ``r19-six-lane-grade.rst``
+   * - r20
+     - release 1.4: ``make -j2 signoff`` from a clean checkout, SIGNOFF PASS
+       on all six levels, own checks; ``make -j2 release`` on each
+     - +1.110, +1.110, +0.748, +0.748, +0.790, +0.723
+     - 0
+     - +0.041, +0.070, +0.070, +0.071, +0.073, +0.120
+     - 0
+     - 0
+     - 845,799, 846,000, 1,155,256, 1,155,256, 1,167,233 and 1,661,796
+     - ``r20-release.rst``

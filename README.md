@@ -30,6 +30,17 @@ synthesis and 105,398 placed on a 5.48 mm2 die.
 
 ![Routed layout of the six-lane grade, run r19](doc/images/prase_che_l6_routed.png)
 
+**Release 1.4** is commit df755fe, with the six-lane grade as a sixth
+level. From a clean checkout with an empty build folder, `make -j2 signoff`
+built all six levels to GDS, the sign-off command printed SIGNOFF PASS on
+each, and the project's own checks passed with their listed misses (run
+r20, 183 minutes). `make -j2 release` then ran `signoff run --release` on each level; at the time of writing it had printed SIGNOFF PASS on the base stepping and the second stepping, and the four grade-sized runs were still going. The five levels of release 1.3 kept their
+netlists and routed layouts, byte for byte.
+
+    git checkout df755fe
+    make -j2 signoff    # every level to GDS, sign-off of each, own checks
+    make -j2 release    # signoff run --release on each level
+
 **Release 1.3** is commit 3bcb84e. From a clean checkout with an empty
 build folder, `make -j2 signoff` built all five levels to GDS and the
 sign-off command printed SIGNOFF PASS on the base stepping, the second
