@@ -66,8 +66,8 @@ bench-l6-locked`` each printed "2 mismatches, all at 0x01C".
 ``make -j2 release`` then ran ``signoff run --release`` on each level, two
 at a time. At the time of writing it had printed SIGNOFF PASS with 31
 checks passed on ``prase_che``, ``prase_che_eco``, ``prase_che_l4`` and
-``prase_che_l4_eco``, and the runs of ``prase_che_l4_compact`` and
-``prase_che_l6`` were still going.
+``prase_che_l4_eco`` and ``prase_che_l4_compact``, and the run of
+``prase_che_l6`` was still going.
 
 The netlists and routed DEFs of the five levels of release 1.3 are the same
 as in its run r18, byte for byte (routed DEFs 186ca5e0..., 3f46391f...,
