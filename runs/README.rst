@@ -201,7 +201,7 @@ Layout figures are at the slow corner unless the record says otherwise.
      - ``r19-six-lane-grade.rst``
    * - r20
      - release 1.4: ``make -j2 signoff`` from a clean checkout, SIGNOFF PASS
-       on all six levels, own checks; ``make -j2 release`` on each
+       on all six levels, own checks; ``make -j2 release``, SIGNOFF PASS on each
      - +1.110, +1.110, +0.748, +0.748, +0.790, +0.723
      - 0
      - +0.041, +0.070, +0.070, +0.071, +0.073, +0.120

@@ -5,7 +5,7 @@ Release 1.4 is commit df755fe, built from a clean clone with an empty
 build folder, by the two commands that the README gives::
 
    make -j2 signoff    # 17:54 to 20:57, 183 minutes, exit 0
-   make -j2 release    # from 20:57
+   make -j2 release    # 20:57 to 22:56, 119 minutes, exit 0
 
 The run was not stopped or resumed. ``make -j2 signoff`` built all six
 levels to GDS with their hand-off views, one sub-make at a time over each
@@ -64,10 +64,7 @@ spare-reach misses, and ``make bench-l4-eco-locked`` and ``make
 bench-l6-locked`` each printed "2 mismatches, all at 0x01C".
 
 ``make -j2 release`` then ran ``signoff run --release`` on each level, two
-at a time. At the time of writing it had printed SIGNOFF PASS with 31
-checks passed on ``prase_che``, ``prase_che_eco``, ``prase_che_l4`` and
-``prase_che_l4_eco`` and ``prase_che_l4_compact``, and the run of
-``prase_che_l6`` was still going.
+at a time, and each printed SIGNOFF PASS with 31 checks passed.
 
 The netlists and routed DEFs of the five levels of release 1.3 are the same
 as in its run r18, byte for byte (routed DEFs 186ca5e0..., 3f46391f...,

@@ -34,7 +34,7 @@ synthesis and 105,398 placed on a 5.48 mm2 die.
 level. From a clean checkout with an empty build folder, `make -j2 signoff`
 built all six levels to GDS, the sign-off command printed SIGNOFF PASS on
 each, and the project's own checks passed with their listed misses (run
-r20, 183 minutes). `make -j2 release` then ran `signoff run --release` on each level; at the time of writing it had printed SIGNOFF PASS on the base stepping, the second stepping, the four-lane grade, its second stepping and the compact derivative, and the six-lane grade's run was still going. The five levels of release 1.3 kept their
+r20, 183 minutes). `make -j2 release` then ran `signoff run --release` on each level, which printed SIGNOFF PASS on all six (119 minutes, exit 0). The run was not stopped or resumed. The five levels of release 1.3 kept their
 netlists and routed layouts, byte for byte.
 
     git checkout df755fe
