@@ -25,6 +25,7 @@ include eco/stepping.mk
 include tb/lanes6.mk
 include flow/breakdown.mk
 include flow/spare_sites.mk
+include flow/power.mk
 
 .DEFAULT_GOAL := all
 
@@ -71,13 +72,16 @@ check-compact:
 	$(SIGNOFF) run $(L4C_CONFIG) --early $(L4C_DIR)/place/prase_che_l4.def
 
 # the six-lane grade's function checks at six lanes (its testbench through
-# the sign-off command, the locked testbench and the S1 test), its placement
+# the sign-off command, the locked testbench, the S1 test and the pass
+# checker's bad build), the power breakdown's cases, its placement
 # with the floorplan checks, and the early sign-off of the placed design
 check-l6:
 	$(SIGNOFF) run $(L6_CONFIG) --only lock,design,bench --out build/signoff/check_l6
 	$(MAKE) bench-l6-locked
 	$(MAKE) s1-l6
 	$(MAKE) s1-l6-short
+	$(MAKE) s1-l6-bad-pass
+	$(MAKE) power-breakdown-cases
 	$(MAKE) l6-place
 	$(SIGNOFF) run $(L6_CONFIG) --early $(L6_DIR)/place/prase_che_l6.def --out build/signoff/check_l6_early
 
@@ -97,7 +101,8 @@ grade-checks: checks
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
 
 check-cases: xcheck-cases scan-cases layout-cases eco-frozen-cases eco-misses-cases channel-demand-cases equiv-rtl-cases \
-  spare-reach-cases spare-sites-cases unit-zones-cases unit-breakdown-cases stepping-cases-diff-cases stepping-bench-cases
+  spare-reach-cases spare-sites-cases unit-zones-cases unit-breakdown-cases stepping-cases-diff-cases stepping-bench-cases \
+  power-breakdown-cases
 
 # the same on the second stepping, with its equivalence to the RTL and the
 # check that the ECO kept every SRAM, register and clock cell in place

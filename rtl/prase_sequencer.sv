@@ -37,6 +37,11 @@ module prase_sequencer
   // last E row step to the next pass: lead, store read, lane, gather
   localparam int DRAIN = LEAD + 2 + LANE_LAT + 4;
 
+  // The stepper raises pass_last already on an empty cycle before a pass's
+  // last row, which the paced last E pass has at six lanes. There we leave
+  // the pass on the row itself, so that the drain counts from it.
+  localparam logic END_ON_ROW = LANES == 6;
+
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_LAUNCH_M,
@@ -90,7 +95,7 @@ module prase_sequencer
           state <= STATE_RUN_M;
         end
         STATE_RUN_M: begin
-          if (token_lead.pass_last) begin
+          if (token_lead.pass_last && (token_lead.valid || !END_ON_ROW)) begin
             state <= STATE_WAIT_SOLVE;
           end
         end
@@ -100,7 +105,7 @@ module prase_sequencer
           end
         end
         STATE_RUN_E: begin
-          if (token_lead.pass_last) begin
+          if (token_lead.pass_last && (token_lead.valid || !END_ON_ROW)) begin
             state <= STATE_DRAIN;
             drain_count <= 5'(DRAIN - 1);
           end

@@ -8,7 +8,13 @@ BENCH_L6_DESIGN = designs/prase_che_l6.json
 BENCH_L6_RTL = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BENCH_L6_DESIGN)))
 BENCH_L6_RUN_COUNT = 10
 
-.PHONY: bench-l6 bench-l6-locked bench-l6-first stepping-bench-l6 s1-l6 s1-l6-short s1-l6-case s1-l6-bad s1-l6-bad-case
+# The design file's bench files, as sign-off builds them, carry the pass
+# checker, and the other six-lane builds add it themselves.
+BENCH_L6_TB = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(BENCH_L6_DESIGN)))
+BENCH_L6_CHECKS = tb/prase_pass_check.sv
+
+.PHONY: bench-l6 bench-l6-locked bench-l6-first stepping-bench-l6 s1-l6 s1-l6-short s1-l6-case s1-l6-bad s1-l6-bad-case \
+  s1-l6-bad-pass
 
 # Verilator as tb/bench.mk runs it
 # $(call bench_l6_build,top module,include folders,sources)
@@ -63,8 +69,8 @@ endef
 # own, so the top in tb/ takes the patched body, as the design file gives it.
 BENCH_L6 = $(BENCH_L6_DIR)/patched/prase_che_l6_tb
 
-$(BENCH_L6): $(STEPPING_RTL) $(STEPPING_TB) tb/prase_che_l6_tb.sv $(BENCH_MODELS) $(BENCH_L6_DESIGN)
-	$(call bench_l6_build,prase_che_l6_tb,-I$(STEPPING_DIR)/tb -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) tb/prase_che_l6_tb.sv)
+$(BENCH_L6): $(STEPPING_RTL) $(STEPPING_TB) $(BENCH_L6_TB) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_tb,-I$(STEPPING_DIR)/tb -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) $(BENCH_L6_TB))
 
 bench-l6: $(BENCH_L6) $(STEPPING_CASES)
 	$(call bench_l6_runs,$(BENCH_L6),.,$(BENCH_L6_DIR)/patched)
@@ -73,8 +79,8 @@ bench-l6: $(BENCH_L6) $(STEPPING_CASES)
 BENCH_L6_LOCKED_DIR = $(BENCH_L6_DIR)/locked
 BENCH_L6_LOCKED = $(BENCH_L6_LOCKED_DIR)/prase_che_l6_tb
 
-$(BENCH_L6_LOCKED): $(STEPPING_RTL) tb/prase_che_l6_tb.sv $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
-	$(call bench_l6_build,prase_che_l6_tb,-Itb -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) tb/prase_che_l6_tb.sv)
+$(BENCH_L6_LOCKED): $(STEPPING_RTL) $(BENCH_L6_TB) $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_tb,-Itb -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) $(BENCH_L6_TB))
 
 bench-l6-locked: $(BENCH_L6_LOCKED) $(STEPPING_CASES)
 	mkdir -p $(BENCH_L6_LOCKED_DIR)/tests
@@ -87,8 +93,8 @@ bench-l6-locked: $(BENCH_L6_LOCKED) $(STEPPING_CASES)
 BENCH_L6_FIRST = $(BENCH_L6_DIR)/first/prase_che_l6_tb
 BENCH_L6_FIRST_RTL = $(patsubst $(STEPPING_DIR)/%,%,$(BENCH_L6_RTL))
 
-$(BENCH_L6_FIRST): tb/prase_che_l6_tb.sv $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_HEADERS) $(BENCH_L6_FIRST_RTL) $(BENCH_L6_DESIGN)
-	$(call bench_l6_build,prase_che_l6_tb,-Itb -Irtl,$(BENCH_L6_FIRST_RTL) tb/prase_che_l6_tb.sv)
+$(BENCH_L6_FIRST): $(BENCH_L6_TB) $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_HEADERS) $(BENCH_L6_FIRST_RTL) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_tb,-Itb -Irtl,$(BENCH_L6_FIRST_RTL) $(BENCH_L6_TB))
 
 bench-l6-first: $(BENCH_L6_FIRST)
 	$(call bench_l6_runs,$(BENCH_L6_FIRST),.,$(BENCH_L6_DIR)/first)
@@ -99,9 +105,10 @@ bench-l6-first: $(BENCH_L6_FIRST)
 # refused on each of the three changes.
 BENCH_L6_STEPPING_DIR = $(BENCH_L6_DIR)/stepping
 BENCH_L6_STEPPING = $(BENCH_L6_STEPPING_DIR)/prase_che_l4_stepping_tb
-BENCH_L6_STEPPING_FILES = $(filter-out %/prase_che_l4.sv,$(BENCH_L6_RTL)) tests/lanes6/prase_che_l6_as_l4.sv $(STEPPING_OWN_BENCH)
+BENCH_L6_STEPPING_FILES = $(filter-out %/prase_che_l4.sv,$(BENCH_L6_RTL)) tests/lanes6/prase_che_l6_as_l4.sv $(STEPPING_OWN_BENCH) \
+  $(BENCH_L6_CHECKS)
 
-$(BENCH_L6_STEPPING): $(STEPPING_OWN_BENCH) tests/lanes6/prase_che_l6_as_l4.sv $(STEPPING_RTL) $(BENCH_MODELS) \
+$(BENCH_L6_STEPPING): $(STEPPING_OWN_BENCH) tests/lanes6/prase_che_l6_as_l4.sv $(BENCH_L6_CHECKS) $(STEPPING_RTL) $(BENCH_MODELS) \
   $(BENCH_L6_DESIGN)
 	$(call bench_l6_build,prase_che_l4_stepping_tb,-I$(STEPPING_DIR)/rtl,$(BENCH_L6_STEPPING_FILES))
 
@@ -128,11 +135,12 @@ stepping-bench-l6: $(BENCH_L6_STEPPING)
 # S1: two full windows of each tone size back to back, every output against
 # the second stepping's model, latency and spacing against the limits
 BENCH_S1_CASE = tests/cases/lanes6/s1
-BENCH_S1_SOURCES = tests/lanes6/prase_che_l6_s1_tb.sv tests/lanes6/prase_che_s1_bench.svh
+BENCH_S1_SOURCES = tests/lanes6/prase_che_l6_s1_tb.sv tests/lanes6/prase_che_s1_bench.svh $(BENCH_L6_CHECKS)
 BENCH_S1 = $(BENCH_L6_DIR)/s1/prase_che_l6_s1_tb
 
 $(BENCH_S1): $(STEPPING_RTL) $(BENCH_S1_SOURCES) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
-	$(call bench_l6_build,prase_che_l6_s1_tb,-Itests/lanes6 -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) tests/lanes6/prase_che_l6_s1_tb.sv)
+	$(call bench_l6_build,prase_che_l6_s1_tb,-Itests/lanes6 -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) tests/lanes6/prase_che_l6_s1_tb.sv \
+	  $(BENCH_L6_CHECKS))
 
 # regenerates the committed cases with the stepping's model
 s1-l6-case: $(STEPPING_MODEL)
@@ -164,22 +172,30 @@ s1-l6-short: $(BENCH_S1) $(STEPPING_MODEL)
 	grep -E '^(window|FIGURE|run s1)|mismatch' $$log | sed 's/^/  /'; \
 	echo "S1 short windows at six lanes: $$result, log $$log"; [ $$result = PASS ]
 
+# A copy of the patched RTL in the target's folder with a bad input's patch
+# applied to it
+# $(call bench_l6_spoil,patch)
+define bench_l6_spoil
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -p $(STEPPING_DIR)/rtl/*.sv $(STEPPING_DIR)/rtl/*.svh $(@D)/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(dir $(@D)) -i $(abspath $(1)) \
+	  > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; echo "$(1) does not apply"; exit 1; }
+	! grep -E 'offset|fuzz|Reversed' $(@D)/patch.log || { echo "$(1) applies only with an offset or fuzz"; exit 1; }
+	touch $@
+endef
+
 # The S1 test must fail on a build that keeps the four-lane group rate, and
 # on its latency or spacing checks alone.
 BENCH_HALF_RATE_DIR = $(BENCH_L6_DIR)/half_rate
 BENCH_HALF_RATE_PATCH = tests/cases/lanes6/half_rate.patch
 BENCH_HALF_RATE_RTL = $(BENCH_HALF_RATE_DIR)/rtl/.patched
 BENCH_HALF_RATE = $(BENCH_HALF_RATE_DIR)/prase_che_l6_s1_tb
-BENCH_HALF_RATE_FILES = $(patsubst $(STEPPING_DIR)/rtl/%,$(BENCH_HALF_RATE_DIR)/rtl/%,$(BENCH_L6_RTL)) tests/lanes6/prase_che_l6_s1_tb.sv
+BENCH_HALF_RATE_FILES = $(patsubst $(STEPPING_DIR)/rtl/%,$(BENCH_HALF_RATE_DIR)/rtl/%,$(BENCH_L6_RTL)) tests/lanes6/prase_che_l6_s1_tb.sv \
+  $(BENCH_L6_CHECKS)
 
 $(BENCH_HALF_RATE_RTL): $(STEPPING_RTL) $(BENCH_HALF_RATE_PATCH)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -p $(STEPPING_DIR)/rtl/*.sv $(STEPPING_DIR)/rtl/*.svh $(@D)/
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(BENCH_HALF_RATE_DIR) -i $(abspath $(BENCH_HALF_RATE_PATCH)) \
-	  > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; echo "$(BENCH_HALF_RATE_PATCH) does not apply"; exit 1; }
-	! grep -E 'offset|fuzz|Reversed' $(@D)/patch.log || { echo "$(BENCH_HALF_RATE_PATCH) applies only with an offset or fuzz"; exit 1; }
-	touch $@
+	$(call bench_l6_spoil,$(BENCH_HALF_RATE_PATCH))
 
 $(BENCH_HALF_RATE): $(BENCH_HALF_RATE_RTL) $(BENCH_S1_SOURCES) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
 	$(call bench_l6_build,prase_che_l6_s1_tb,-Itests/lanes6 -I$(BENCH_HALF_RATE_DIR)/rtl,$(BENCH_HALF_RATE_FILES))
@@ -197,6 +213,36 @@ s1-l6-bad: $(BENCH_HALF_RATE)
 	  echo "half rate: S1 refused as expected, on $$limits latency and spacing checks alone"; \
 	else \
 	  echo "half rate: not the expected refusal ($$lines mismatch lines, $$limits on limits, $${counted:-no} counted), log $$log"; \
+	  exit 1; fi
+
+# The pass checker must refuse a build whose sequencer leaves a pass on the
+# empty cycle before its last row, which the S1 case's 6-tone windows have
+# in their last E pass. Only the checker may fail the run.
+BENCH_EARLY_END_DIR = $(BENCH_L6_DIR)/early_end
+BENCH_EARLY_END_PATCH = tests/cases/lanes6/early_pass_end.patch
+BENCH_EARLY_END_RTL = $(BENCH_EARLY_END_DIR)/rtl/.patched
+BENCH_EARLY_END = $(BENCH_EARLY_END_DIR)/prase_che_l6_s1_tb
+BENCH_EARLY_END_FILES = $(patsubst $(STEPPING_DIR)/rtl/%,$(BENCH_EARLY_END_DIR)/rtl/%,$(BENCH_L6_RTL)) tests/lanes6/prase_che_l6_s1_tb.sv \
+  $(BENCH_L6_CHECKS)
+
+$(BENCH_EARLY_END_RTL): $(STEPPING_RTL) $(BENCH_EARLY_END_PATCH)
+	$(call bench_l6_spoil,$(BENCH_EARLY_END_PATCH))
+
+$(BENCH_EARLY_END): $(BENCH_EARLY_END_RTL) $(BENCH_S1_SOURCES) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_s1_tb,-Itests/lanes6 -I$(BENCH_EARLY_END_DIR)/rtl,$(BENCH_EARLY_END_FILES))
+
+s1-l6-bad-pass: $(BENCH_EARLY_END)
+	@log=$(BENCH_EARLY_END_DIR)/s1.log; \
+	if $(call bench_s1_run,$(BENCH_EARLY_END),$(BENCH_S1_CASE),$$log); then \
+	  echo "early pass end: S1 NOT refused, log $$log"; exit 1; fi; \
+	checks=$$(grep -c 'pass check: ' $$log); \
+	others=$$(grep '%Error' $$log | grep -vc 'prase_pass_check\.sv'); \
+	lines=$$(grep -cE '^[0-9.]+ ns: mismatch: ' $$log); \
+	grep -E 'pass check: |^[0-9.]+ ns: mismatch: ' $$log | sed 's/^/  /'; \
+	if [ $$checks -gt 0 ] && [ $$others -eq 0 ] && [ $$lines -eq 0 ]; then \
+	  echo "early pass end: S1 refused as expected, by the pass checker alone"; \
+	else \
+	  echo "early pass end: not the expected refusal ($$checks pass check failures, $$others other errors, $$lines mismatch lines), log $$log"; \
 	  exit 1; fi
 
 # The S1 test must refuse a copy of its case with one LLR changed.
