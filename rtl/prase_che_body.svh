@@ -192,7 +192,13 @@
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+`ifdef PRASE_ROWS_OF_SIX
+    prase_lane #(
+      .PASS_GATES(LANES == 6)
+    ) u_lane (
+`else
     prase_lane u_lane (
+`endif
       .clk           (core_clk),
       .rst_n         (core_reset_n),
       .scan_en       (scan_en),

@@ -14,7 +14,7 @@
 
 module prase_lane
   import prase_pkg::*;
-(
+#(parameter bit PASS_GATES = 1'b0) (
   input  logic           clk,
   input  logic           rst_n,
   input  logic           scan_en,
@@ -146,6 +146,7 @@ module prase_lane
   logic signed [11:0] product_y_i, product_y_q;
   logic signed [16:0] product_term_p, product_term_q;
   logic               product_rest_p, product_rest_q;
+  logic               product_square_clk, product_error_clk, sum_square_clk, sum_error_clk;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,14 +161,6 @@ module prase_lane
       product_qq         <= '0;
       product_qi         <= '0;
       product_iq         <= '0;
-      product_square_i   <= '0;
-      product_square_q   <= '0;
-      product_y_i        <= '0;
-      product_y_q        <= '0;
-      product_term_p     <= '0;
-      product_term_q     <= '0;
-      product_rest_p     <= 1'b0;
-      product_rest_q     <= 1'b0;
     end else begin
       product_valid      <= in_valid;
       product_pass_e     <= in_pass_e;
@@ -180,10 +173,31 @@ module prase_lane
       product_qq         <= in_y_q * in_b_q;
       product_qi         <= in_y_q * in_b_i;
       product_iq         <= in_y_i * in_b_q;
-      product_square_i   <= 23'(square_operand_i * square_operand_i);
-      product_square_q   <= 23'(square_operand_q * square_operand_q);
-      product_y_i        <= in_snr ? in_y_i : '0;
-      product_y_q        <= in_snr ? in_y_q : '0;
+    end
+  end
+
+  always_ff @(posedge product_square_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_square_i <= '0;
+      product_square_q <= '0;
+    end else begin
+      product_square_i <= 23'(square_operand_i * square_operand_i);
+      product_square_q <= 23'(square_operand_q * square_operand_q);
+    end
+  end
+
+  // error operands, last E pass only
+  always_ff @(posedge product_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_y_i    <= '0;
+      product_y_q    <= '0;
+      product_term_p <= '0;
+      product_term_q <= '0;
+      product_rest_p <= 1'b0;
+      product_rest_q <= 1'b0;
+    end else begin
+      product_y_i <= in_snr ? in_y_i : '0;
+      product_y_q <= in_snr ? in_y_q : '0;
       if (in_snr) begin
         product_term_p <= quadrature ? diff_b : floor_127(in_b_i);
         product_term_q <= quadrature ? sum_b : floor_127(in_b_q);
@@ -223,13 +237,6 @@ module prase_lane
       sum_shift      <= '0;
       sum_z_i        <= '0;
       sum_z_q        <= '0;
-      sum_square     <= '0;
-      sum_y_i        <= '0;
-      sum_y_q        <= '0;
-      sum_floor_p    <= '0;
-      sum_floor_q    <= '0;
-      sum_rest_p     <= 1'b0;
-      sum_rest_q     <= 1'b0;
     end else begin
       sum_valid      <= product_valid;
       sum_pass_e     <= product_pass_e;
@@ -240,19 +247,12 @@ module prase_lane
       sum_shift      <= product_shift;
       sum_z_i        <= 29'(product_ii) + 29'(product_qq);
       sum_z_q        <= 29'(product_qi) - 29'(product_iq);
-      sum_square     <= 24'(product_square_i) + 24'(product_square_q);
-      sum_y_i        <= product_y_i;
-      sum_y_q        <= product_y_q;
-      if (product_quadrature) begin
-        sum_floor_p <= times_45_p[22:6];
-        sum_floor_q <= times_45_q[22:6];
-      end else begin
-        sum_floor_p <= product_term_p;
-        sum_floor_q <= product_term_q;
-      end
-      sum_rest_p     <= product_rest_p;
-      sum_rest_q     <= product_rest_q;
     end
+  end
+
+  always_ff @(posedge sum_square_clk or negedge rst_n) begin
+    if (!rst_n) sum_square <= '0;
+    else        sum_square <= 24'(product_square_i) + 24'(product_square_q);
   end
 
   // stage 4, LLR and decision error
@@ -338,6 +338,32 @@ module prase_lane
     end
   end
 
+  // stage 3, error operands
+  // This block stands below stage 4 because the second stepping's RTL patch
+  // must find the stage 4 block at its old line.
+  always_ff @(posedge sum_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_y_i     <= '0;
+      sum_y_q     <= '0;
+      sum_floor_p <= '0;
+      sum_floor_q <= '0;
+      sum_rest_p  <= 1'b0;
+      sum_rest_q  <= 1'b0;
+    end else begin
+      sum_y_i <= product_y_i;
+      sum_y_q <= product_y_q;
+      if (product_quadrature) begin
+        sum_floor_p <= times_45_p[22:6];
+        sum_floor_q <= times_45_q[22:6];
+      end else begin
+        sum_floor_p <= product_term_p;
+        sum_floor_q <= product_term_q;
+      end
+      sum_rest_p <= product_rest_p;
+      sum_rest_q <= product_rest_q;
+    end
+  end
+
   // stage 5, partial squares of the error
   // With e = 256*h + l, h the signed high byte and l the unsigned low byte,
   // e*e = {h*h, l*l} + (h*l << 9), since l*l is below 2^16.
@@ -355,27 +381,49 @@ module prase_lane
   logic [23:0]        square_sum;
   logic [30:0]        square_outer_i, square_outer_q;
   logic signed [16:0] square_cross;
+  logic               square_m_clk, square_llr_clk, square_sum_clk, square_error_clk;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_valid   <= 1'b0;
-      square_pass_e  <= 1'b0;
-      square_bpsk    <= 1'b0;
-      square_m_i     <= '0;
-      square_m_q     <= '0;
-      square_llr     <= '0;
-      square_sum     <= '0;
+      square_valid  <= 1'b0;
+      square_pass_e <= 1'b0;
+    end else begin
+      square_valid  <= decision_valid;
+      square_pass_e <= decision_pass_e;
+    end
+  end
+
+  always_ff @(posedge square_m_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_m_i <= '0;
+      square_m_q <= '0;
+    end else begin
+      square_m_i <= decision_m_i;
+      square_m_q <= decision_m_q;
+    end
+  end
+
+  always_ff @(posedge square_llr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_bpsk <= 1'b0;
+      square_llr  <= '0;
+    end else begin
+      square_bpsk <= decision_bpsk;
+      square_llr  <= decision_llr;
+    end
+  end
+
+  always_ff @(posedge square_sum_clk or negedge rst_n) begin
+    if (!rst_n) square_sum <= '0;
+    else        square_sum <= decision_square;
+  end
+
+  always_ff @(posedge square_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
       square_outer_i <= '0;
       square_outer_q <= '0;
       square_cross   <= '0;
     end else begin
-      square_valid   <= decision_valid;
-      square_pass_e  <= decision_pass_e;
-      square_bpsk    <= decision_bpsk;
-      square_m_i     <= decision_m_i;
-      square_m_q     <= decision_m_q;
-      square_llr     <= decision_llr;
-      square_sum     <= decision_square;
       square_outer_i <= {15'(error_high_i * error_high_i), 16'(error_low_i * error_low_i)};
       square_outer_q <= {15'(error_high_q * error_high_q), 16'(error_low_q * error_low_q)};
       square_cross   <= 17'(error_high_i * error_low_i) + 17'(error_high_q * error_low_q);
@@ -391,28 +439,50 @@ module prase_lane
   logic [23:0]        total_sum;
   logic [30:0]        total_outer;
   logic signed [16:0] total_cross;
+  logic               total_m_clk, total_llr_clk, total_sum_clk, total_error_clk;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       total_valid  <= 1'b0;
       total_pass_e <= 1'b0;
-      total_bpsk   <= 1'b0;
-      total_m_i    <= '0;
-      total_m_q    <= '0;
-      total_llr    <= '0;
-      total_sum    <= '0;
-      total_outer  <= '0;
-      total_cross  <= '0;
     end else begin
       total_valid  <= square_valid;
       total_pass_e <= square_pass_e;
-      total_bpsk   <= square_bpsk;
-      total_m_i    <= square_m_i;
-      total_m_q    <= square_m_q;
-      total_llr    <= square_llr;
-      total_sum    <= square_sum;
-      total_outer  <= square_outer_i + square_outer_q;
-      total_cross  <= square_cross;
+    end
+  end
+
+  always_ff @(posedge total_m_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_m_i <= '0;
+      total_m_q <= '0;
+    end else begin
+      total_m_i <= square_m_i;
+      total_m_q <= square_m_q;
+    end
+  end
+
+  always_ff @(posedge total_llr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_bpsk <= 1'b0;
+      total_llr  <= '0;
+    end else begin
+      total_bpsk <= square_bpsk;
+      total_llr  <= square_llr;
+    end
+  end
+
+  always_ff @(posedge total_sum_clk or negedge rst_n) begin
+    if (!rst_n) total_sum <= '0;
+    else        total_sum <= square_sum;
+  end
+
+  always_ff @(posedge total_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_outer <= '0;
+      total_cross <= '0;
+    end else begin
+      total_outer <= square_outer_i + square_outer_q;
+      total_cross <= square_cross;
     end
   end
 
@@ -429,25 +499,38 @@ module prase_lane
   endfunction
 
   logic [30:0] noise_sum;
+  logic        out_m_clk, out_post_clk, out_snr_clk;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) out_valid <= 1'b0;
+    else        out_valid <= total_valid;
+  end
+
+  always_ff @(posedge out_m_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      m_i       <= '0;
-      m_q       <= '0;
-      energy    <= '0;
+      m_i    <= '0;
+      m_q    <= '0;
+      energy <= '0;
+    end else begin
+      m_i    <= total_m_i;
+      m_q    <= total_m_q;
+      energy <= total_pass_e ? '0 : total_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge out_post_clk or negedge rst_n) begin
+    if (!rst_n) post_new <= '0;
+    else        post_new <= total_pass_e ? {clamp_posterior(total_llr[15:8], total_bpsk),
+                                            clamp_posterior(total_llr[7:0], total_bpsk)} : '0;
+  end
+
+  always_ff @(posedge out_snr_clk or negedge rst_n) begin
+    if (!rst_n) begin
       llr       <= '0;
-      post_new  <= '0;
       power     <= '0;
       noise_sum <= '0;
     end else begin
-      out_valid <= total_valid;
-      m_i       <= total_m_i;
-      m_q       <= total_m_q;
-      energy    <= total_pass_e ? '0 : total_sum[15:0];
       llr       <= total_llr;
-      post_new  <= total_pass_e ? {clamp_posterior(total_llr[15:8], total_bpsk),
-                                   clamp_posterior(total_llr[7:0], total_bpsk)} : '0;
       power     <= total_pass_e ? total_sum : '0;
       noise_sum <= total_outer + {22'(total_cross), 9'd0};
     end
@@ -455,5 +538,162 @@ module prase_lane
 
   // squares of at most 32767 in size, so their sum stays below 2^31
   assign noise = {1'b0, noise_sum};
+
+  // gates by pass kind
+  // At six lanes the registers that only one kind of pass reads have their
+  // own gates under lane_clk, opened by the previous stage's flags for the
+  // step it holds. Between such steps they hold, and so do the outputs,
+  // which the accumulator, the output stage and the posterior store read
+  // only on steps of that kind. The error path keys on a valid step of the
+  // last E pass, not on the slot-qualified snr flags, so that an empty slot
+  // still loads the zero noise that the accumulator adds. Stage 4 stays on
+  // lane_clk, since its block must remain whole for the second stepping's
+  // patch. Below six lanes every gated clock is lane_clk itself.
+  if (PASS_GATES) begin : g_pass_gates
+    logic in_last, product_last, sum_last, decision_last, square_last, total_last;
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_last       <= 1'b0;
+        product_last  <= 1'b0;
+        sum_last      <= 1'b0;
+        decision_last <= 1'b0;
+        square_last   <= 1'b0;
+        total_last    <= 1'b0;
+      end else begin
+        in_last       <= token.valid && token.pass_e && token.last_iter;
+        product_last  <= in_last;
+        sum_last      <= product_last;
+        decision_last <= sum_last;
+        square_last   <= decision_last;
+        total_last    <= square_last;
+      end
+    end
+
+    // stage 2 and 3, squares and error operands
+    prase_clock_gate u_product_square_gate (
+      .clk         (lane_clk),
+      .enable      (in_valid && (!in_pass_e || in_last)),
+      .test_enable (scan_en),
+      .gated_clk   (product_square_clk)
+    );
+
+    prase_clock_gate u_product_error_gate (
+      .clk         (lane_clk),
+      .enable      (in_last),
+      .test_enable (scan_en),
+      .gated_clk   (product_error_clk)
+    );
+
+    prase_clock_gate u_sum_square_gate (
+      .clk         (lane_clk),
+      .enable      (product_valid && (!product_pass_e || product_last)),
+      .test_enable (scan_en),
+      .gated_clk   (sum_square_clk)
+    );
+
+    prase_clock_gate u_sum_error_gate (
+      .clk         (lane_clk),
+      .enable      (product_last),
+      .test_enable (scan_en),
+      .gated_clk   (sum_error_clk)
+    );
+
+    // stage 5
+    prase_clock_gate u_square_m_gate (
+      .clk         (lane_clk),
+      .enable      (decision_valid && !decision_pass_e),
+      .test_enable (scan_en),
+      .gated_clk   (square_m_clk)
+    );
+
+    prase_clock_gate u_square_llr_gate (
+      .clk         (lane_clk),
+      .enable      (decision_valid && decision_pass_e),
+      .test_enable (scan_en),
+      .gated_clk   (square_llr_clk)
+    );
+
+    prase_clock_gate u_square_sum_gate (
+      .clk         (lane_clk),
+      .enable      (decision_valid && (!decision_pass_e || decision_last)),
+      .test_enable (scan_en),
+      .gated_clk   (square_sum_clk)
+    );
+
+    prase_clock_gate u_square_error_gate (
+      .clk         (lane_clk),
+      .enable      (decision_last),
+      .test_enable (scan_en),
+      .gated_clk   (square_error_clk)
+    );
+
+    // stage 6
+    prase_clock_gate u_total_m_gate (
+      .clk         (lane_clk),
+      .enable      (square_valid && !square_pass_e),
+      .test_enable (scan_en),
+      .gated_clk   (total_m_clk)
+    );
+
+    prase_clock_gate u_total_llr_gate (
+      .clk         (lane_clk),
+      .enable      (square_valid && square_pass_e),
+      .test_enable (scan_en),
+      .gated_clk   (total_llr_clk)
+    );
+
+    prase_clock_gate u_total_sum_gate (
+      .clk         (lane_clk),
+      .enable      (square_valid && (!square_pass_e || square_last)),
+      .test_enable (scan_en),
+      .gated_clk   (total_sum_clk)
+    );
+
+    prase_clock_gate u_total_error_gate (
+      .clk         (lane_clk),
+      .enable      (square_last),
+      .test_enable (scan_en),
+      .gated_clk   (total_error_clk)
+    );
+
+    // stage 7, M results, posterior and last E pass results
+    prase_clock_gate u_out_m_gate (
+      .clk         (lane_clk),
+      .enable      (total_valid && !total_pass_e),
+      .test_enable (scan_en),
+      .gated_clk   (out_m_clk)
+    );
+
+    prase_clock_gate u_out_post_gate (
+      .clk         (lane_clk),
+      .enable      (total_valid && total_pass_e),
+      .test_enable (scan_en),
+      .gated_clk   (out_post_clk)
+    );
+
+    prase_clock_gate u_out_snr_gate (
+      .clk         (lane_clk),
+      .enable      (total_last),
+      .test_enable (scan_en),
+      .gated_clk   (out_snr_clk)
+    );
+  end else begin : g_lane_clock
+    assign product_square_clk = lane_clk;
+    assign product_error_clk  = lane_clk;
+    assign sum_square_clk     = lane_clk;
+    assign sum_error_clk      = lane_clk;
+    assign square_m_clk       = lane_clk;
+    assign square_llr_clk     = lane_clk;
+    assign square_sum_clk     = lane_clk;
+    assign square_error_clk   = lane_clk;
+    assign total_m_clk        = lane_clk;
+    assign total_llr_clk      = lane_clk;
+    assign total_sum_clk      = lane_clk;
+    assign total_error_clk    = lane_clk;
+    assign out_m_clk          = lane_clk;
+    assign out_post_clk       = lane_clk;
+    assign out_snr_clk        = lane_clk;
+  end
 
 endmodule

@@ -14,7 +14,7 @@ BENCH_L6_TB = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import j
 BENCH_L6_CHECKS = tb/prase_pass_check.sv
 
 .PHONY: bench-l6 bench-l6-locked bench-l6-first stepping-bench-l6 s1-l6 s1-l6-short s1-l6-case s1-l6-bad s1-l6-bad-case \
-  s1-l6-bad-pass
+  s1-l6-bad-pass s1-l6-bad-lanes
 
 # Verilator as tb/bench.mk runs it
 # $(call bench_l6_build,top module,include folders,sources)
@@ -263,5 +263,40 @@ s1-l6-bad-case: $(BENCH_S1) $(BENCH_S1_SPOIL_PATCH)
 	if [ $$beats -eq 1 ] && [ $$lines -eq 1 ]; then echo "spoiled case: S1 refused as expected, on the changed beat"; \
 	else echo "spoiled case: not the expected refusal ($$lines mismatch lines, $$beats on output beats), log $$log"; \
 	  exit 1; fi
+
+# Each group of the lane's pass gates has a bad copy whose gates open a cycle
+# early, so that every gated stage of the group skips the last step of a run
+# of row steps (every step of the paced last E pass). The S1 test must fail
+# on each, and every mismatch it shows (the first 40) must be on an output
+# beat or a result.
+BENCH_LANE_GATES = error square m post
+BENCH_LANE_FILES = $(patsubst $(STEPPING_DIR)/rtl/%,$(BENCH_L6_DIR)/lane_$(1)/rtl/%,$(BENCH_L6_RTL)) tests/lanes6/prase_che_l6_s1_tb.sv \
+  $(BENCH_L6_CHECKS)
+
+$(BENCH_L6_DIR)/lane_%/rtl/.patched: $(STEPPING_RTL) tests/cases/lanes6/lane_%_early.patch
+	$(call bench_l6_spoil,tests/cases/lanes6/lane_$*_early.patch)
+
+$(BENCH_L6_DIR)/lane_%/prase_che_l6_s1_tb: $(BENCH_L6_DIR)/lane_%/rtl/.patched $(BENCH_S1_SOURCES) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_s1_tb,-Itests/lanes6 -I$(BENCH_L6_DIR)/lane_$*/rtl,$(call BENCH_LANE_FILES,$*))
+
+.PRECIOUS: $(BENCH_L6_DIR)/lane_%/rtl/.patched $(BENCH_L6_DIR)/lane_%/prase_che_l6_s1_tb
+
+s1-l6-bad-lane-%: $(BENCH_L6_DIR)/lane_%/prase_che_l6_s1_tb
+	@log=$(BENCH_L6_DIR)/lane_$*/s1.log; \
+	if $(call bench_s1_run,$<,$(BENCH_S1_CASE),$$log); then \
+	  echo "lane gates $* early: S1 NOT refused, log $$log"; exit 1; fi; \
+	lines=$$(grep -cE '^[0-9.]+ ns: mismatch: ' $$log); \
+	outputs=$$(grep -cE '^[0-9.]+ ns: mismatch: window [0-9]+(, output beat | result )' $$log); \
+	others=$$(grep '%Error' $$log | grep -vcE 'first mismatch: |Verilog \$$stop'); \
+	counted=$$(sed -n 's/^BENCH FAIL (\([0-9]*\) mismatches.*/\1/p' $$log); \
+	grep -m 3 -E '^[0-9.]+ ns: mismatch: ' $$log | sed 's/^[0-9.]* ns: /  /'; \
+	grep '^BENCH FAIL' $$log | sed 's/^/  /'; \
+	if [ $$lines -gt 0 ] && [ "$$outputs" = "$$lines" ] && [ $$others -eq 0 ] && [ -n "$$counted" ]; then \
+	  echo "lane gates $* early: S1 refused as expected, $$counted mismatches, the $$lines shown all on output beats or results"; \
+	else \
+	  echo "lane gates $* early: not the expected refusal ($$lines mismatch lines, $$outputs on outputs, $$others other errors), log $$log"; \
+	  exit 1; fi
+
+s1-l6-bad-lanes: $(addprefix s1-l6-bad-lane-,$(BENCH_LANE_GATES))
 
 .DEFAULT_GOAL := $(lanes6_default_goal)
