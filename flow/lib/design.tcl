@@ -164,6 +164,12 @@ proc port_is_idle {name} {
   return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
 }
 
+# The scan inputs connect to nothing until the chains are stitched after
+# placement, so they never count as idle.
+proc port_takes_no_wire {name} {
+  return [expr {[port_is_idle $name] && ![string match $::scan_in_port* $name]}]
+}
+
 # Pins in the order and at the spacing of another layout of the block. On
 # each edge the pins keep their offsets from the middle of their span, and
 # that middle moves to the middle of this layout's region for the edge. The
@@ -180,7 +186,7 @@ proc place_pins_in_order {def regions {idle_free 0}} {
   set spans {}
   foreach pin $pins {
     lassign $pin name layer x y - - edge
-    if {$idle_free && [port_is_idle $name]} {
+    if {$idle_free && [port_takes_no_wire $name]} {
       continue
     }
     set along [expr {$edge in {left right} ? $y : $x}]
@@ -215,7 +221,7 @@ proc place_pins_in_order {def regions {idle_free 0}} {
     }
     lassign [dict get $bounds $edge] start end
     set along [expr {$edge in {left right} ? $y : $x}]
-    if {$idle_free && [port_is_idle $name]} {
+    if {$idle_free && [port_takes_no_wire $name]} {
       set start 0.0
       set end [expr {$edge in {left right} ? $height : $width}]
     }

@@ -36,7 +36,11 @@ detailed_placement
 # clock trees
 # The core_clk pin lies on the south edge, so the tree's root stands in the
 # spine's south segment.
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew
+set tree_options {}
+if {$clock_leaf_buffer ne ""} {
+  lappend tree_options -sink_clustering_buffer $clock_leaf_buffer
+}
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_max_skew {*}$tree_options
 set macro_clocks [hang_macro_clocks_early $macro_clock_pin $macro_clock_lead $clock_fanout \
   $macro_clock_reach]
 global_connect

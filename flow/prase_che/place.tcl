@@ -32,6 +32,40 @@ if {[llength $spare_island] && $spare_sites eq "grid"} {
   global_connect
 }
 
+# placement padding of crowded units
+foreach {prefix sites} $place_padding {
+  set padded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $prefix/* [$inst getName]]} {
+      lappend padded [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+    }
+  }
+  if {![llength $padded]} {
+    flow_fail "placement padding: no cell under $prefix"
+  }
+  set_placement_padding -instances $padded -left $sites -right $sites
+}
+
+# placement regions of units
+# A unit's cells must stand inside its region, which other cells may share.
+set block [ord::get_db_block]
+foreach {prefix box} $place_regions {
+  set region [odb::dbRegion_create $block region_$prefix]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [micron $x0] [micron $y0] [micron $x1] [micron $y1]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $prefix/* [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if {!$count} {
+    flow_fail "placement region: no cell under $prefix"
+  }
+}
+
 # global placement
 # The scan enable is left to its own tree below, so the placer's repairs
 # keep off it.

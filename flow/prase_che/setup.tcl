@@ -121,6 +121,13 @@ set pin_idle_free 0
 
 # placement
 set place_density 0.55
+
+# sites of padding on each side of the cells of a unit, by instance prefix
+set place_padding {}
+
+# regions that a unit's cells must stand in, by instance prefix: x0 y0 x1 y1 in um
+set place_regions {}
+
 set bin_size 40.0
 set bin_density_limit 0.70
 
@@ -154,6 +161,8 @@ set sync_first_stages {*stage\[0\]* *stage_0_* *first\$* *first_reg* */first *.f
 # 0.07 ns for about 0.13 ns routed at the slow corner.
 set clock_fanout 8
 set clock_max_skew 0.07
+# cell that drives the registers' clusters; empty lets the tree builder pick
+set clock_leaf_buffer ""
 set macro_clock_pin A_CLK
 set macro_clock_lead 0.3
 set macro_clock_reach ""

@@ -27,6 +27,14 @@ set macro_rows {
 # density it would get 379 um, and the trial placement's worst bin rose
 # from 72.3% to 76.9% with placed setup 0.1 ns worse.
 
+# placement
+# The input writer's twelve-element gearbox packed the lane channel's west
+# mouth beside the in_ pins to 69.0% (73.5% with the growth to routing). A
+# site of padding each side of the writer's cells spreads it, and the worst
+# bin of the trial placement is 65.6%, elsewhere; a lower placer density
+# would spread the lanes too and cost their setup slack.
+set place_padding {u_input_writer 1}
+
 # pins
 # The north and south pins keep the two-lane block's spacing over the west
 # spine, which holds about 244 um between its halos. The north span is
@@ -35,12 +43,21 @@ set macro_rows {
 # 88 pins (84 um) sit over the spine. Centred on all 89, the 88 stood over
 # the channel store, and the global route overflowed by 435 in the die's
 # north margin. The 14 south pins span 631.68 um and reach up to 200 um over
-# the banks beside the spine, with their wires in the south margin. Pins are
-# judged idle before scan stitching, so the scan inputs stand further out,
-# up to 329 um over bank 0.
+# the banks beside the spine, with their wires in the south margin. The scan
+# inputs count as live although the chains are stitched only at placement,
+# so they keep their place in the span, 174 um west of the spine at most.
 set pin_spine 0
 set pin_overhang 200.0
 set pin_idle_free 1
+
+# clock tree
+# The tree builder drove every cluster of eight registers with a buf_8 (1,676
+# of them) for an 84 ps edge, and the tree took 29.4 mW of the grade's 114.6.
+# Leaves of buf_2 give edges of about 170 ps, well inside the 0.8 ns limit,
+# and in the trial at the clock stage the tree fell from 31.5 to 20.4 mW with
+# the registers' setup slack a little better. Leaves of buf_1 or buf_4, and
+# trunks without buf_16, did no better.
+set clock_leaf_buffer sg13g2_buf_2
 
 # timing repair
 # Sign-off's extraction gives the SRAM data inputs about 50 ps less hold
