@@ -14,6 +14,7 @@ module prase_cordic_vector #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic               rotate,
   input  logic signed [25:0] x_in,
@@ -111,6 +112,9 @@ module prase_cordic_vector #(
   if (FULL_RATE) begin : g_full
     for (genvar s = 0; s < 8; s++) begin : g_stage
       item_t result;
+      item_t held;
+      logic  held_valid;
+      logic  data_clk;
 
       always_comb begin
         result = iterate(iterate(s == 0 ? entry : full[s == 0 ? 0 : s-1], 2*s, 1'b0), 2*s + 1, 1'b0);
@@ -118,9 +122,27 @@ module prase_cordic_vector #(
         result.second = 1'b1;
       end
 
+      // The valid bit loads every cycle, the data only with an item.
+      prase_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (result.valid),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
       always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) full[s] <= '0;
-        else full[s] <= result;
+        if (!rst_n) held_valid <= 1'b0;
+        else held_valid <= result.valid;
+      end
+
+      always_ff @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) held <= '0;
+        else held <= result;
+      end
+
+      always_comb begin
+        full[s] = held;
+        full[s].valid = held_valid;
       end
     end
 

@@ -9,7 +9,9 @@
 // sums in the M pass and rotates the model channel in the E pass, which never
 // overlap. The channel word leaves 10 cycles after group_sum, solve_done 116
 // cycles after the pass's last group_sum, h_model LEAD + 2 cycles after
-// token_lead, and result_valid 18 cycles after window_sums_valid.
+// token_lead, and result_valid 18 cycles after window_sums_valid. At the
+// full rate most datapath registers also sit behind gates of their own,
+// which open only for the loads that are read.
 
 module prase_estimate
   import prase_pkg::*;
@@ -83,20 +85,36 @@ module prase_estimate
 
   // group arrival
   // The valid chain times the stream. The sums themselves are needed only
-  // on the cycle after group_sum, so their register loads every cycle.
+  // on the cycle after group_sum, so their register loads every cycle below
+  // the full rate and only with group_sum at it.
   logic [STREAM:1]    valid;
   logic signed [23:0] held_corr_i;
   logic signed [23:0] held_corr_q;
   logic [18:0]        held_energy;
+  logic               held_clk;
+
+  if (FULL_GROUP_RATE) begin : g_held_gate
+    prase_clock_gate u_held_gate (
+      .clk         (work_clk),
+      .enable      (group_sum.valid),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+  end else begin : g_held_free
+    assign held_clk = work_clk;
+  end
 
   always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) valid <= '0;
+    else valid <= {valid[STREAM-1:1], group_sum.valid};
+  end
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= '0;
       held_corr_i <= '0;
       held_corr_q <= '0;
       held_energy <= '0;
     end else begin
-      valid <= {valid[STREAM-1:1], group_sum.valid};
       held_corr_i <= group_sum.corr_i;
       held_corr_q <= group_sum.corr_q;
       held_energy <= group_sum.energy;
@@ -146,16 +164,36 @@ module prase_estimate
   logic signed [15:0] h_first;
   logic [18:0]        energy;
 
-  prase_group_divider u_group_divider (
+  // At the full rate a divider stage loads only behind a group's I part.
+  prase_group_divider #(
+    .STAGE_GATES(FULL_GROUP_RATE)
+  ) u_group_divider (
     .clk        (work_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .load       ({valid[7:1], group_sum.valid}),
     .corr       (group_sum.valid ? group_sum.corr_i : held_corr_q),
     .energy     (group_sum.valid ? group_sum.energy : held_energy),
     .h          (h),
     .energy_out (energy)
   );
 
-  always_ff @(posedge work_clk or negedge rst_n) begin
+  // At the full rate h_first and predicted_late are read only with
+  // valid[STREAM], so they load only a cycle before it.
+  logic late_clk;
+
+  if (FULL_GROUP_RATE) begin : g_late_gate
+    prase_clock_gate u_late_gate (
+      .clk         (work_clk),
+      .enable      (valid[STREAM-1]),
+      .test_enable (scan_en),
+      .gated_clk   (late_clk)
+    );
+  end else begin : g_late_free
+    assign late_clk = work_clk;
+  end
+
+  always_ff @(posedge late_clk or negedge rst_n) begin
     if (!rst_n) h_first <= '0;
     else h_first <= h;
   end
@@ -165,9 +203,13 @@ module prase_estimate
   logic [18:0]        energy_second;
 
   if (FULL_GROUP_RATE) begin : g_second_divider
-    prase_group_divider u_group_divider (
+    prase_group_divider #(
+      .STAGE_GATES(1'b1)
+    ) u_group_divider (
       .clk        (work_clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .load       (valid[8:1]),
       .corr       (held_corr_q),
       .energy     (held_energy),
       .h          (h_second),
@@ -220,6 +262,7 @@ module prase_estimate
   ) u_cordic (
     .clk     (work_clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start   (cordic_start),
     .rotate  (rotate_start),
     .x_in    (x_in),
@@ -233,14 +276,30 @@ module prase_estimate
     .z_out   (z_out)
   );
 
-  // channel word
+  // channel word, at the full rate loaded only with the write
+  logic word_clk;
+
+  if (FULL_GROUP_RATE) begin : g_word_gate
+    prase_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (valid[STREAM]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+  end else begin : g_word_free
+    assign word_clk = clk;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) chan_wr_en <= 1'b0;
+    else chan_wr_en <= valid[STREAM];
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      chan_wr_en <= 1'b0;
       chan_wr_group <= '0;
       chan_wr_data <= '0;
     end else begin
-      chan_wr_en <= valid[STREAM];
       chan_wr_group <= info[INFO_STAGES].group;
       chan_wr_data.spare <= '0;
       chan_wr_data.has_ref <= info[INFO_STAGES].has_ref;
@@ -273,7 +332,9 @@ module prase_estimate
   logic [23:0]        predicted;
   logic [23:0]        predicted_late;
 
-  prase_regression u_regression (
+  prase_regression #(
+    .SOLVE_GATE(FULL_GROUP_RATE)
+  ) u_regression (
     .clk             (work_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -299,14 +360,28 @@ module prase_estimate
 
   // offset and rate of the last iteration's solve
   logic signed [19:0] offset_coarse;
+  logic               result_load;
+  logic               result_clk;
 
   assign offset_coarse = offset[23:4];
+  assign result_load = solve_done && last_iteration;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  if (FULL_GROUP_RATE) begin : g_result_gate
+    prase_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_load),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+  end else begin : g_result_free
+    assign result_clk = clk;
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_offset <= '0;
       result_rate <= '0;
-    end else if (solve_done && last_iteration) begin
+    end else if (result_load) begin
       if (offset_coarse > 20'sd32767) result_offset <= 16'h7fff;
       else if (offset_coarse < -20'sd32767) result_offset <= 16'h8001;
       else result_offset <= offset_coarse[15:0];
@@ -327,7 +402,7 @@ module prase_estimate
                     && info[STEP_STAGE].symbol != info[STEP_STAGE+1].symbol;
 
   if (FULL_GROUP_RATE) begin : g_predicted_late
-    always_ff @(posedge work_clk or negedge rst_n) begin
+    always_ff @(posedge late_clk or negedge rst_n) begin
       if (!rst_n) predicted_late <= '0;
       else predicted_late <= predicted;
     end
@@ -335,9 +410,12 @@ module prase_estimate
     assign predicted_late = '0;
   end
 
-  prase_phasor u_phasor (
+  prase_phasor #(
+    .LOAD_GATES(FULL_GROUP_RATE)
+  ) u_phasor (
     .clk              (work_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .token_lead       (token_lead),
     .amplitude        (amplitude),
     .rate             (rate),

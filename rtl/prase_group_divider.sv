@@ -6,11 +6,16 @@
 // Stage 1 takes the magnitude, checks for a quotient of 2^15 or more (which
 // saturates) and does the first quotient bit, and each later stage does two
 // more, so the 15 bits leave the eighth register. Sign, saturation and the
-// no-reference case are applied after it.
+// no-reference case are applied after it. With STAGE_GATES each stage has
+// a clock gate and loads only when the stage before holds a part (load[s]).
 
-module prase_group_divider (
+module prase_group_divider #(
+  parameter bit STAGE_GATES = 1'b0
+) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic [8:1]         load,
   input  logic signed [23:0] corr,
   input  logic [18:0]        energy,
   output logic signed [15:0] h,
@@ -41,6 +46,22 @@ module prase_group_divider (
   part_t part [1:STAGES];
   part_t first;
 
+  // stage clocks
+  logic stage_clk [1:STAGES];
+
+  for (genvar s = 1; s <= STAGES; s++) begin : g_clock
+    if (STAGE_GATES) begin : g_gate
+      prase_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load[s]),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk[s])
+      );
+    end else begin : g_free
+      assign stage_clk[s] = clk;
+    end
+  end
+
   // magnitude and saturation check
   always_comb begin
     logic [23:0] magnitude;
@@ -52,13 +73,13 @@ module prase_group_divider (
     first.bits = {magnitude[7:0], 7'b0};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) part[1] <= '0;
     else part[1] <= divide_step(first);
   end
 
   for (genvar s = 2; s <= STAGES; s++) begin : g_stage
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk[s] or negedge rst_n) begin
       if (!rst_n) part[s] <= '0;
       else part[s] <= divide_step(divide_step(part[s-1]));
     end

@@ -7,13 +7,17 @@
 // of (a, 0) by P's bits 28:13 in the shared CORDIC, and h_model takes the
 // result exactly LEAD + 2 cycles after token_lead. Symbols change at most
 // as often as the CORDIC takes a new item: every other cycle below the full
-// group rate, every cycle at it.
+// group rate, every cycle at it. With LOAD_GATES the phase and h_model
+// registers are clocked only when they load.
 
 module prase_phasor
   import prase_pkg::*;
-(
+#(
+  parameter bit LOAD_GATES = 1'b0
+) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  row_token_t         token_lead,
   input  logic [14:0]        amplitude,
   input  logic signed [15:0] rate,
@@ -89,10 +93,32 @@ module prase_phasor
   logic        load;
   logic        advance;
 
+  logic        phase_clk;
+  logic        model_clk;
+
   assign load = group_load || (control[DELAY].valid && control[DELAY].first);
   assign advance = group_step || (control[DELAY].valid && control[DELAY].change);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  if (LOAD_GATES) begin : g_load_gates
+    prase_clock_gate u_phase_gate (
+      .clk         (clk),
+      .enable      (load || advance),
+      .test_enable (scan_en),
+      .gated_clk   (phase_clk)
+    );
+
+    prase_clock_gate u_model_gate (
+      .clk         (clk),
+      .enable      (rotate_done),
+      .test_enable (scan_en),
+      .gated_clk   (model_clk)
+    );
+  end else begin : g_free
+    assign phase_clk = clk;
+    assign model_clk = clk;
+  end
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       phase_delta <= '0;
@@ -112,7 +138,7 @@ module prase_phasor
   assign rotate_amplitude = amplitude;
   assign rotate_angle = phase[28:13];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge model_clk or negedge rst_n) begin
     if (!rst_n) h_model <= '0;
     else if (rotate_done) h_model <= {saturate(rotate_y), saturate(rotate_x)};
   end

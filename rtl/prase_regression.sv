@@ -8,9 +8,12 @@
 // of t. A second bank follows the first while t < tm and is then only moved
 // on, so it holds half a, and half b is the difference. After the pass's
 // last group a fixed schedule of 106 cycles runs the solve on two shift-add
-// paths and two restoring dividers.
+// paths and two restoring dividers. With SOLVE_GATE the solve's registers
+// run on a clock of their own, open only while solving.
 
-module prase_regression (
+module prase_regression #(
+  parameter bit SOLVE_GATE = 1'b0
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -205,6 +208,21 @@ module prase_regression (
 
   assign busy = solving || done;
 
+  // Every load below is qualified by solving, so they hold on a clock that
+  // runs only while solving.
+  logic solve_clk;
+
+  if (SOLVE_GATE) begin : g_solve_gate
+    prase_clock_gate u_solve_gate (
+      .clk         (clk),
+      .enable      (solving),
+      .test_enable (scan_en),
+      .gated_clk   (solve_clk)
+    );
+  end else begin : g_solve_free
+    assign solve_clk = clk;
+  end
+
   function automatic logic at(input logic [6:0] count, input int cycle);
     return count == 7'(cycle);
   endfunction
@@ -261,7 +279,7 @@ module prase_regression (
   logic rate_step;
   assign rate_step = solving && between(k, K_CURVE + 1, K_CURVE + 8);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) begin
       digits_n <= '0;
       digits_v <= '0;
@@ -307,7 +325,7 @@ module prase_regression (
   prase_serial_multiplier #(
     .WIDTH (32)
   ) u_path_d (
-    .clk     (clk),
+    .clk     (solve_clk),
     .rst_n   (rst_n),
     .clear   (clear_d),
     .step    (set_step || rate_step),
@@ -358,7 +376,7 @@ module prase_regression (
   prase_serial_multiplier #(
     .WIDTH (48)
   ) u_path_n (
-    .clk     (clk),
+    .clk     (solve_clk),
     .rst_n   (rst_n),
     .clear   (clear_n),
     .step    (step_n),
@@ -402,7 +420,7 @@ module prase_regression (
     .QUOTIENT_BITS  (24),
     .STEPS          (2)
   ) u_wide_divider (
-    .clk      (clk),
+    .clk      (solve_clk),
     .rst_n    (rst_n),
     .load     (wide_load),
     .step     (wide_step),
@@ -425,7 +443,7 @@ module prase_regression (
     else set_n = half.n;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) begin
       slope_present <= 1'b0;
       slope_negative <= 1'b0;
@@ -446,7 +464,7 @@ module prase_regression (
   logic               present_b;
   logic               present_a;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) begin
       offset <= '0;
       slope_b <= '0;
@@ -498,7 +516,7 @@ module prase_regression (
     .QUOTIENT_BITS  (32),
     .STEPS          (4)
   ) u_narrow_divider (
-    .clk      (clk),
+    .clk      (solve_clk),
     .rst_n    (rst_n),
     .load     (narrow_load),
     .step     (narrow_step),
@@ -508,7 +526,7 @@ module prase_regression (
     .overflow (narrow_overflow)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) narrow_negative <= 1'b0;
     else if (narrow_load) narrow_negative <= rate_load ? slope_difference[24] : sum_n[47];
   end
@@ -516,7 +534,7 @@ module prase_regression (
   // rate, phase and the phasor's start values
   logic [23:0] phase_zero;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) begin
       rate <= '0;
       phase_zero <= '0;

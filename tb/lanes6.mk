@@ -245,6 +245,42 @@ s1-l6-bad-pass: $(BENCH_EARLY_END)
 	  echo "early pass end: not the expected refusal ($$checks pass check failures, $$others other errors, $$lines mismatch lines), log $$log"; \
 	  exit 1; fi
 
+# Each gate_NAME.patch moves the enable of one of the estimate unit's clock
+# gates by a cycle in a copy of the patched RTL. The S1 test must fail on
+# every copy with mismatches (make s1-l6-bad-gates, or
+# make s1-l6-bad-gate-NAME for one). The testbench prints only its first
+# mismatches, so the count it ends on may be larger.
+BENCH_GATE_CASES = divider_early solve_close cordic_early held_late late_early word_early result_late \
+  phase_late model_late
+BENCH_GATE_DIR = $(BENCH_L6_DIR)/gates
+
+.PHONY: s1-l6-bad-gates
+.PRECIOUS: $(BENCH_GATE_DIR)/%/rtl/.patched $(BENCH_GATE_DIR)/%/prase_che_l6_s1_tb
+
+$(BENCH_GATE_DIR)/%/rtl/.patched: $(STEPPING_RTL) tests/cases/lanes6/gate_%.patch
+	$(call bench_l6_spoil,tests/cases/lanes6/gate_$*.patch)
+
+$(BENCH_GATE_DIR)/%/prase_che_l6_s1_tb: $(BENCH_GATE_DIR)/%/rtl/.patched $(BENCH_S1_SOURCES) $(BENCH_MODELS) \
+  $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_s1_tb,-Itests/lanes6 -I$(@D)/rtl,$(patsubst $(STEPPING_DIR)/rtl/%,$(@D)/rtl/%,$(BENCH_L6_RTL)) \
+	  tests/lanes6/prase_che_l6_s1_tb.sv $(BENCH_L6_CHECKS))
+
+s1-l6-bad-gate-%: $(BENCH_GATE_DIR)/%/prase_che_l6_s1_tb
+	@log=$(BENCH_GATE_DIR)/$*/s1.log; \
+	if $(call bench_s1_run,$<,$(BENCH_S1_CASE),$$log); then \
+	  echo "gate $*: S1 NOT refused, log $$log"; exit 1; fi; \
+	lines=$$(grep -cE '^[0-9.]+ ns: mismatch: ' $$log); \
+	counted=$$(sed -n 's/^BENCH FAIL (\([0-9]*\) mismatches.*/\1/p' $$log); \
+	grep -m 3 -E '^[0-9.]+ ns: mismatch: ' $$log | sed 's/^[0-9.]* ns: /  /'; \
+	if [ $$lines -gt 0 ] && [ -n "$$counted" ] && [ $$counted -ge $$lines ]; then \
+	  echo "gate $*: S1 refused as expected, $$counted mismatches"; \
+	else \
+	  echo "gate $*: not the expected refusal ($$lines mismatch lines, $${counted:-no} counted), log $$log"; exit 1; fi
+
+s1-l6-bad-gates:
+	@status=0; for name in $(BENCH_GATE_CASES); do $(MAKE) --no-print-directory s1-l6-bad-gate-$$name || status=1; done; \
+	exit $$status
+
 # The S1 test must refuse a copy of its case with one LLR changed.
 BENCH_S1_SPOILED_DIR = $(BENCH_L6_DIR)/s1_spoiled
 BENCH_S1_SPOIL_PATCH = tests/cases/lanes6/s1_llr.patch
