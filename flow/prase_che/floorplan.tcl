@@ -34,13 +34,18 @@ foreach inst [$block getInsts] {
 # The die is 1.6:1 and the core lies a fixed margin inside it, so the core
 # is a little wider than 1.6:1. With die height h the core area is
 # (aspect*h - 2m)(h - 2m), which we solve for the target area.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set margin2 [expr {2.0 * $core_margin}]
-set quad_b [expr {-$margin2 * ($aspect + 1.0)}]
-set quad_c [expr {$margin2 * $margin2 - $core_target}]
-set die_target [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $aspect * $quad_c)) / (2.0 * $aspect)}]
-set core_height [snap_near [expr {$die_target - $margin2}] $row_height]
-set core_width [snap_near [expr {$aspect * $die_target - $margin2}] $site_width]
+# A level whose outline is frozen gives its core instead.
+if {[llength $core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_target [expr {($cell_area + $macro_area) / $utilization}]
+  set margin2 [expr {2.0 * $core_margin}]
+  set quad_b [expr {-$margin2 * ($aspect + 1.0)}]
+  set quad_c [expr {$margin2 * $margin2 - $core_target}]
+  set die_target [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $aspect * $quad_c)) / (2.0 * $aspect)}]
+  set core_height [snap_near [expr {$die_target - $margin2}] $row_height]
+  set core_width [snap_near [expr {$aspect * $die_target - $margin2}] $site_width]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_llx $core_margin

@@ -69,6 +69,8 @@ set utilization 0.52
 set aspect 1.6
 set core_margin 20.0
 set manufacturing_grid 0.005
+# core width and height in um where the outline is frozen; empty derives it
+set core_size {}
 
 # macros
 # Macros are found by their master, and the banks by the number in their

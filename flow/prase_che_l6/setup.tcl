@@ -4,6 +4,12 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] p
 
 set design prase_che_l6
 
+# outline
+# The outline was frozen at the grade's RTL freeze (run r19). The clock gates
+# added since for power grow the scan-inserted cells, and the rule at 52%
+# would widen the die with them, so the core is given.
+set core_size {2920.80 1810.62}
+
 # macros
 # Three columns of three. Each window's three banks stand in one row, bank
 # 3p+k in column k, so that the two lanes that read column k sit beside both
