@@ -129,10 +129,65 @@ module prase_accumulator
   assign lane_end   = lane_token.sub_last && (lane_e ? lane_token.pass_last
                                                      : lane_token.group_last);
 
+  // Six lanes clock the sums only on the beats that read them. The row
+  // registers then hold between beats instead of taking unread values.
+  logic mouth_clk, spine_clk, corr_clk, window_clk, result_clk;
+
+  if (LANES == 6) begin : g_sum_gates
+    prase_clock_gate u_mouth_gate (
+      .clk         (clk),
+      .enable      (lane_token.valid && (!lane_e || lane_token.last_iter)),
+      .test_enable (scan_en),
+      .gated_clk   (mouth_clk)
+    );
+
+    prase_clock_gate u_spine_gate (
+      .clk         (clk),
+      .enable      (mouth_group_beat || mouth_window_beat),
+      .test_enable (scan_en),
+      .gated_clk   (spine_clk)
+    );
+
+    prase_clock_gate u_corr_gate (
+      .clk         (clk),
+      .enable      (spine_group_beat),
+      .test_enable (scan_en),
+      .gated_clk   (corr_clk)
+    );
+
+    prase_clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (spine_window_beat || window_done),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+
+    prase_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (group_done),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+  end else begin : g_sum_clocks
+    assign mouth_clk  = tree_clk;
+    assign spine_clk  = tree_clk;
+    assign corr_clk   = tree_clk;
+    assign window_clk = tree_clk;
+    assign result_clk = tree_clk;
+  end
+
   always_ff @(posedge tree_clk or negedge rst_n) begin
     if (!rst_n) begin
       mouth_group_beat  <= 1'b0;
       mouth_window_beat <= 1'b0;
+    end else begin
+      mouth_group_beat  <= lane_token.valid && !lane_e;
+      mouth_window_beat <= lane_token.valid && lane_e && lane_token.last_iter;
+    end
+  end
+
+  always_ff @(posedge mouth_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mouth_start       <= 1'b0;
       mouth_end         <= 1'b0;
       mouth_pass_last   <= 1'b0;
@@ -140,8 +195,6 @@ module prase_accumulator
       mouth_symbol      <= '0;
       mouth_row         <= '0;
     end else begin
-      mouth_group_beat  <= lane_token.valid && !lane_e;
-      mouth_window_beat <= lane_token.valid && lane_e && lane_token.last_iter;
       mouth_start       <= lane_start;
       mouth_end         <= lane_end;
       mouth_pass_last   <= lane_token.pass_last;
@@ -156,6 +209,14 @@ module prase_accumulator
     if (!rst_n) begin
       spine_group_beat  <= 1'b0;
       spine_window_beat <= 1'b0;
+    end else begin
+      spine_group_beat  <= mouth_group_beat;
+      spine_window_beat <= mouth_window_beat;
+    end
+  end
+
+  always_ff @(posedge spine_clk or negedge rst_n) begin
+    if (!rst_n) begin
       spine_start       <= 1'b0;
       spine_end         <= 1'b0;
       spine_pass_last   <= 1'b0;
@@ -163,8 +224,6 @@ module prase_accumulator
       spine_symbol      <= '0;
       spine_row         <= '0;
     end else begin
-      spine_group_beat  <= mouth_group_beat;
-      spine_window_beat <= mouth_window_beat;
       spine_start       <= mouth_start;
       spine_end         <= mouth_end;
       spine_pass_last   <= mouth_pass_last;
@@ -225,20 +284,22 @@ module prase_accumulator
 
   always_ff @(posedge tree_clk or negedge rst_n) begin
     if (!rst_n) begin
+      group_done  <= 1'b0;
+      window_done <= 1'b0;
+    end else begin
+      group_done  <= spine_group_beat && spine_end;
+      window_done <= spine_window_beat && spine_end;
+    end
+  end
+
+  always_ff @(posedge corr_clk or negedge rst_n) begin
+    if (!rst_n) begin
       corr_i         <= '0;
       corr_q         <= '0;
       corr_energy    <= '0;
       corr_group     <= '0;
       corr_symbol    <= '0;
       corr_pass_last <= 1'b0;
-      group_done     <= 1'b0;
-      power_low      <= '0;
-      power_high     <= '0;
-      power_carry    <= 1'b0;
-      noise_low      <= '0;
-      noise_high     <= '0;
-      noise_carry    <= 1'b0;
-      window_done    <= 1'b0;
     end else begin
       if (spine_group_beat) begin
         if (spine_start) begin
@@ -254,8 +315,18 @@ module prase_accumulator
         corr_symbol    <= spine_symbol;
         corr_pass_last <= spine_pass_last;
       end
-      group_done <= spine_group_beat && spine_end;
+    end
+  end
 
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_low   <= '0;
+      power_high  <= '0;
+      power_carry <= 1'b0;
+      noise_low   <= '0;
+      noise_high  <= '0;
+      noise_carry <= 1'b0;
+    end else begin
       // low parts on beats only, high parts also on the carry after the last
       if (spine_window_beat) begin
         power_low <= spine_start ? spine_power[0 +: POWER_LOW] : power_low_next[POWER_LOW-1:0];
@@ -267,7 +338,6 @@ module prase_accumulator
         power_high  <= spine_window_beat && spine_start ? power_high_field : power_high_next;
         noise_high  <= spine_window_beat && spine_start ? noise_high_field : noise_high_next;
       end
-      window_done <= spine_window_beat && spine_end;
     end
   end
 
@@ -276,10 +346,23 @@ module prase_accumulator
   // next window's last E pass, so they leave straight from the sums.
   always_ff @(posedge tree_clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_sum         <= '0;
+      group_sum.valid   <= 1'b0;
       window_sums_valid <= 1'b0;
     end else begin
-      group_sum.valid <= group_done;
+      group_sum.valid   <= group_done;
+      window_sums_valid <= window_done;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_sum.pass_last <= 1'b0;
+      group_sum.group     <= '0;
+      group_sum.symbol    <= '0;
+      group_sum.energy    <= '0;
+      group_sum.corr_q    <= '0;
+      group_sum.corr_i    <= '0;
+    end else begin
       if (group_done) begin
         group_sum.pass_last <= corr_pass_last;
         group_sum.group     <= corr_group;
@@ -288,7 +371,6 @@ module prase_accumulator
         group_sum.corr_q    <= corr_q;
         group_sum.corr_i    <= corr_i;
       end
-      window_sums_valid <= window_done;
     end
   end
 

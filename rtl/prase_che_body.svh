@@ -272,8 +272,8 @@
   ) u_output (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
-    .scan_en          (scan_en),
 `endif
+    .scan_en          (scan_en),
     .config_window    (config_window),
     .lane_token       (lane_token),
     .lane_llr         (lane_llr),

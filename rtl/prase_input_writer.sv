@@ -73,7 +73,33 @@ module prase_input_writer
 
   assign accept = in_valid && in_ready;
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  // With rows of six the beat and descriptor registers have gates of their
+  // own. Their enables come from registers because in_valid arrives late in
+  // the cycle, and the loads below stay qualified by accept and take.
+  logic beat_clk;
+  logic running_clk;
+  logic running_enable;
+
+  if (ROW_SLOTS == 6) begin : g_load_gates
+    prase_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (in_ready),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    prase_clock_gate u_running_gate (
+      .clk         (clk),
+      .enable      (running_enable),
+      .test_enable (scan_en),
+      .gated_clk   (running_clk)
+    );
+  end else begin : g_load_clocks
+    assign beat_clk = data_clk;
+    assign running_clk = data_clk;
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_data <= '0;
       beat_pilot <= '0;
@@ -227,7 +253,10 @@ module prase_input_writer
     end
   end
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  // take needs a registered first beat and no open window
+  assign running_enable = beat_valid && beat_first && !open;
+
+  always_ff @(posedge running_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= '0;
     end else if (take) begin
@@ -348,8 +377,8 @@ module prase_input_writer
   if (ROW_SLOTS == 6) begin : g_wide
     prase_row_gearbox_wide u_gearbox (
       .clk             (clk),
-      .data_clk        (data_clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .start           (take),
       .length          ({1'b0, desc_head.length_m1} + 12'd1),
       .tones           (desc_head.tones),

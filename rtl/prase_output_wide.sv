@@ -14,6 +14,7 @@ module prase_output_wide
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  window_config_t      config_window,
   input  row_token_t          lane_token,
@@ -41,6 +42,9 @@ module prase_output_wide
 );
 
   localparam int SLOTS = 6;
+
+  // everything but the slot valid delay runs on the stage gate
+  logic stage_clk;
 
   // slot valid bits, delayed with the lanes
   logic [1:0] valid_delay [LANE_LAT];
@@ -74,23 +78,32 @@ module prase_output_wide
   assign more       = lane_token.sub == 2'd0 ? valid_delay[LANE_LAT-1] : row_more;
   assign window_tag = pass_start ? config_window.tag : tag;
 
+  // Six lanes fill a row in one step, so only five lanes keep the slots of
+  // earlier sub-beats.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (int'(lane_token.sub) == slot_sub(LANES, slot))
+      if (LANES == 6 || int'(lane_token.sub) == slot_sub(LANES, slot))
         row_llr[slot*16 +: 16] = lane_llr[slot_lane(LANES, slot)*16 +: 16];
       else
         row_llr[slot*16 +: 16] = gathered[slot*16 +: 16];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  if (LANES == 6) begin : g_one_step
+    assign gathered = '0;
+  end else begin : g_gather
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) gathered <= '0;
+      else if (beat) gathered <= row_llr;
+    end
+  end
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gathered  <= '0;
       row_first <= 1'b0;
       row_more  <= '0;
       tag       <= '0;
     end else begin
-      if (beat) gathered <= row_llr;
       if (beat && lane_token.sub == 2'd0) begin
         row_first <= lane_token.pass_first;
         row_more  <= valid_delay[LANE_LAT-1];
@@ -112,7 +125,7 @@ module prase_output_wide
   assign later      = second_row ? more[0] : lane_token.group_last && more[1];
   assign later_llr  = second_row ? row_llr[95:32] : {32'd0, row_llr[95:64]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) carry <= '0;
     else if (row_done && !lane_token.group_last) carry <= row_llr[95:64];
   end
@@ -123,7 +136,7 @@ module prase_output_wide
   logic [63:0] pending_llr;
   logic [7:0]  pending_tag;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending      <= 1'b0;
       pending_last <= 1'b0;
@@ -149,7 +162,17 @@ module prase_output_wide
   assign release_last = held && est_result_valid;
   assign now_last = row_done && lane_token.pass_last && !later;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The port registers clear in the cycle after each beat, so out_valid keeps
+  // the gate open for that cycle. out_first, out_last and result_valid are
+  // set only with it.
+  prase_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (beat || pending || release_last || out_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       held       <= 1'b0;
       held_llr   <= '0;
@@ -170,7 +193,7 @@ module prase_output_wide
   end
 
   // east ports and result
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid    <= 1'b0;
       out_llr      <= '0;

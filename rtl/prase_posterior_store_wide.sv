@@ -33,19 +33,32 @@ module prase_posterior_store_wide
 
   assign gather = lane_token.valid && lane_token.pass_e;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gathered row is clocked only in E passes
+  logic gather_clk;
+
+  prase_clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (gather),
+    .test_enable (test_mode),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_row_word <= '0;
       write_row <= '0;
-      write <= 1'b0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (gather && int'(lane_token.sub) == slot_sub(LANES, slot))
           write_row_word[slot*16 +: 16] <= lane_post_new[slot_lane(LANES, slot)*16 +: 16];
       end
       if (gather) write_row <= lane_token.row;
-      write <= gather && lane_token.sub_last;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) write <= 1'b0;
+    else write <= gather && lane_token.sub_last;
   end
 
   // macro access

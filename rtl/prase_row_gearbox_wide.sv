@@ -9,8 +9,8 @@ module prase_row_gearbox_wide
   import prase_pkg::*;
 (
   input  logic         clk,
-  input  logic         data_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // window shape, taken on start
   input  logic         start,
@@ -140,7 +140,26 @@ module prase_row_gearbox_wide
   end
 
   // element buffer, shifted down by the row taken
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  // The buffer changes only on an append or a row cut, and the row slots
+  // only on a cut, so each has a gate on that.
+  logic element_clk;
+  logic slot_clk;
+
+  prase_clock_gate u_element_gate (
+    .clk         (clk),
+    .enable      (append || emit),
+    .test_enable (scan_en),
+    .gated_clk   (element_clk)
+  );
+
+  prase_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge element_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < DEPTH; j++) begin
         element[j] <= '0;
@@ -174,7 +193,7 @@ module prase_row_gearbox_wide
   // slots: spare bits, valid, element
   logic [25:0] row_slot [SLOTS];
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < SLOTS; k++) begin
         row_slot[k] <= '0;

@@ -14,7 +14,7 @@ BENCH_L6_TB = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import j
 BENCH_L6_CHECKS = tb/prase_pass_check.sv
 
 .PHONY: bench-l6 bench-l6-locked bench-l6-first stepping-bench-l6 s1-l6 s1-l6-short s1-l6-case s1-l6-bad s1-l6-bad-case \
-  s1-l6-bad-pass s1-l6-bad-lanes
+  s1-l6-bad-pass s1-l6-bad-lanes s1-l6-bad-gates s1-l6-bad-late s1-l6-bad-power
 
 # Verilator as tb/bench.mk runs it
 # $(call bench_l6_build,top module,include folders,sources)
@@ -280,6 +280,46 @@ s1-l6-bad-gate-%: $(BENCH_GATE_DIR)/%/prase_che_l6_s1_tb
 s1-l6-bad-gates:
 	@status=0; for name in $(BENCH_GATE_CASES); do $(MAKE) --no-print-directory s1-l6-bad-gate-$$name || status=1; done; \
 	exit $$status
+
+# Every clock gate of the six-lane grade must be needed on time. A copy whose
+# gate enable comes one cycle late must fail the S1 test with mismatches,
+# ended by the testbench's verdict or by an assertion of the design.
+BENCH_LATE_GATES = beat running element slot gather mouth spine corr window result stage
+
+$(BENCH_L6_DIR)/late_%/rtl/.patched: $(STEPPING_RTL) tests/cases/lanes6/late_%_gate.patch
+	$(call bench_l6_spoil,tests/cases/lanes6/late_$*_gate.patch)
+
+$(BENCH_L6_DIR)/late_%/prase_che_l6_s1_tb: $(BENCH_L6_DIR)/late_%/rtl/.patched $(BENCH_S1_SOURCES) $(BENCH_MODELS) \
+  $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_s1_tb,-Itests/lanes6 -I$(@D)/rtl,$(patsubst $(STEPPING_DIR)/rtl/%,$(@D)/rtl/%,$(BENCH_L6_RTL)) \
+	  tests/lanes6/prase_che_l6_s1_tb.sv $(BENCH_L6_CHECKS))
+
+s1-l6-late-%: $(BENCH_L6_DIR)/late_%/prase_che_l6_s1_tb
+	@log=$(BENCH_L6_DIR)/late_$*/s1.log; \
+	if $(call bench_s1_run,$<,$(BENCH_S1_CASE),$$log); then \
+	  echo "late $* gate: S1 NOT refused, log $$log"; exit 1; fi; \
+	lines=$$(grep -cE '^[0-9.]+ ns: mismatch: ' $$log); \
+	counted=$$(sed -n 's/^BENCH FAIL (\([0-9]*\) mismatches.*/\1/p' $$log); \
+	asserted=$$(grep -c 'Assertion failed' $$log); \
+	grep -m 3 -E '^[0-9.]+ ns: mismatch: ' $$log | sed 's/^[0-9.]* ns: /  /'; \
+	grep -m 1 'Assertion failed' $$log | sed 's/^/  /'; \
+	if [ $$lines -gt 0 ] && [ "$${counted:-0}" -ge $$lines ]; then \
+	  echo "late $* gate: S1 refused as expected, $$counted mismatches"; \
+	elif [ $$lines -gt 0 ] && [ -z "$$counted" ] && [ $$asserted -gt 0 ]; then \
+	  echo "late $* gate: S1 refused as expected, stopped by an assertion after $$lines mismatches"; \
+	else \
+	  echo "late $* gate: not the expected refusal ($$lines mismatch lines, $${counted:-no} counted, $$asserted assertions), log $$log"; \
+	  exit 1; fi
+
+s1-l6-bad-late: $(addprefix s1-l6-late-,$(BENCH_LATE_GATES))
+
+.PRECIOUS: $(BENCH_L6_DIR)/late_%/rtl/.patched $(BENCH_L6_DIR)/late_%/prase_che_l6_s1_tb
+
+# every bad build of the power clock gates
+s1-l6-bad-power:
+	$(MAKE) s1-l6-bad-lanes
+	$(MAKE) s1-l6-bad-gates
+	$(MAKE) s1-l6-bad-late
 
 # The S1 test must refuse a copy of its case with one LLR changed.
 BENCH_S1_SPOILED_DIR = $(BENCH_L6_DIR)/s1_spoiled
