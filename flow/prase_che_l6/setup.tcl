@@ -65,6 +65,15 @@ set pin_idle_free 1
 # trunks without buf_16, did no better.
 set clock_leaf_buffer sg13g2_buf_2
 
+# routing
+# With every lane east of the east spine, the nets from lanes 4 and 5 to
+# posterior macro 1 crossed the middle row in the die's 20 um margin beside
+# bank 5, and the global route left 27 Metal2 edges one track over there. As
+# in the compact derivative, Metal2 is closed in the margins beside the
+# middle row, so these nets cross on Metal4 or in the east spine; the global
+# route of that trial had no overflow and setup came out 0.738 ns routed.
+set margin_blockage_layers {Metal2}
+
 # timing repair
 # Sign-off's extraction gives the SRAM data inputs about 50 ps less hold
 # than the router's (the compact derivative kept 0.039 ns of 0.092), so hold
