@@ -64,8 +64,7 @@
   "bench": {
     "top": "prase_che_l6_tb",
     "files": [
-      "tb/prase_che_l6_tb.sv",
-      "tb/prase_pass_check.sv"
+      "tb/prase_che_l6_tb.sv"
     ],
     "inc": [
       "build/prase_che_l4_eco/tb"

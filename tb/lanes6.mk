@@ -8,10 +8,12 @@ BENCH_L6_DESIGN = designs/prase_che_l6.json
 BENCH_L6_RTL = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BENCH_L6_DESIGN)))
 BENCH_L6_RUN_COUNT = 10
 
-# The design file's bench files, as sign-off builds them, carry the pass
-# checker, and the other six-lane builds add it themselves.
-BENCH_L6_TB = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(BENCH_L6_DESIGN)))
+# Every six-lane build here adds the pass checker to the design file's
+# bench files. Sign-off's own build of the bench leaves it out, since it
+# refuses a bench that binds into the design.
 BENCH_L6_CHECKS = tb/prase_pass_check.sv
+BENCH_L6_TB = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(BENCH_L6_DESIGN))) \
+  $(BENCH_L6_CHECKS)
 
 .PHONY: bench-l6 bench-l6-locked bench-l6-first stepping-bench-l6 s1-l6 s1-l6-short s1-l6-case s1-l6-bad s1-l6-bad-case \
   s1-l6-bad-pass s1-l6-bad-lanes s1-l6-bad-gates s1-l6-bad-late s1-l6-bad-power
