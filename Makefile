@@ -72,8 +72,9 @@ check-compact:
 	$(SIGNOFF) run $(L4C_CONFIG) --early $(L4C_DIR)/place/prase_che_l4.def
 
 # the six-lane grade's function checks at six lanes (its testbench through
-# the sign-off command, the locked testbench, the S1 test and the pass
-# checker's bad build), the power breakdown's cases, its placement
+# the sign-off command, the locked testbench, the S1 test, the pass
+# checker's bad build and one bad build of each kind of power clock gate),
+# the power breakdown's cases, its placement
 # with the floorplan checks, and the early sign-off of the placed design
 check-l6:
 	$(SIGNOFF) run $(L6_CONFIG) --only lock,design,bench --out build/signoff/check_l6
@@ -81,6 +82,7 @@ check-l6:
 	$(MAKE) s1-l6
 	$(MAKE) s1-l6-short
 	$(MAKE) s1-l6-bad-pass
+	$(MAKE) s1-l6-bad-lane-error s1-l6-bad-gate-divider_early s1-l6-late-stage
 	$(MAKE) power-breakdown-cases
 	$(MAKE) l6-place
 	$(SIGNOFF) run $(L6_CONFIG) --early $(L6_DIR)/place/prase_che_l6.def --out build/signoff/check_l6_early
@@ -238,12 +240,13 @@ l6-%: $(FLOORPLAN_DB) stepping-inputs
 	$(MAKE) $* $(L6_VARS)
 
 # the project's own checks on the six-lane grade, with its spare reach, as
-# on the compact derivative
+# on the compact derivative, and every bad build of its power clock gates
 .PHONY: l6-checks
 
 l6-checks:
 	$(MAKE) l6-grade-checks
 	$(MAKE) l6-spare-reach
+	$(MAKE) s1-l6-bad-power
 
 # the release bars on every level
 $(addprefix release-,$(SIGNOFF_LEVELS)): release-%: levels

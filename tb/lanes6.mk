@@ -16,7 +16,7 @@ BENCH_L6_TB = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import j
   $(BENCH_L6_CHECKS)
 
 .PHONY: bench-l6 bench-l6-locked bench-l6-first stepping-bench-l6 s1-l6 s1-l6-short s1-l6-case s1-l6-bad s1-l6-bad-case \
-  s1-l6-bad-pass s1-l6-bad-lanes s1-l6-bad-gates s1-l6-bad-late s1-l6-bad-power
+  s1-l6-bad-pass s1-l6-bad-lanes s1-l6-bad-gates s1-l6-bad-late s1-l6-bad-power s1-l6-bad-more
 
 # Verilator as tb/bench.mk runs it
 # $(call bench_l6_build,top module,include folders,sources)
@@ -322,6 +322,7 @@ s1-l6-bad-power:
 	$(MAKE) s1-l6-bad-lanes
 	$(MAKE) s1-l6-bad-gates
 	$(MAKE) s1-l6-bad-late
+	$(MAKE) s1-l6-bad-more
 
 # The S1 test must refuse a copy of its case with one LLR changed.
 BENCH_S1_SPOILED_DIR = $(BENCH_L6_DIR)/s1_spoiled
@@ -344,9 +345,10 @@ s1-l6-bad-case: $(BENCH_S1) $(BENCH_S1_SPOIL_PATCH)
 
 # Each group of the lane's pass gates has a bad copy whose gates open a cycle
 # early, so that every gated stage of the group skips the last step of a run
-# of row steps (every step of the paced last E pass). The S1 test must fail
-# on each, and every mismatch it shows (the first 40) must be on an output
-# beat or a result.
+# of row steps. The paced last E pass runs two rows at 12 tones and one at 6,
+# so there it skips every other step or every step. The S1 test must fail on
+# each, and every mismatch it shows (the first 40) must be on an output beat
+# or a result.
 BENCH_LANE_GATES = error square m post
 BENCH_LANE_FILES = $(patsubst $(STEPPING_DIR)/rtl/%,$(BENCH_L6_DIR)/lane_$(1)/rtl/%,$(BENCH_L6_RTL)) tests/lanes6/prase_che_l6_s1_tb.sv \
   $(BENCH_L6_CHECKS)
@@ -376,5 +378,77 @@ s1-l6-bad-lane-%: $(BENCH_L6_DIR)/lane_%/prase_che_l6_s1_tb
 	  exit 1; fi
 
 s1-l6-bad-lanes: $(addprefix s1-l6-bad-lane-,$(BENCH_LANE_GATES))
+
+# More bad builds of the power gates: each lane group's gates opened a cycle
+# late (late_lane_NAME_gate.patch), one term dropped from a gate's enable
+# (drop_NAME.patch), and the accumulator's mouth and spine gates opened a
+# cycle early (early_NAME_gate.patch). The S1 test must fail on each as on
+# the late gates. Where it passes, bench-l6's sustained run is tried on the
+# same copy. A copy that both pass must be a listed miss, with its reason in
+# BENCH_MISS_patch, and a listed miss that is refused fails its target so
+# that the list is kept true.
+BENCH_MORE_LANES = error square m post
+BENCH_MORE_DROPS = window_done stage_out_valid stage_pending element_emit
+BENCH_MORE_EARLY = mouth spine
+BENCH_MORE_DIR = $(BENCH_L6_DIR)/more
+
+BENCH_MISS_drop_stage_pending = every cycle with pending follows a beat that set out_valid, which keeps the gate open
+
+$(BENCH_MORE_DIR)/%/rtl/.patched: $(STEPPING_RTL) tests/cases/lanes6/%.patch
+	$(call bench_l6_spoil,tests/cases/lanes6/$*.patch)
+
+$(BENCH_MORE_DIR)/%/prase_che_l6_s1_tb: $(BENCH_MORE_DIR)/%/rtl/.patched $(BENCH_S1_SOURCES) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_s1_tb,-Itests/lanes6 -I$(@D)/rtl,$(patsubst $(STEPPING_DIR)/rtl/%,$(@D)/rtl/%,$(BENCH_L6_RTL)) \
+	  tests/lanes6/prase_che_l6_s1_tb.sv $(BENCH_L6_CHECKS))
+
+$(BENCH_MORE_DIR)/%/prase_che_l6_tb: $(BENCH_MORE_DIR)/%/rtl/.patched $(STEPPING_TB) $(BENCH_L6_TB) $(BENCH_MODELS) \
+  $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,prase_che_l6_tb,-I$(STEPPING_DIR)/tb -I$(@D)/rtl,$(patsubst $(STEPPING_DIR)/rtl/%,$(@D)/rtl/%,$(BENCH_L6_RTL)) \
+	  $(BENCH_L6_TB))
+
+.PRECIOUS: $(BENCH_MORE_DIR)/%/rtl/.patched $(BENCH_MORE_DIR)/%/prase_che_l6_s1_tb $(BENCH_MORE_DIR)/%/prase_che_l6_tb
+
+# $(call bench_more_check,patch,label)
+define bench_more_check
+	@folder=$(BENCH_MORE_DIR)/$(1); log=$$folder/s1.log; miss='$(BENCH_MISS_$(1))'; \
+	if $(call bench_s1_run,$$folder/prase_che_l6_s1_tb,$(BENCH_S1_CASE),$$log); then \
+	  $(MAKE) --no-print-directory $$folder/prase_che_l6_tb > $$folder/bench.log 2>&1 || { cat $$folder/bench.log; exit 1; }; \
+	  sustained=$$folder/sustained.log; \
+	  $(abspath $(BENCH_MORE_DIR))/$(1)/prase_che_l6_tb +test=sustained +period_ns=$(BENCH_PERIOD) > $$sustained 2>&1; \
+	  last=$$(grep -v '^- ' $$sustained | tail -n 1); \
+	  grep -h '^FIGURE' $$sustained | sed 's/^/  sustained: /'; \
+	  if ! grep -q '^BENCH FAIL' $$sustained && [ "$$last" = "BENCH PASS" ]; then \
+	    if [ -n "$$miss" ]; then echo "$(2): listed miss, passes S1 and the sustained run ($$miss)"; exit 0; fi; \
+	    echo "$(2): S1 and the sustained run NOT refused, logs $$log $$sustained"; exit 1; fi; \
+	  grep -m 3 -E 'mismatch|Assertion failed' $$sustained | sed 's/^/  /'; \
+	  if [ -n "$$miss" ]; then echo "$(2): listed as a miss but refused by the sustained run, log $$sustained"; exit 1; fi; \
+	  echo "$(2): S1 passed, the sustained run refused it ($$last)"; exit 0; \
+	fi; \
+	lines=$$(grep -cE '^[0-9.]+ ns: mismatch: ' $$log); \
+	counted=$$(sed -n 's/^BENCH FAIL (\([0-9]*\) mismatches.*/\1/p' $$log); \
+	asserted=$$(grep -c 'Assertion failed' $$log); \
+	grep -m 3 -E '^[0-9.]+ ns: mismatch: ' $$log | sed 's/^[0-9.]* ns: /  /'; \
+	grep -m 1 'Assertion failed' $$log | sed 's/^/  /'; \
+	if [ -n "$$miss" ]; then echo "$(2): listed as a miss but refused by S1, log $$log"; exit 1; fi; \
+	if [ $$lines -gt 0 ] && [ "$${counted:-0}" -ge $$lines ]; then \
+	  echo "$(2): S1 refused as expected, $$counted mismatches"; \
+	elif [ $$lines -gt 0 ] && [ -z "$$counted" ] && [ $$asserted -gt 0 ]; then \
+	  echo "$(2): S1 refused as expected, stopped by an assertion after $$lines mismatches"; \
+	else \
+	  echo "$(2): not the expected refusal ($$lines mismatch lines, $${counted:-no} counted, $$asserted assertions), log $$log"; \
+	  exit 1; fi
+endef
+
+s1-l6-late-lane-%: $(BENCH_MORE_DIR)/late_lane_%_gate/prase_che_l6_s1_tb
+	$(call bench_more_check,late_lane_$*_gate,lane gates $* late)
+
+s1-l6-drop-%: $(BENCH_MORE_DIR)/drop_%/prase_che_l6_s1_tb
+	$(call bench_more_check,drop_$*,dropped term $*)
+
+s1-l6-early-%: $(BENCH_MORE_DIR)/early_%_gate/prase_che_l6_s1_tb
+	$(call bench_more_check,early_$*_gate,early $* gate)
+
+s1-l6-bad-more: $(addprefix s1-l6-late-lane-,$(BENCH_MORE_LANES)) $(addprefix s1-l6-drop-,$(BENCH_MORE_DROPS)) \
+  $(addprefix s1-l6-early-,$(BENCH_MORE_EARLY))
 
 .DEFAULT_GOAL := $(lanes6_default_goal)
