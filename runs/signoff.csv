@@ -94,18 +94,18 @@ prase_che_l4_eco,wire_length_um,3.72408e+06
 prase_che_l6,bench_lanes,6
 prase_che_l6,bench_latency_cycles,3065
 prase_che_l6,bench_window_cycles,3581
-prase_che_l6,cell_area_um2,1.6618e+06
+prase_che_l6,cell_area_um2,1.64789e+06
 prase_che_l6,core_area_um2,5.28846e+06
 prase_che_l6,die_area_um2,5.47932e+06
-prase_che_l6,excepted_endpoints,23698
+prase_che_l6,excepted_endpoints,23578
 prase_che_l6,exceptions,9
-prase_che_l6,hold_slack_ns,0.119982
+prase_che_l6,hold_slack_ns,0.108258
 prase_che_l6,latency_ratio,0.979025
 prase_che_l6,max_delays_ns,156.666
 prase_che_l6,period_ns,8.333
-prase_che_l6,power_mw,114.632
-prase_che_l6,setup_slack_ns,0.722736
-prase_che_l6,synth_cells,85395
+prase_che_l6,power_mw,77.5417
+prase_che_l6,setup_slack_ns,0.785064
+prase_che_l6,synth_cells,84853
 prase_che_l6,throughput_ratio,0.985235
-prase_che_l6,timed_endpoints,72386
-prase_che_l6,wire_length_um,5.54223e+06
+prase_che_l6,timed_endpoints,72288
+prase_che_l6,wire_length_um,5.71652e+06
