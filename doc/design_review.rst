@@ -626,7 +626,8 @@ as that review numbers them, apart from the first table's S1 to S4.
      - ``make s1-l6``: two full windows each of 12, 6, 3 and 1 tones, every
        beat against the model. Latency at most 3,065 and spacing at most
        3,581 cycles. ``make s1-l6-bad`` fails it on a build that keeps the
-       grade's group rate (4,247 and 4,761 cycles on the narrow windows).
+       grade's group rate (up to 4,250 and 4,765 cycles on the narrow windows,
+       run r21).
        The synthesis count of the estimate unit is 22,629 cells. Closed.
    * - S2
      - The last iteration is longer than ``4,096/6`` cycles, because the
@@ -659,8 +660,13 @@ as that review numbers them, apart from the first table's S1 to S4.
        estimate channel's west end as planned, but the AHB slave and the
        crossings (about 40,000 um2) land just south of the west spine's
        north segment, which they would fill to about 86%. The worst bin
-       (73.5% with growth, at the writer) is elsewhere. Open, listed in
-       the README.
+       (73.5% with growth, at the writer) is elsewhere. Run r21 tried the
+       plan with placement regions: with the crossings the segment can't
+       be legalized, the AHB slave alone spreads the tree's arrivals from
+       0.14 to 0.20 ns for no gain, and the output stage at the east mouth
+       costs 0.2 ns of setup slack, 0.7 mW and 89 ps of tree skew. The plan
+       is changed in the specification ("Floorplan of the six-lane
+       grade"). Closed.
 
 A second reviewer, who had not worked on the grade, read its changes
 against the plan after its first sign-off run, from the specification, the
@@ -692,8 +698,9 @@ ran no tool but reads of those files. Cases V1 onward are that review's.
      - minor
      - The documents state it. The rule should judge idleness on the
        stitched netlist and keep the region check for every pin.
-     - Not fixed: the pins route and shift-mode setup has 27 ns of slack.
-       Open, listed in the README.
+     - The floorplan counts the scan inputs as live although they are
+       stitched only at placement, so they stand in the south span, 174 um
+       west of the spine at most (run r21). Closed.
    * - V3
      - The budget gave the last E pass as 513 cycles; the RTL issues 512,
        with the writer's extra row in the spacing as well.
@@ -715,9 +722,19 @@ ran no tool but reads of those files. Cases V1 onward are that review's.
        lead row. No read follows, and the grade already does the same with
        one-row last groups.
      - minor
-     - None in the RTL; stated here.
-     - The testbench's runs and the S1 test pass with it. An assertion on
-       the drain's start is not written. Open.
+     - At six lanes the sequencer leaves a pass only on a valid row step
+       with ``pass_last``, so the drain starts after the last row and lasts
+       the specification's 25 cycles. It also happens in 12-tone windows
+       of 12k+1 to 12k+6 elements. Paced passes whose last group is one row
+       end a cycle later, which adds a cycle to those windows' spacing
+       (2,977 at 6 tones). The other levels' netlists are unchanged.
+     - A pass checker, bound into the sequencer in every project six-lane
+       testbench, asserts that a pass ends with its last row step and that
+       the drain ends 25 cycles later; all six-lane runs pass with it, and
+       ``make s1-l6-bad-pass`` shows it stopping the S1 run on the old
+       sequencer at the first 6-tone window. Sign-off's own build of the
+       testbench leaves it out, since sign-off refuses a bench that binds
+       into the design. Closed (run r21).
    * - V6
      - The cost of a placer density of 0.50 was quoted as 0.9 to 1.2 ns,
        comparing trials with the old pins against the final layout.
@@ -760,10 +777,300 @@ ran no tool but reads of those files. Cases V1 onward are that review's.
        hold the six-lane die to the frozen outline.
      - minor
      - Listed as pending until the limit joins the locked file.
-     - Open.
+     - The locked limits now hold the die area as a goal (5,468,000 to
+       5,491,000 um2), and run r21's sign-off passed it at 5,479,316 um2.
+       Closed.
    * - V12
      - The specification cited run r19 before its record was committed,
        and called the gearbox most of the writer's growth.
      - minor
      - Record committed; the gearbox is said to replace the four-slot one.
      - Closed.
+
+A reviewer who had not worked on the power recovery read its breakdown,
+its recoverable items and the chosen fixes (the specification's draft
+section "Power of the six-lane grade", the generated breakdown of run r19,
+the activity analysis, and the RTL, flow and testbench commits with their
+bad-build patches), and ran no tool but reads and comparisons of files. The
+bad builds had not finished when it looked. Cases P1 onward are that
+review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - No timing sign-off has seen the combined layout. The ``buf_2`` leaves
+       (``clock_leaf_buffer`` in ``flow/prase_che_l6/setup.tcl``) were judged
+       on the r19 netlist alone, at the clock stage and in one routed trial
+       whose sign-off ran power and IR only (``SIGNOFF PARTIAL l6trial``, with
+       slack, clocks, electrical and placement not run). In the clock-stage
+       trial with ``buf_2`` leaves and the writer's padding (``s4c``) the tree
+       builder reports a skew of 96.1 ps against its ``-max_skew`` of 0.07 ns,
+       which by the 70% rule in ``flow/prase_che/setup.tcl`` means about 0.16
+       ns routed at the slow corner instead of the planned 0.13. The RTL then
+       adds 132 clock gates, 119 of them behind another gate (90 pass gates
+       under ``lane_clk``, 29 estimate gates under ``work_clk``), whose
+       branches no tree with ``buf_2`` leaves has balanced yet. Hold buffers,
+       density at the given core (worst placed bin 65.6% in the estimate
+       channel, limit 70%) and the clock gating checks all move with it.
+     - serious
+     - Run the full sign-off on the combined build (r21) before any figure
+       enters the specification, and look at skew and insertion at both
+       corners, hold buffer count, the clock gating checks on the new gates'
+       enables, slew and the worst bin. If the skew grows, keep larger leaves
+       below the gates or limit the clusters' diameter.
+     - Run r21: ``signoff run --record`` on the gated layout printed
+       SIGNOFF PASS; setup +0.785 ns, hold +0.108 ns, clock checks passed;
+       ``core_clk`` skew at the registers 0.217 ns slow and 0.076 ns
+       fast (0.136 and 0.058 in r19), 3,324 hold cells (1.99%), worst
+       placed bin 68.3%. The skew grew with the 132 gates' subtrees; it
+       stays inside the clock checks and the setup slack rose. Closed.
+   * - P2
+     - The sign-off's mutant check has not been run on the gated RTL. A mutant
+       that widens a clock gate's enable (a term stuck at 1) changes only
+       power, as the grade's known lane-gate survivor does (mutant 107 at four
+       lanes, 108 in the second stepping), and the change adds 132 such
+       enables. The six-lane draw caught 27 of 30 in the general draw, so a few
+       new survivors can change its verdict. The six-lane section of
+       ``tb/mutants.rst`` says none of its survivors touches the six-lane
+       logic, but mutant 28 (``decision_m_q`` never reset, ``prase_lane`` line
+       310) now reaches ``m_q`` through the gated ``square_m`` and ``total_m``
+       stages, and mutants 102 and 109 sit in ``prase_regression`` and
+       ``prase_phasor``, which the change edits. The lane-gate argument (a
+       stopped lane holds zeros in every data register) no longer holds at six
+       lanes, where the pass gates keep the last step's values.
+     - serious
+     - Run the sign-off's function checks (testbench, coverage, mutants) on the
+       gated RTL, argue every new survivor in ``tb/mutants.rst`` and redo the
+       lane arguments for pass gates. The design is not changed to remove a
+       survivor.
+     - Run r21's mutant check passed (93% and 75%); the one new
+       survivor, 90, is argued in ``tb/mutants.rst`` as equivalent at
+       the ports, not proved. The lane argument is withdrawn there.
+       Closed.
+   * - P3
+     - The draft's recoverable figures differ from the activity analysis in two
+       rows. Lanes by pass kind are given as 13.2 to 14.6 mW, the analysis
+       gives 13.9 (exact) to 14.8 mW (hold). The estimate unit is given as 9.5
+       to 11.6 mW, the analysis gives 7.5 to 9.7 mW (in mW, exact and hold:
+       dividers 2.85 and 3.80, CORDIC 1.13 and 2.12, solve 2.07, held sums and
+       phasor 0.80 and 1.07, channel word 0.43, results 0.20). The other rows
+       agree. The draft says the figures were written before any fix was
+       chosen, but the only record older than the fixes is the analysis, and
+       the draft file was last written after ``35eff65`` and ``e1c8551``. The
+       analysis also counts 18,714 cycles where the sign-off's activity has
+       18,740, and the draft's 3.42 uJ a window uses the 3,581-cycle spacing
+       while the breakdown's per-window figures average 3,748 cycles.
+     - minor
+     - Take the figures from the activity analysis, name it with its run, and
+       explain any adjustment. Keep the sentence about timing only if the
+       draft's history shows it. Give the basis of the energy a window.
+     - The specification takes the lanes' and the estimate unit's
+       figures from the activity analysis (13.9 to 14.8 and 7.5 to 9.7
+       mW), says that the analysis was made before the fixes and the
+       text after, and gives the energy's basis (power times the
+       3,581-cycle spacing). Closed.
+   * - P4
+     - The items overlap, so they cannot be added. A gated register is credited
+       6.2 uW, of which 2.5 uW is the tree's share, but 2.5 uW is about the
+       whole tree over the registers (29.4 mW over 11,926), including the 390
+       ``buf_16`` (9.2 mW) above every gate, and it is the share with ``buf_8``
+       leaves. The chosen ``buf_2`` leaves cut the tree to 19.2 mW in the
+       routed trial, so each gated register saves less, and the clock-leaf item
+       and the gate items count the same leaf power. The 132 new gates and the
+       36 last-E flags of the lanes cost power that no item subtracts.
+     - minor
+     - In the chosen-fixes text give the r21 sign-off's figures by class, unit
+       and gate from ``make power-breakdown``, and call the per-item figures
+       estimates that overlap. Take a leaf share from the leaf cells alone.
+     - The specification calls the items overlapping estimates and
+       gives run r21's measured figures by class and unit. Closed.
+   * - P5
+     - The reason given for the clock network's growth of 1.82 times is not
+       supported by like figures. The six-lane tree is itemised (1,676
+       ``buf_8`` and 390 ``buf_16``, 28.4 of 29.4 mW) but the four-lane one
+       only by its 815 ``inv_4`` at about 5 uW, 4.1 of 16.2 mW, and 815 leaves
+       cannot drive 8,634 registers at one leaf for about eight, so its other
+       leaves and its upper levels are missing. The clock wire (296 against 209
+       mm) is part of its drivers' switching power, so it is not "the rest".
+       The gates' duty, which may be higher at six lanes because the gaps stay
+       while the passes shorten, is not compared.
+     - minor
+     - Give both grades' trees by the same classes (leaf cells by type and
+       count, upper levels, gates) with the gates' duty, from runs r14 and r19,
+       or state the reason as probable.
+     - The specification compares both trees by cell type, count and
+       power per cell, with the gates' duty (0.84 at four lanes, 0.79
+       at six). Closed.
+   * - P6
+     - The bad builds test one direction of each gate. The lane patches move a
+       whole group a cycle early, so they show a gate that closes early, but no
+       lane patch opens late, which is the retiming risk that the late set
+       names. The late set and the estimate set never drop a term that keeps a
+       gate open after a load: ``window_done`` in ``u_window_gate`` (the last
+       carry into ``power_high`` and ``noise_high``), ``out_valid`` and
+       ``pending`` in ``u_stage_gate`` (the clearing cycle), ``emit`` in
+       ``u_element_gate`` (the shift of a row cut without an append). ``mouth``
+       and ``spine`` load on every open edge, so a gate that opens a cycle
+       early there is a failure of its own, and it is not built.
+     - minor
+     - Add a late patch for each lane group, and a patch for each multi-term
+       enable that drops one term, each required to fail the S1 test. A patch
+       that passes is listed as a miss.
+     - Ten more bad builds: each lane group a cycle late, the mouth and
+       spine gates early, and ``window_done``, ``out_valid``,
+       ``pending`` and ``emit`` dropped (``make s1-l6-bad-more``). Nine
+       are refused; dropping ``pending`` cannot change behaviour, since
+       ``out_valid`` holds the gate open in every such cycle, and it is
+       a listed miss that its target checks. Closed.
+   * - P7
+     - ``tests/cases/lanes6/README.rst`` says that an early lane group skips
+       every step of the paced last E pass. At 12 tones that pass issues two
+       rows and then an empty cycle, so the group skips every other step, and
+       the 3- and 1-tone last E passes are not paced.
+     - minor
+     - Correct the sentence.
+     - Sentence corrected in ``tests/cases/lanes6/README.rst``. Closed.
+   * - P8
+     - Items not taken are missing or have weak reasons. Stage 4 of each lane
+       (``decision_m_i``, ``decision_m_q``, ``decision_llr``,
+       ``decision_square``, ``decision_error_i``, ``decision_error_q``, 114
+       registers a lane) stays on ``lane_clk`` so that the second stepping's
+       patch finds its block at line 324. That is about 2 mW, estimated from
+       the analysis' used shares, and the draft does not list it. The SRAM item
+       is refused because the specification writes posteriors in every E pass,
+       but the last E pass's posterior writes are never read (the read needs
+       ``!token.first_iter``), nor are the channel store's writes in M passes 2
+       to 4 (it reads only with ``first_iter`` and ``group_first``). The
+       analysis' narrower enables (``valid[9] && first_iteration`` for the
+       channel word, ``gather && !last_iter`` for ``write_row_word``) were not
+       taken and are not listed.
+     - minor
+     - List each item not taken with its real reason, for example not needed
+       for the target, the second stepping's patch context, or the stores'
+       write schedule kept as specified.
+     - Listed in the specification with the reason for each. Closed.
+   * - P9
+     - Documents no longer match the flow. The specification's "Floorplan of
+       the six-lane grade" says the outline follows the 52% rule and the
+       ``scan_in`` pins stand up to 329 um over bank 0, listed as open, but
+       ``4c5603e`` gives the core and ``0197dfd`` counts the scan inputs as
+       live. Review case V2 is still open. The "Size" table (85,395 cells,
+       11,926 registers) and its equivalence sentence describe the ungated RTL.
+     - minor
+     - Update those sections after r21, and close V2 with the run that shows
+       the pins in the south span.
+     - Specification, integration notes and README updated to run r21;
+       V2 closed. Closed.
+   * - P10
+     - ``place_regions`` (``flow/prase_che/place.tcl``,
+       ``flow/prase_che/setup.tcl``) is committed with no user. The trial that
+       used it for the crossings (``s4b``) failed detailed placement
+       (DPL-0036).
+     - minor
+     - Remove it, or keep it with a note of that trial.
+     - Kept as a setting, with the trials that used it recorded in run
+       r21 and the specification. Closed.
+   * - P11
+     - Consumers of the lanes' outputs, checked. The old lanes loaded every
+       output on every lane clock edge, and the gated ones now hold the last
+       value of their pass kind: ``m_i``, ``m_q`` and ``energy`` in E passes,
+       ``power`` and ``noise`` in M and earlier E passes, ``post_new`` in M
+       passes, ``llr`` outside the last E pass. The accumulator reads
+       ``row_word`` only through ``u_mouth_gate`` (``lane_token.valid`` and an
+       M pass or the last E pass), and ``row_word`` takes power and noise only
+       when ``lane_e``. The output stage reads ``lane_llr`` only on ``beat``,
+       which needs the last E pass. The posterior store reads ``lane_post_new``
+       only on ``gather``, an E pass. ``lane_token`` is ``token_delay[6]``,
+       level with the lanes' output stage.
+     - none found
+     - None.
+     - Read only; the six-lane testbenches and the bad builds pass as
+       recorded in run r21.
+   * - P12
+     - Lane internals and the estimate unit's load-on-use gates, checked. Stage
+       4 reads ``sum_y``, ``sum_floor`` and ``sum_rest`` only when ``sum_snr``,
+       and ``decision_square`` reaches only the ``u_square_sum_gate``
+       registers. The error chain loads on every valid step of the last E pass,
+       so an empty slot still gives zero noise. ``held_corr_*`` are read at
+       ``valid[1]``, divider stage ``s`` at ``valid[s]`` or ``valid[s+1]``,
+       ``h_first`` and ``predicted_late`` at ``valid[9]``, the CORDIC's held
+       data only with its valid bit. The channel store reads ``chan_wr_data``
+       and ``chan_wr_group`` only with ``chan_wr_en``, loaded on the same edge.
+     - none found
+     - None.
+     - Read only; as P11.
+   * - P13
+     - Gates whose enable covers the registers' own load condition, checked:
+       the writer's ``beat_data`` (enable ``in_ready``, load ``accept``) and
+       ``running`` (enable ``beat_valid && beat_first && !open``, load
+       ``take``), the gearbox's ``element`` and ``row_slot``,
+       ``write_row_word``, ``corr_*``, the window sums, ``group_sum``, the
+       regression's solve registers (every load and step needs ``solving``,
+       which stays high through ``K_DONE``), the phasor's ``phase`` and
+       ``h_model``, ``result_offset`` and ``result_rate``, and the output
+       stage, whose every-cycle clears (``pending``, ``out_valid``,
+       ``out_first``, ``out_last``, ``result_valid``) run while the value is 1.
+       Dropping ``gathered`` at six lanes is exact because ``TWO_SUBS`` is 0,
+       so ``sub`` stays 0.
+     - none found
+     - An equivalence run of the gated RTL against r19's at the block's outputs
+       would prove these.
+     - No equivalence of the gated RTL against r19's was run; the
+       routed netlist is proved against the gated RTL, and the
+       testbenches compare every output. Open as a weakness.
+   * - P14
+     - Enable timing, checked. No new enable reads an input port. The beat gate
+       takes the registered ``in_ready``, and ``in_valid`` stays on the data
+       side as before. The longest enable is ``append || emit`` in the gearbox,
+       from registers. With ``buf_2`` leaves each gate's clock pin leads its
+       registers by a longer leaf delay, which shortens the clock gating setup.
+     - none found
+     - Read the clock gating checks in r21 (P1).
+     - Run r21's clock gating and slack checks passed.
+   * - P15
+     - Reset and scan, checked. Every gated register has the asynchronous
+       reset, no register relies on a clocked clear, and the lanes' last-E
+       flags drain with the valid chain before ``lane_clk`` stops. Every new
+       gate has a test enable, ``scan_en`` or, in the posterior store,
+       ``test_mode`` like the store's capture gates, and each parent gate is
+       open in shift, so every gated register shifts.
+     - none found
+     - None.
+     - Run r21's scan shift through all five chains passed.
+   * - P16
+     - Other levels unchanged, checked as far as the record goes. The two-lane,
+       four-lane and stepping netlists were byte-identical to release 1.4's in
+       a comparison that ended at 04:03, on sources that a copy made at 04:01
+       shows equal to ``HEAD`` (the output stage's gate and the ``.scan_en``
+       move in ``prase_che_body.svh`` included). The repository has no target
+       for that comparison.
+     - none found
+     - Repeat the comparison with r21 and name it in the run record.
+     - Repeated on the final RTL in run r21 (SHA-256 in the record);
+       release 1.5 repeats it for the routed DEFs.
+   * - P17
+     - Breakdown method, checked. The tree's buffers are walked through buffers
+       and clock gates to the register and SRAM clock pins and shared by pin
+       count, which weighs an SRAM's clock pin like a register's. The SRAM
+       counts from duty agree exactly (MEN equals REN plus WEN in every macro,
+       reads 1,026 a window are three M passes of 342 rows). The SRAM saving of
+       up to 1.7 mW divides the macros' whole power, clocking with MEN low
+       included, by their accesses, so it is an upper bound.
+     - none found
+     - Say that the SRAM figure is an upper bound.
+     - The specification calls the SRAM figure an upper bound.
+   * - P18
+     - Frozen outline, checked. The given core, 2,920.80 x 1,810.62 um, is
+       6,085 sites by 479 rows, the die is the limits' 2,960.80 x 1,850.62 um,
+       and the floorplan's utilization check allows 0.5 points, against a
+       growth of about 0.03.
+     - none found
+     - None.
+     - Run r21's outline goal and floorplan check passed.

@@ -946,7 +946,7 @@ and its views carry that name (``make l6-handoff`` writes them into
      - 10 ``VDD``, 10 ``VSS``; 380 and 390
    * - power, sustained workload
      - 77.7 mW
-     - 114.6 mW
+     - 77.5 mW (run r21; 114.6 mW in release 1.4's layout, run r19)
 
 The nine SRAMs stand in three columns and three rows, every one R0 or MX:
 the sample banks 0 to 2 on the south core edge, banks 3 to 5 in the middle
@@ -959,9 +959,14 @@ edge's pins move together by a whole number of tracks. The west pins move
 113.40 um up and the east pins 113.40 um up and 504.48 um east (with the
 die's edge). The north pins move 556.32 um west and 313.74 um up (with the
 die's edge), so that the AHB pins stand over the west spine. The south pins
-move 437.28 um west. For example ``in_first`` stands at (0.36, 700.40) um,
-``core_clk`` at (1,106.72, 0.36) um and ``ahb_hsel`` at (957.44, 1,850.26)
-um. ``ahb_htrans[0]``, which the slave never reads, keeps its place in the
+move 281.76 um west. For example ``in_first`` stands at (0.36, 700.40) um,
+``core_clk`` at (1,262.24, 0.36) um and ``ahb_hsel`` at (957.44, 1,850.26)
+um. Release 1.4's layout of the grade (run r19) had the south pins 155.52 um
+further west, with ``core_clk`` at (1,106.72, 0.36) um, because its
+floorplan took the five ``scan_in`` pins for idle and left them out of the
+centred span. The layout of run r21 counts them, so all 14 south pins moved
+155.52 um east together, keeping their order and spacing; the chip's south
+wiring to the block must follow. ``ahb_htrans[0]``, which the slave never reads, keeps its place in the
 order at (355.52, 1,850.26) um, over posterior macro 0.
 
 Full windows are spaced 3,581 cycles apart, one every 29.8 us at 120 MHz,
@@ -980,7 +985,7 @@ each:
      - 3,581
    * - 6 tones, 1,536 elements
      - 2,462
-     - 2,976
+     - 2,977
    * - 3 tones, 768 elements
      - 2,463
      - 2,723
@@ -1002,4 +1007,7 @@ What the chip must do differently:
   the chip with the six-lane grade's views.
 * Feed the block from its 770 feed points, with the chip's TopMetal2 straps
   on their 180 um period from the die's bottom edge.
-* Budget 114.6 mW for the block on the sustained workload.
+* Budget 77.5 mW for the block on the sustained workload (run r21). The
+  block now gates the clock of most of its registers with 161 clock gates,
+  so its current follows the work: the lanes, the estimate unit and the
+  output stage draw little between windows and passes.

@@ -1593,7 +1593,7 @@ terms, for example ``8 * 256 + 674 + 1`` = 2,723 for 3 tones.
    * - 6
      - 1,536
      - 2,462
-     - 2,976
+     - 2,977
    * - 3
      - 768
      - 2,463
@@ -1606,58 +1606,101 @@ terms, for example ``8 * 256 + 674 + 1`` = 2,723 for 3 tones.
 No allocation's window takes longer than a full 12-tone window. The
 6-tone window's last E pass is bound by the port (512 beats), which is why
 its spacing exceeds the 3- and 1-tone windows'. A build that keeps the
-grade's group rate takes 4,247 cycles of latency and 4,761 of spacing on
-the narrow windows, and ``make s1-l6-bad`` shows the test failing on it.
+grade's group rate takes up to 4,250 cycles of latency and 4,765 of
+spacing on the narrow windows, and ``make s1-l6-bad`` shows the test failing on it.
+
+In a paced last E pass the stepper raises ``pass_last`` already on the
+empty cycle before the last row when the last group is one row, as at 6
+tones and in 12-tone windows of 12k+1 to 12k+6 elements. At six lanes the
+sequencer leaves the pass only on a valid row step with ``pass_last``, so
+the 25-cycle drain counts from the last row (review case V5). That makes
+the 6-tone spacing 2,977 cycles, ``7 * 256 + 511 + 674``, exactly the
+budget's terms. A pass checker bound into every six-lane testbench asserts
+the pass end and the drain's length.
 
 Size
 ~~~~
 
-The trial synthesis of the frozen RTL (``make l6-synth``) gives 85,395
-cells, against the plan's 88,000:
+The trial synthesis of the frozen RTL (``make l6-synth``, run r19) gave
+85,395 cells, against the plan's 88,000. The clock gates added for power
+(run r21, section "Power of the six-lane grade") bring it to 84,853 cells:
+each lane gains 15 gates and six last-E-pass flags, the estimate unit 31
+gates, and the output stage drops its 96-bit ``gathered`` row, which is
+never read with rows of six.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Registers
-     - Cell area (um2)
+     - Cells (r19)
+     - Registers (r19)
+     - Cell area, um2 (r19)
+     - Cells (r21)
+     - Registers (r21)
+     - Cell area, um2 (r21)
    * - control
      - 2,388
      - 610
      - 46,028
+     - 2,416
+     - 610
+     - 46,152
    * - input writer
      - 5,569
      - 680
      - 77,093
+     - 5,565
+     - 680
+     - 76,590
    * - lanes 0 to 5, each
      - 7,826
      - 1,005
      - 114,390
+     - 7,812
+     - 1,011
+     - 114,833
    * - accumulator tree
      - 3,929
      - 673
      - 64,650
+     - 3,968
+     - 673
+     - 65,075
    * - estimate unit
      - 22,629
      - 2,825
      - 329,958
+     - 22,556
+     - 2,825
+     - 329,882
    * - output stage
      - 2,053
      - 473
      - 36,922
+     - 1,595
+     - 377
+     - 29,505
    * - stores (wrappers)
      - 1,834
      - 635
      - 40,988
+     - 1,831
+     - 635
+     - 40,884
    * - top level
      - 37
      - 0
      - 370
+     - 50
+     - 0
+     - 426
    * - total
      - 85,395
      - 11,926
      - 1,282,346
+     - 84,853
+     - 11,866
+     - 1,277,510
 
 The writer's twelve-element gearbox (4,869 cells) replaces the four-slot
 one and is why the writer grows by 3,061 cells: every element place takes
@@ -1672,7 +1715,9 @@ Floorplan of the six-lane grade
 The outline follows the grade's rule on the scan-inserted netlist. With
 1,455,836 um2 of cells and 1,294,000 um2 of macros at 52% and 1.6:1 the
 die is 2,960.80 x 1,850.62 um (5.479 mm2) and the core 2,920.80 x 1,810.62
-um, at 52.00% (run r19). It was fixed at the RTL freeze.
+um, at 52.00% (run r19). It was fixed at the RTL freeze, and the layout
+settings give the core's size since the clock gates for power were added
+(run r21), so the die stays 2,960.80 x 1,850.62 um at 51.89%.
 
 The nine macros stand in three columns and three rows. Each window's three
 banks share a row, bank ``3p+k`` in column ``k``, so the two lanes that
@@ -1694,7 +1739,7 @@ bin was 76.9% and placed setup -0.404 ns, at the grade's split 72.3% and
 
 Every north-south net crosses the middle row in a spine or a die margin.
 The global route of the clock stage's placement counts them at the middle
-row (``doc/images/prase_che_l6_channels.txt``):
+row (``doc/images/prase_che_l6_channels.txt``, run r21):
 
 .. list-table::
    :header-rows: 1
@@ -1704,16 +1749,18 @@ row (``doc/images/prase_che_l6_channels.txt``):
      - Metal2 used of kept
      - Metal4 used of kept
    * - west
-     - 310
-     - 99 of 266
-     - 216 of 531
+     - 279
+     - 111 of 266
+     - 169 of 531
    * - east
-     - 218
-     - 83 of 266
-     - 138 of 532
+     - 383
+     - 129 of 266
+     - 262 of 532
 
 No spine gcell edge overflows, and the worst ones are exactly full on Metal2
-(6 of 39 in the west spine).
+(8 of 38 in the east spine). The east spine carries more than in run r19
+(218 nets), since Metal2 is now closed in the die's margins beside the
+middle row (see below).
 
 The pins keep the grade's edges, order and spacing. The grade's north pins
 span 632.64 um, much more than the west spine's 244 um between its halos,
@@ -1723,15 +1770,16 @@ of the span that it centres, so the other 88 north pins (84 um) stand over
 the west spine and ``ahb_htrans[0]`` over posterior macro 0. Centred on all
 89, the 88 stood over the channel store, and the global route ran 435 gcell
 edges over in the die's north margin. The 14 south pins span 631.68 um
-and reach up to 200 um over banks 0 and 1 beside the west spine. The
-floorplan judges a pin idle on the netlist before the scan chains are
-stitched, so it also took the five ``scan_in`` pins for idle: they keep
-the south edge's order and spacing but stand up to 329 um over bank 0,
-outside the region, and their wires run in the die's south margin. They
-route and shift-mode setup has 27 ns of slack, but the rule should judge
-the stitched netlist (listed as open).
+and reach up to 174 um over bank 0 beside the west spine. The scan chains
+are stitched only at placement, so the ``scan_in`` pins connect to nothing
+when the floorplan places the pins. The floorplan counts them as live all
+the same, and they keep their place in the centred span (run r21). In run
+r19 they were taken for idle and stood up to 329 um over bank 0, outside
+the region (review case V2).
 
-The trial placement put the units here, by share of each unit's area:
+The placement of run r21 puts the units here, by share of each unit's
+area. The middle macro row stands one row lower than in run r19 (at 986.24
+um), since the channels are split by the gated netlist's cell areas.
 
 .. list-table::
    :header-rows: 1
@@ -1739,21 +1787,23 @@ The trial placement put the units here, by share of each unit's area:
    * - Unit
      - Where it lands
    * - lanes 0 and 1
-     - 44% and 63% under the west column, the rest in the west spine's
-       part of the lane channel
+     - 54% under the west column each, the rest in the west spine's part
+       of the lane channel
    * - lanes 2 and 3
-     - lane 2 72% under the centre column; lane 3 44% there and 47% in the
-       east spine's part of the lane channel
+     - lane 2 89% under the centre column; lane 3 30% there, 43% in the
+       east spine's part of the lane channel and 19% in the east spine's
+       middle segment
    * - lanes 4 and 5
-     - 81% and 84% under the east column
+     - lane 4 54% under the east column and 35% in the east spine's part,
+       lane 5 94% under the east column
    * - input writer
      - 86% at the lane channel's west mouth
    * - output stage
-     - 33% in the east spine's part of the lane channel, 33% under the east
-       column, 12% in the east spine's middle segment
+     - 63% under the east column, centred at (2,259, 969) um, just south
+       of bank 5's west end; 25% in the estimate channel
    * - accumulator
-     - 65% in the lane channel under the centre column, 32% in the estimate
-       channel
+     - 63% in the lane channel under the centre column, 31% in the
+       estimate channel
    * - estimate unit
      - 90% in the estimate channel
    * - sequencer
@@ -1761,33 +1811,299 @@ The trial placement put the units here, by share of each unit's area:
    * - AHB slave and crossings
      - in the estimate channel just below the west spine's north segment
 
-The sequencer lands where review case S4 puts it. The AHB slave and the
-crossings (about 40,000 um2) would fill the west spine's north segment
-(about 47,000 um2 of rows) to about 86%, so the placer keeps them just
-south of it. The output stage sits nearer the east spine than the east
-mouth, where the lanes' LLRs come from. No placement region was set, since
-a region keeps every other cell out (compact derivative).
+Review case S4 placed the AHB slave and the crossings in the west spine's
+north segment and the output stage at the east mouth. Trial placements of
+run r21 tried it with placement regions, in which a unit's cells must
+stand and which other cells may share. The north segment has about 46,600
+um2 of rows between posterior macro 0 and the channel store. The AHB slave
+alone fits there (its worst bin 47.8%), but with the crossings (about
+40,000 um2 in all) detailed placement cannot legalize the region. The AHB
+slave alone in the segment gave the same power and bins as no region and
+spread the clock tree's arrivals from 0.14 to 0.20 ns. The output stage
+held at the east mouth (x from 2,640 um, y 420 to 820 um) cost 0.2 ns of
+setup slack at the clock stage and 0.7 mW, and the tree's skew rose from
+96 to 185 ps. So the plan is changed: the AHB slave and the crossings stand
+in the estimate channel just south of the north segment, and the output
+stage under bank 5's west end, between the east spine and the east column,
+where the lanes' results and the row tokens meet. No region is set.
 
-The worst 40 um bin of the placement is 69.0%, at the input writer beside
-the ``in_`` pins. With the growth to routing counted (6.45% here) it is
-73.5%, over the 70% aim. The routed layout's densest bins are 93.2% at the
-``in_`` pins (the port diodes and input buffers) and 87.5% beside banks 4
-and 5, and it routes with no violation. A placer density of 0.50 brought
-the worst bin to 66.2%, but spread the lanes and cost 0.54 to 0.85 ns of
-placed setup slack against the same settings at 0.55, so the layout keeps
-0.55. That trial was made before the final pin placement and was not
-repeated with it. The writer's twelve-element
-gearbox is most of that bin's cells.
+The input writer's twelve-element gearbox packed the lane channel's west
+mouth to 69.0% in run r19 (73.5% with the growth to routing counted, 6.45%
+there). One site of padding on each side of the writer's cells spreads it:
+in run r21 the worst bin of the west mouth is 62.3%, 66.0% with the growth
+of 5.89% counted. A placer density of 0.50 had also brought the worst bin
+down, but it spread the lanes and cost 0.54 to 0.85 ns of placed setup
+slack. The worst bin of the whole core is now 68.3%, in the estimate
+channel below the channel store, and 72.3% with the growth counted. A
+second site of padding on the estimate unit brought it to 65.0%, but the
+lanes' worst bin rose to 66.8%, the routed layout broke four limits, and
+both stay over 70% with the growth counted; the layout keeps the writer's
+padding alone. The routed layout has no violation.
 
-The clock tree is the grade's: the ``core_clk`` root's first inverter stands
-at the pin and its first branch in the lane channel at (1,513, 867) um. An
-SRAM's clock is hung early on a tree net only where one lies within 150 um,
-as in the grade.
+The lanes of the east column send their posteriors to posterior macro 1
+over the middle row. With lane 5 wholly east of the east spine, the
+global route put those nets in the die's 20 um margin beside bank 5 and
+left 27 Metal2 gcell edges one track over. As in the compact derivative,
+Metal2 is closed in the margins beside the middle row, and the global
+route has no overflow.
+
+The clock tree's leaves are ``buf_2`` cells (section "Power of the
+six-lane grade"). The ``core_clk`` root stands at the pin, and an SRAM's
+clock is hung early on a tree net only where one lies within 150 um, as in
+the grade.
+
 The grid is the grade's script, with 38 ``VDD`` and 39 ``VSS`` TopMetal1
 stripes and 770 feed points under the chip's TopMetal2 straps.
 
 The spare islands are the compact derivative's, placed from the registers'
-positions: 340 islands of 8 cells, 2,720 cells and 24,059 um2, 1.88% of the
-synthesized cell area. Every register has 6 or more spare logic gates
-within 100 um (the farthest register's nearest spare is 90.6 um away), and
-every unit reaches 74 or more (the AHB slave 90).
+positions: 349 islands of 8 cells, 2,792 cells and 24,696 um2, 1.93% of the
+synthesized cell area (run r21). Every register has 6 or more spare logic
+gates within 100 um (the farthest register's nearest spare is 91.7 um
+away), and every unit reaches 60 or more (the channel store 60, the AHB
+slave 105).
+
+Power of the six-lane grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade signed off at 114.6 mW on the sustained workload in run r19.
+Over a full window's spacing (3,581 cycles) that is 3.42 uJ, against the
+four-lane grade's 3.09 uJ (77.7 mW over 4,770 cycles) for the same
+function. Run r21 brought it to 77.5 mW, 2.31 uJ a window. ``make power-breakdown`` splits a sign-off run's figure by class,
+by unit, by clock gate and by SRAM (``flow/power_breakdown.py``). It reads
+the sign-off's own power table of every instance, the activity that the
+sign-off simulated and the routed DEF, and checks that its classes add up
+to the sign-off's figures within 0.5%. The clock tree's buffers stand at the top level,
+so the script shares each one among the units of the registers and macros
+below it, by their count. The workload is the testbench's sustained run:
+five full 12-tone windows in 18,740 cycles. The tables give run r19's
+figures and those of run r21 (``make power-breakdown POWER_WINDOWS=5
+POWER_OUT=FILE`` on each run's sign-off folder).
+
+.. list-table:: Power by class, mW
+   :header-rows: 1
+
+   * - Class
+     - Run r19
+     - Run r21
+   * - Clock tree and clock gates
+     - 29.39
+     - 14.31
+   * - Registers
+     - 53.02
+     - 30.65
+   * - Combinational logic
+     - 16.02
+     - 16.44
+   * - SRAM macros
+     - 16.20
+     - 16.14
+   * - Leakage (in the classes above)
+     - 0.02
+     - 0.02
+   * - Total
+     - 114.63
+     - 77.54
+
+.. list-table:: Power by unit, mW, with the clock tree shared out
+   :header-rows: 1
+
+   * - Unit
+     - Run r19
+     - Run r21
+   * - control (AHB slave, sequencer, crossings)
+     - 3.93
+     - 3.35
+   * - input writer
+     - 4.90
+     - 2.05
+   * - sample store, banks 0 to 2 (each)
+     - 2.04
+     - 2.05
+   * - sample store, banks 3 to 5 (each)
+     - 0.95
+     - 0.95
+   * - sample store, the rest
+     - 3.03
+     - 3.02
+   * - posterior store, each macro
+     - 3.40
+     - 3.41
+   * - posterior store, the rest
+     - 1.73
+     - 1.13
+   * - channel store
+     - 0.71
+     - 0.59
+   * - lanes 0 to 5, together
+     - 55.27
+     - 39.02
+   * - accumulator
+     - 5.50
+     - 3.98
+   * - estimate unit, first group divider
+     - 3.33
+     - 1.01
+   * - estimate unit, second group divider
+     - 3.03
+     - 0.91
+   * - estimate unit, CORDIC
+     - 5.78
+     - 2.52
+   * - estimate unit, the rest
+     - 7.35
+     - 3.11
+   * - output stage
+     - 4.10
+     - 0.89
+   * - top level, shared
+     - 0.18
+     - 0.14
+
+Almost all register power is the clock pin's own: a scan flop takes about
+31 fJ a cycle at the typical corner whether or not its data changes, 3.7 uW
+at 120 MHz. Of the 11,926 registers, 10,440 (87.5%) stood behind the RTL's
+30 clock gates in run r19, but those gates are coarse. Each lane's gate
+was open in 79% of the cycles, the accumulator's and the input writer's in
+the same, and the estimate unit's work gate, with 2,100 registers behind
+it, in 91%. The output stage's 473 registers and the control unit's 610
+ran on the free clock.
+
+From the four-lane grade (run r14) to this one the cells grew 1.42 times,
+the registers 1.38 times and the clock network 1.82 times, from 16.2 to
+29.4 mW. Both trees have about one cell for 5.3 registers (1,616 cells for
+8,634 registers, 2,243 for 11,926), with leaves of at most eight
+registers, which the Liberty's fanout limit sets, so the cell count grew
+with the registers. The power per cell grew from 10.0 to 13.0 uW. The
+four-lane tree mixes inverters and buffers: 815 ``inv_4`` at 5.0 uW each,
+385 ``buf_8`` at 14.6 uW, 158 ``inv_16`` at 21.8 uW, 136 ``inv_8`` and 65
+``buf_16``. At six lanes the tree builder kept to buffers, so that every
+register's clock path has the same kind of cells, and sized each cluster's
+driver for an 84 ps edge: 1,676 ``buf_8`` at 11.4 uW and 390 ``buf_16`` at
+23.7 uW, 28.4 of the 29.4 mW. The gates were not more often open at six
+lanes (a lane's gate 0.79 of the cycles, against 0.84 at four lanes). The
+longer clock wire (296 mm against 209 mm) is part of the drivers'
+switching power above.
+
+A monitor bound into the six-lane testbench counted on the sustained run,
+before any fix was made, for each register group the cycles in which its
+gate was open and those in which its value is used (18,714 cycles after
+reset). The table gives those figures with the power that each item could
+recover; this text was written afterwards from that analysis. A register
+behind a closed gate saves its clock pin and its share of the tree, about
+6.2 uW for a register clocked every cycle with run r19's tree, so the
+figures are estimates that overlap: the tree's share shrinks with smaller
+leaves, and new gates cost power of their own.
+
+.. list-table:: Recoverable items, run r19's activity
+   :header-rows: 1
+
+   * - Item
+     - What the run shows
+     - Recoverable
+   * - Clock tree leaves
+     - ``buf_8`` leaves for 84 ps edges where the limit is 0.8 ns
+     - 11.1 mW at the clock stage (31.5 to 20.4 mW with ``buf_2`` leaves)
+   * - Lanes by pass kind
+     - 2,100 registers used only in the last E pass (11.5% of the lane
+       gate's open cycles), 1,104 only in M passes (46%), 852 in M and the
+       last E pass (58%), 384 in E passes (46%)
+     - 13.9 to 14.8 mW
+   * - Estimate unit
+     - the two group dividers (842 registers, used 20% of the 91%), the
+       CORDIC's data (552, 32%), the solve (419, 12%), held sums, phasor,
+       model and channel word
+     - 7.5 to 9.7 mW
+   * - Output stage
+     - 459 registers on the free clock used 13.7% of the cycles, and the 96
+       of ``gathered`` never read at six lanes
+     - 2.5 mW
+   * - Input writer
+     - gearbox, row slots and beat registers (588) used up to 17% of the
+       writer gate's cycles
+     - 2.5 mW
+   * - Accumulator
+     - 414 registers of sums and rows used 12% to 57%
+     - 1.1 to 1.2 mW
+   * - Posterior store
+     - ``write_row_word`` and ``write_row`` (105) on the free clock, used
+       37%
+     - 0.4 mW
+   * - SRAM accesses
+     - sample banks at the schedule's fewest (2,736 reads a window), the
+       posterior macros at 1,026 reads and 1,368 writes against 882 of each
+       needed, the channel store at 684 writes against 171
+     - up to 1.7 mW, an upper bound that counts all of the macros' power
+       as access energy
+   * - Hold buffers
+     - 1,874 delay cells at 0.15 ns of hold margin
+     - under 0.3 mW
+   * - Cells sized down where setup has slack
+     - a trial at the clock stage
+     - 0.1 mW, for 0.5 ns of setup slack
+
+The figures in mW for the lanes and the estimate unit run from exact
+gating (a gate also open for a register's clearing cycle) to holding on the
+used loads alone. The unused-cycle toggles of the data paths come to 49 bit toggles a cycle
+in the lanes' last-E-pass registers, 32 in the CORDIC and 14 in the first
+divider, in cycles whose result nothing reads. There were no narrow
+allocations in the workload, so idle lanes cost nothing here.
+
+The fixes were taken largest first, and each acts where the power goes:
+
+* Lanes: 15 clock gates in each lane, under its existing gate, one for
+  each group of a pipeline stage's registers that serves one pass kind (M
+  passes, E passes, the last E pass, or M and the last E pass). Each gate
+  opens on its stage's valid bit and pass kind, and six one-bit flags per
+  lane carry the last-E-pass mark down the stages.
+* Clock tree: leaves of ``buf_2`` (layout settings), which drive a cluster
+  of eight registers with an edge of about 170 ps, well inside the 0.8 ns
+  limit.
+* Estimate unit: 31 gates, one on each stage of both group dividers, the
+  regression's solve registers (open while it solves), each CORDIC stage's
+  data (the valid bits stay on the work clock), the held group sums, the
+  late prediction, the phasor, and on the free clock the channel word and
+  the results.
+* Output stage, input writer, posterior store and accumulator: one gate
+  over the output stage, gates on the writer's beat, window and gearbox
+  registers, on the posterior store's write row and on the accumulator's
+  rows and sums. The output stage's ``gathered`` row, never read with rows
+  of six, is built only for other slot counts.
+
+Every gate is an instance of the kit's scan-enabled clock gate with its
+test enable on ``scan_en`` (``test_mode`` in the posterior store, as its
+capture gates), and every enable comes from registers, none from a port.
+Only the six-lane build sets the parameters that build them, so the other
+levels' netlists are unchanged. A gated register holds its value where the
+old RTL loaded one that nothing reads. ``make s1-l6-bad-power`` builds 34
+copies of the patched RTL, each with one gate's enable opened a cycle
+early, a cycle late or with one term dropped, and requires the S1 test to
+fail on each; one copy, with ``pending`` dropped from the output stage's
+gate, cannot fail, since ``out_valid`` holds the gate open in every cycle
+that has ``pending``, and it is listed as such.
+
+Not taken: the fourth lane stage (114 registers a lane, about 2 mW), whose
+block the second stepping's RTL patch must find at its line; narrower
+enables for the channel word (first iteration only) and the posterior
+write row (not in the last iteration), and dropping the last E pass's
+posterior writes and the later M passes' channel-store writes, which the
+specification's write schedule keeps although nothing reads them; sizing
+cells down where setup has slack (0.1 mW for 0.5 ns in a trial); a lower
+hold margin.
+
+The items above overlap and are estimates: the register figure of 6.2 uW
+counts the tree's leaves as they were, with ``buf_8``, and the new gates
+cost power of their own. The sign-off of run r21 measures the result.
+
+After the fixes
+^^^^^^^^^^^^^^^
+
+Run r21 signed off at 77.5 mW on the same workload, period, corner and
+parasitics: 32% under run r19, and 25% under the target of 103.1 mW. The
+clock tree and gates fell from 29.4 to 14.3 mW and the registers from 53.0
+to 30.7 mW; the combinational logic rose from 16.0 to 16.4 mW with the
+gates' enables and the longer wires. 11,048 of the 11,866 registers (93.1%)
+now stand behind one of 161 clock gates. The SRAMs are as before. A lane
+costs 6.5 mW against 9.2, the estimate unit 7.6 mW against 19.5 and the
+output stage 0.9 mW against 4.1. The routed trial with the smaller leaves
+alone, on the ungated netlist, had given 103.9 mW, so the gates took about
+26 mW more and the tree about 11.

@@ -209,3 +209,14 @@ Layout figures are at the slow corner unless the record says otherwise.
      - 0
      - 845,799, 846,000, 1,155,256, 1,155,256, 1,167,233 and 1,661,796
      - ``r20-release.rst``
+   * - r21
+     - six-lane grade's power recovery: breakdown, 132 clock gates, clock
+       tree leaves, new layout at the frozen outline; SIGNOFF PASS with
+       ``--record``, 77.5 mW against 114.6
+     - +0.785
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 1,647,894
+     - ``r21-six-lane-power.rst``

@@ -19,8 +19,9 @@ the grade's cost-down die: the second stepping's function, taken as RTL,
 on a 3.28 mm2 die at 60% utilization, 13.1% less die than the grade. The
 six-lane grade, `prase_che_l6`, is the top speed grade: the second
 stepping's function on six lanes, with a third sample bank per window and a
-second posterior macro, one window per 3,581 cycles, 85,395 cells at
-synthesis and 105,398 placed on a 5.48 mm2 die.
+second posterior macro, one window per 3,581 cycles, 84,853 cells at
+synthesis and 107,190 placed on a 5.48 mm2 die, at 77.5 mW on the
+sustained workload since its power recovery (run r21).
 
 ![Routed layout of the base stepping, run r09](doc/images/prase_che_routed.png)
 
@@ -28,7 +29,12 @@ synthesis and 105,398 placed on a 5.48 mm2 die.
 
 ![Routed layout of the compact derivative, run r17](doc/images/prase_che_l4_compact_routed.png)
 
-![Routed layout of the six-lane grade, run r19](doc/images/prase_che_l6_routed.png)
+![Routed layout of the six-lane grade after its power recovery, run r21](doc/images/prase_che_l6_routed.png)
+
+The six-lane grade's new layout of run r21 (power recovery, 77.5 mW) is
+signed off at commit 4364306 on `main` and is not yet part of a release:
+release 1.5, which will replace release 1.4's layout of the grade, has not
+been run. Release 1.4 stays buildable as below.
 
 **Release 1.4** is commit df755fe, with the six-lane grade as a sixth
 level. From a clean checkout with an empty build folder, `make -j2 signoff`
@@ -136,10 +142,18 @@ gates stand where the placed registers need them, and every register has
 6 or more spare logic gates within 100 um.
 
 The six-lane grade `prase_che_l6` is **signed off** at the grade's limits
-with six lanes: `signoff run signoff/prase_che_l6.toml` printed SIGNOFF
-PASS on its layout (run r19), and the project's own checks pass on it, with
-equivalence of its routed netlist to the patched RTL, free and register by
-register, and the spare reach per register. Its top module
+with six lanes: `signoff run signoff/prase_che_l6.toml --record` printed
+SIGNOFF PASS on its layout of run r21 at commit 4364306 (release 1.4's
+layout, run r19, passed too), with the frozen outline held by the locked
+limits' goal. The project's own checks pass on it, with equivalence of its
+routed netlist to the patched RTL, free and register by register, and the
+spare reach per register. Run r21 cut its power on the sustained workload
+from 114.6 to 77.5 mW, under the target of 103.1 mW: 161 clock gates, 132
+of them added where the breakdown by unit and the activity of the
+sustained run showed registers clocked without use (lanes by pass kind, the
+estimate unit's stages, the output stage, the writer, the accumulator), and
+clock tree leaves of `buf_2` in place of `buf_8` (specification, "Power of
+the six-lane grade"; `make power-breakdown`). Its top module
 `rtl/prase_che_l6.sv` shares the ports and body, and the six-lane logic
 (rows of six slots in three banks a window, two posterior macros, the
 output's repacking into beats of four, and the estimate unit at one group a
@@ -151,28 +165,29 @@ netlist give a die of **2,960.80 x 1,850.62 um** (5.479 mm2) and a core of
 2,920.80 x 1,810.62 um (`doc/specification.rst`, "Six-lane grade"). Its
 nine SRAMs stand in three columns and three rows, and its pins keep the
 grade's edges, order and spacing (`doc/integration.rst`, "Six-lane
-grade"). Its 340 islands of spare gates stand where the placed registers
-need them, 1.88% of the synthesized cell area, and every register has 6 or
-more spare logic gates within 100 um. Full windows of every allocation meet
+grade"), except that the south pins moved 155.52 um east together when the
+scan inputs joined their span. Its 349 islands of spare gates stand where
+the placed registers need them, 1.93% of the synthesized cell area, and
+every register has 6 or more spare logic gates within 100 um. Full windows of every allocation meet
 the six-lane budgets (`make s1-l6`). Five lanes build and pass the
 testbench's function but miss their rate; see "What is closed and what is
 open".
 
-The six-lane grade beside the four-lane grade, from the sign-off runs r14
-and r19:
+The six-lane grade beside the four-lane grade, from the sign-off runs r14,
+r19 (release 1.4) and r21 (commit 4364306):
 
-| Figure | Four-lane grade | Six-lane grade | Change |
-|---|---|---|---|
-| window spacing, full window | 4,770 cycles | 3,581 cycles | 1.33 times the throughput |
-| latency, full window | 4,254 cycles | 3,065 cycles | -28% |
-| die | 3,775,069 um2 | 5,479,316 um2 | +45.1% |
-| cells at synthesis | 60,186 | 85,395 | +41.9% |
-| cell area, routed | 1,155,256 um2 | 1,661,796 um2 | +43.8% |
-| SRAMs | 6 | 9 | |
-| power, sustained workload | 77.7 mW | 114.6 mW | +47.5% |
-| energy per full window | 3.09 uJ | 3.42 uJ | +10.7% |
-| setup slack, core clock | +0.748 ns | +0.723 ns | |
-| hold slack | +0.070 ns | +0.120 ns | |
+| Figure | Four-lane grade | Six-lane grade, r19 | Six-lane grade, r21 | r21 against the four-lane grade |
+|---|---|---|---|---|
+| window spacing, full window | 4,770 cycles | 3,581 cycles | 3,581 cycles | 1.33 times the throughput |
+| latency, full window | 4,254 cycles | 3,065 cycles | 3,065 cycles | -28% |
+| die | 3,775,069 um2 | 5,479,316 um2 | 5,479,316 um2 | +45.1% |
+| cells at synthesis | 60,186 | 85,395 | 84,853 | +41.0% |
+| cell area, routed | 1,155,256 um2 | 1,661,796 um2 | 1,647,894 um2 | +42.6% |
+| SRAMs | 6 | 9 | 9 | |
+| power, sustained workload | 77.7 mW | 114.6 mW | 77.5 mW | -0.2% |
+| energy per full window | 3.09 uJ | 3.42 uJ | 2.31 uJ | -25% |
+| setup slack, core clock | +0.748 ns | +0.723 ns | +0.785 ns | |
+| hold slack | +0.070 ns | +0.120 ns | +0.108 ns | |
 
 Area recovered against the grade, from the sign-off runs r14 and r17:
 
@@ -197,23 +212,23 @@ in the release run r16, and the compact derivative's from run r17.
 
 | Target | Limit | Base stepping | Second stepping | Four-lane grade | Grade, second stepping | Compact derivative | Six-lane grade | Run |
 |---|---|---|---|---|---|---|---|---|
-| window spacing, full windows | 16384/LANES + 904 = 9,096 (two lanes), 5,000 (four), 3,635 (six) cycles | 8,866 (ratio 0.975) | the same netlist function | 4,770 (ratio 0.954) | 4,770 | 4,770 (the stepping's function) | 3,581 (ratio 0.985); narrow allocations at most 2,976 (`make s1-l6`) | testbench `sustained`, r11, r14, r15, r17, r19 |
-| window latency | 16384/LANES + 400 = 8,592 (two lanes), 4,496 (four), 3,131 (six) cycles | 7,839 (ratio 0.912) | the same | 4,254 (ratio 0.946) | 4,254 | 4,254 | 3,065 (ratio 0.979); narrow at most 2,465 | testbench `sustained`, r11, r14, r15, r17, r19 |
-| core clock setup | 8.333 ns, 250 ps uncertainty | +1.110 ns | +1.110 ns | +0.748 ns | +0.748 ns | +0.790 ns | +0.723 ns | r11, r14, r15, r17, r19 |
-| AHB clock setup | 20 ns, 600 ps uncertainty | met | met | met | met | met | met | r11, r14, r15, r17, r19 |
-| hold, both corners and modes | 40 ps (base), 60 ps (others) | +0.041 ns | +0.070 ns | +0.070 ns | +0.071 ns | +0.073 ns | +0.120 ns | r11, r14, r15, r17, r19 |
-| maximum transition | 1.2 ns (base), 0.8 ns (others) | 1.030 ns worst | 0.753 ns worst | 0.591 ns worst | 0.591 ns worst | 0.578 ns worst | 0.710 ns worst | r11, r14, r15, r17, r19 |
-| hold buffers | under 10% of cell area | 0.55% (377 cells, 4,625 um2) | 0.57% (408 cells, 4,855 um2) | 0.87% (890 cells, 9,999 um2) | 0.87% | 1.69% (1,966 cells, 19,695 um2) | 1.68% (2,645 cells, 27,969 um2) | r11, r14, r15, r17, r19, `make checks eco-checks l4-grade-checks l4-eco-checks compact-checks l6-checks` |
+| window spacing, full windows | 16384/LANES + 904 = 9,096 (two lanes), 5,000 (four), 3,635 (six) cycles | 8,866 (ratio 0.975) | the same netlist function | 4,770 (ratio 0.954) | 4,770 | 4,770 (the stepping's function) | 3,581 (ratio 0.985); narrow allocations at most 2,977 (`make s1-l6`, r21) | testbench `sustained`, r11, r14, r15, r17, r19, r21 |
+| window latency | 16384/LANES + 400 = 8,592 (two lanes), 4,496 (four), 3,131 (six) cycles | 7,839 (ratio 0.912) | the same | 4,254 (ratio 0.946) | 4,254 | 4,254 | 3,065 (ratio 0.979); narrow at most 2,465 | testbench `sustained`, r11, r14, r15, r17, r19, r21 |
+| core clock setup | 8.333 ns, 250 ps uncertainty | +1.110 ns | +1.110 ns | +0.748 ns | +0.748 ns | +0.790 ns | +0.785 ns (r21; +0.723 ns in r19) | r11, r14, r15, r17, r19, r21 |
+| AHB clock setup | 20 ns, 600 ps uncertainty | met | met | met | met | met | met | r11, r14, r15, r17, r19, r21 |
+| hold, both corners and modes | 40 ps (base), 60 ps (others) | +0.041 ns | +0.070 ns | +0.070 ns | +0.071 ns | +0.073 ns | +0.108 ns (r21; +0.120 ns in r19) | r11, r14, r15, r17, r19, r21 |
+| maximum transition | 1.2 ns (base), 0.8 ns (others) | 1.030 ns worst | 0.753 ns worst | 0.591 ns worst | 0.591 ns worst | 0.578 ns worst | 0.799 ns worst, at the scan enable's tree (r21; 0.710 ns in r19) | r11, r14, r15, r17, r19, r21 |
+| hold buffers | under 10% of cell area | 0.55% (377 cells, 4,625 um2) | 0.57% (408 cells, 4,855 um2) | 0.87% (890 cells, 9,999 um2) | 0.87% | 1.69% (1,966 cells, 19,695 um2) | 1.99% (3,324 cells, 32,759 um2) (r21; 1.68% in r19) | r11, r14, r15, r17, r19, r21, `make checks eco-checks l4-grade-checks l4-eco-checks compact-checks l6-checks` |
 | ECO budget | at most 1,000 cells added or resized, 3% moved (hold ECO); metal only (functional ECO) | | 32 added, 6 resized, 0 moved | | 0 added, removed, resized or moved; 19 spares used, 62 nets rerouted |  |   | r11, r15, r19 |
-| spare cells | about 50 logic gates within 100 um of each unit's registers; for the derivative also spare logic gates within 100 um of every register, and at most about 2% of cell area | none | none | 1,463 cells, 1.41% of cell area; 48 to 420 logic gates per unit | 1,136 gates left | 1,904 cells in 238 islands, 1.85% of the synthesized cell area; 61 to 612 logic gates per unit, 6 or more within 100 um of every register | 2,720 cells in 340 islands, 1.88% of the synthesized cell area; 74 or more logic gates per unit, 6 or more within 100 um of every register | r14, r17, r19, `make grade-spare-reach compact-spare-reach l6-spare-reach` |
-| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | met | met | met | met | met | r11, r14, r15, r17, r19 |
-| outline | 1.6:1, 52% (60% for the derivative) | die 1.599:1, 51.96% at the floorplan, 54.3% routed | the same outline, 54.3% | die 1.598:1, 51.95% at the floorplan, 55.3% routed | the grade's outline, 55.3% | die 1.601:1, 60.06% at the floorplan (the derivative's rule), 64.2% routed | die 1.600:1, 52.00% at the floorplan, 55.9% routed | r11, r14, r15, r17, r19 |
-| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | the same | the same | the same | the same | the same | r11, r14, r15, r17, r19 |
-| static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.046% (0.55 mV) at the chip's 544 feed points | 0.046% | 0.066% (0.79 mV) at the chip's 450 feed points | 0.072% (0.87 mV) at the chip's 770 feed points | r11, r14, r15, r17, r19 |
-| power, sustained workload | | 54.5 mW | 54.5 mW | 77.7 mW | 77.6 mW | 80.2 mW | 114.6 mW | r11, r14, r15, r17, r19 |
-| clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.129 ns slow, 0.047 ns fast; `hclk` 7 ps | the same tree | `core_clk` 0.120 ns slow, 0.048 ns fast; `hclk` 14 ps | `core_clk` 0.136 ns slow, 0.058 ns fast; `hclk` 4 ps | r11, r14, r17, r19, `make checks compact-checks l6-checks` |
-| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | none (main and extra rules in r17, on the GDS that signed off) | none (main and extra rules in r19, on the GDS that signed off) | r09 to r15, r17, r19 |
-| size | planned size corrected to the trial synthesis; the grades' ceilings 116,800 and 176,000 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 73,444 placed | 60,214 at the patched RTL's synthesis, 73,444 placed | 60,214 at synthesis, 73,586 placed | 85,395 at synthesis, 105,398 placed (ceiling 176,000) | r02, r11, r14, r15, r17, r19 |
+| spare cells | about 50 logic gates within 100 um of each unit's registers; for the derivative also spare logic gates within 100 um of every register, and at most about 2% of cell area | none | none | 1,463 cells, 1.41% of cell area; 48 to 420 logic gates per unit | 1,136 gates left | 1,904 cells in 238 islands, 1.85% of the synthesized cell area; 61 to 612 logic gates per unit, 6 or more within 100 um of every register | 2,792 cells in 349 islands, 1.93% of the synthesized cell area; 60 or more logic gates per unit, 6 or more within 100 um of every register (r21) | r14, r17, r19, r21, `make grade-spare-reach compact-spare-reach l6-spare-reach` |
+| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | met | met | met | met | met | r11, r14, r15, r17, r19, r21 |
+| outline | 1.6:1, 52% (60% for the derivative) | die 1.599:1, 51.96% at the floorplan, 54.3% routed | the same outline, 54.3% | die 1.598:1, 51.95% at the floorplan, 55.3% routed | the grade's outline, 55.3% | die 1.601:1, 60.06% at the floorplan (the derivative's rule), 64.2% routed | die 1.600:1, 52.00% at the floorplan in r19, the frozen outline given since (51.89% in r21), 55.6% routed; the locked goal holds the die area (r21) | r11, r14, r15, r17, r19, r21 |
+| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | the same | the same | the same | the same | the same | r11, r14, r15, r17, r19, r21 |
+| static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.046% (0.55 mV) at the chip's 544 feed points | 0.046% | 0.066% (0.79 mV) at the chip's 450 feed points | 0.053% (0.64 mV) at the chip's 770 feed points (r21) | r11, r14, r15, r17, r19, r21 |
+| power, sustained workload | | 54.5 mW | 54.5 mW | 77.7 mW | 77.6 mW | 80.2 mW | 77.5 mW (r21), target at most 103.1 mW; 114.6 mW in r19 | r11, r14, r15, r17, r19, r21 |
+| clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.129 ns slow, 0.047 ns fast; `hclk` 7 ps | the same tree | `core_clk` 0.120 ns slow, 0.048 ns fast; `hclk` 14 ps | `core_clk` 0.217 ns slow, 0.076 ns fast; `hclk` 45 ps (r21; 0.136 and 0.058 ns in r19) | r11, r14, r17, r19, r21, `make checks compact-checks l6-checks` |
+| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | none (main and extra rules in r17, on the GDS that signed off) | none (main rules in r21; main and extra rules in r19, on the GDS that signed off; r21's whole deck: see "What is closed and what is open") | r09 to r15, r17, r19, r21 |
+| size | planned size corrected to the trial synthesis; the grades' ceilings 116,800 and 176,000 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 73,444 placed | 60,214 at the patched RTL's synthesis, 73,444 placed | 60,214 at synthesis, 73,586 placed | 84,853 at synthesis, 107,190 placed (ceiling 176,000) (r21) | r02, r11, r14, r15, r17, r19, r21 |
 
 The sign-off configurations run the kit's main DRC rules alone
 (`[decks] extra_rules = false`), as a release of this size does. The
@@ -231,8 +246,8 @@ testbench's `registers` run on the second stepping's function (the grade's
 second stepping, the compact derivative and the six-lane grade), the
 grade's spare reach per register and in logic gates beside the AHB slave,
 the six-lane grade's worst placement bin, the five-lane rate, and the
-six-lane grade's outline, which its locked limits do not yet hold. Each is
-explained under "What is closed and what is open".
+six-lane grade's clock skew at the registers. Each is explained under "What
+is closed and what is open".
 
 ## What is closed and what is open
 
@@ -296,29 +311,48 @@ layout with its sign-off, own checks, spare islands and hand-off views; and
 the five other levels' netlists and routed DEFs shown the same, byte for
 byte, after the RTL and flow changes (run r19).
 
+Closed for the six-lane grade in run r21: the power breakdown by class,
+unit, clock gate and SRAM (`make power-breakdown`, specification "Power of
+the six-lane grade"), with the activity of the sustained run and a
+recoverable figure for each item; 132 clock gates in the six-lane build
+alone, each with bad builds that the S1 test refuses (`make
+s1-l6-bad-power`), and clock tree leaves of `buf_2`, which took the grade
+from 114.6 to 77.5 mW; the frozen outline held by the locked goal; the
+input writer's crowding of the lane channel's west mouth (62.3% placed,
+66.0% with growth); the scan inputs placed in the south span (case V2);
+the sequencer's pass end on the last row with a testbench assertion (case
+V5); the plan for the AHB slave, the crossings and the output stage,
+changed with the trials that show it (case S4); an independent review of
+the breakdown and the fixes (cases P1 to P18); the patched, locked,
+first-stepping and stepping testbenches, S1 and the short S1 at six lanes,
+coverage (99.1% and 96.9%) and mutants (93% and 75%) in the sign-off; the
+routed netlist's equivalence to the RTL, free and register by register;
+the other levels' synthesized netlists byte for byte as release 1.4's.
+
 Open:
 
-- The six-lane grade's trial placement has its worst 40 um bin at 69.0%
-  beside the `in_` pins, 73.5% with the growth to routing counted, over
-  the 70% aim. The input writer's twelve-element gearbox crowds the lane
-  channel's west mouth, and the port diodes and input buffers fill the
-  routed bins there to 93.2%. A placer density of 0.50 brings the bin to
-  66.2% but costs 0.54 to 0.85 ns of placed setup slack (tried before the
-  final pin placement). The layout routes with no violation.
-- In the six-lane grade the AHB slave and the crossings land just south
-  of the west spine's north segment, which they would fill to about 86%,
-  and the output stage nearer the east spine than the east mouth. The
-  north pins stand over the west spine, with the grade's spacing, and
-  `ahb_htrans[0]`, which the slave never reads, over posterior macro 0
-  (specification, "Floorplan of the six-lane grade"). The floorplan judged
-  pins idle before scan stitching, so the five `scan_in` pins stand up to
-  329 um over bank 0, outside the south pin region; they route, with 27 ns
-  of shift-mode slack (review case V2).
-- The six-lane grade's locked limits carry no outline, so the sign-off does
-  not hold its die to the frozen 2,960.80 x 1,850.62 um (case V11).
-- A pass that ends after an empty cycle leaves the sequencer's pass a
-  cycle early, as in the four-lane grade (review case V5); it was traced
-  by reading, and no assertion covers it.
+- Release 1.5, the clean run of all six levels with the new layout of the
+  six-lane grade and the byte-for-byte comparison of the five other levels'
+  routed DEFs with release 1.4's, has not been run.
+- The six-lane grade's worst 40 um placement bin is 68.3%, in the estimate
+  channel below the channel store, 72.3% with the growth to routing
+  (5.89%) counted, over the 70% aim. Padding the estimate unit as well
+  brought it to 65.0% there, but to 66.8% in the lanes, and broke four
+  limits after routing. The layout routes with no violation.
+- The six-lane grade's `core_clk` arrivals at the registers spread 0.217
+  ns at the slow corner (0.136 ns in r19), over the aim of about 150 ps,
+  since each new clock gate has a subtree of its own. Sign-off's clock
+  checks pass and setup slack rose to +0.785 ns; a tighter bound was not
+  tried.
+- The six-lane grade's worst transition is 0.799 ns at the scan enable's
+  tree, 1 ps inside the 0.8 ns limit at the slow corner.
+- No equivalence of the gated RTL against release 1.4's RTL was run (review
+  case P13): the testbenches compare every output, and the routed netlist
+  is proved against the gated RTL. Mutant 90, in the gated CORDIC, survives
+  and is argued equivalent at the ports in `tb/mutants.rst`, not proved.
+- The sign-off's testbench can't carry the pass checker, since sign-off
+  refuses a bench that binds into the design; the project's six-lane
+  testbenches all carry it.
 - Five lanes elaborate on the three-bank mapping and pass the testbench's
   function, but take a row in two cycles: the sustained run spaces windows
   6,147 cycles apart with a latency of 5,460, against the 4,181 and 4,177
@@ -434,7 +468,12 @@ in `build/prase_che_l4_compact`, and on the six-lane grade as
 `build/prase_che_l6`. The six-lane testbenches: `make bench-l6`,
 `make bench-l6-locked`, `make bench-l6-first` (the locked testbench on the
 unpatched RTL), `make stepping-bench-l6`, `make s1-l6`, `make s1-l6-short`
-(windows with short last groups) and `make s1-l6-bad`.
+(windows with short last groups), `make s1-l6-bad`, `make s1-l6-bad-pass`
+(the pass checker on a sequencer that leaves a pass early) and `make
+s1-l6-bad-power` (34 bad builds of the power clock gates). The power of a
+sign-off run by class, unit, clock gate and SRAM: `make power-breakdown
+POWER_WINDOWS=5 POWER_OUT=FILE` (on `build/signoff/prase_che_l6` by
+default), with its bad inputs in `make power-breakdown-cases`.
 
 Each layout stage rebuilds when the content of its inputs changes, and the
 thread count is one of them, since a layout repeats exactly only at a fixed
