@@ -194,28 +194,37 @@ started again from the beginning.
 Power
 -----
 
-``make power-breakdown`` on this run's sign-off folder:
+``make power-breakdown`` on this run's sign-off folder, and on the folder
+of the routed trial with the ``buf_2`` leaves and the writer's padding on
+run r19's ungated netlist (sign-off's power and IR checks alone, 103.9 mW),
+which separates the two kinds of change:
 
 .. list-table::
    :header-rows: 1
 
    * - Class, mW
      - Run r19
+     - Leaves and padding alone
      - Run r21
    * - clock tree and gates
      - 29.39
+     - 19.17
      - 14.31
    * - registers
      - 53.02
+     - 52.67
      - 30.65
    * - combinational logic
      - 16.02
+     - 15.86
      - 16.44
    * - SRAM macros
+     - 16.20
      - 16.20
      - 16.14
    * - total
      - 114.63
+     - 103.90
      - 77.54
 
 .. list-table::
@@ -223,41 +232,55 @@ Power
 
    * - Unit, mW, with the tree shared out
      - Run r19
+     - Leaves and padding alone
      - Run r21
    * - control
      - 3.93
+     - 3.28
      - 3.35
    * - input writer
      - 4.90
+     - 4.34
      - 2.05
    * - sample store
      - 12.01
+     - 11.78
      - 12.03
    * - posterior store
      - 8.54
+     - 8.30
      - 7.95
    * - channel store
      - 0.71
+     - 0.70
      - 0.59
    * - lanes 0 to 5
      - 55.27
+     - 50.07
      - 39.02
    * - accumulator
      - 5.50
+     - 4.83
      - 3.98
    * - estimate unit
      - 19.49
+     - 17.03
      - 7.55
    * - output stage
      - 4.10
+     - 3.42
      - 0.89
    * - top level, shared
      - 0.18
      - 0.14
+     - 0.14
 
 11,048 of the 11,866 registers (93.1%) stand behind one of the 161 clock
-gates. The flow-only trial had given 103.9 mW, so the tree's leaves and the
-padding took about 11 mW and the RTL gates about 26 mW.
+gates. The tree's leaves took 10.2 mW off the clock class; the RTL gates
+took 22.0 mW off the registers and another 4.9 mW off the tree, and cost
+0.6 mW of combinational logic. By unit the gates saved 11.1 mW in the
+lanes, 9.5 mW in the estimate unit, 2.5 mW in the output stage and 2.3 mW
+in the input writer, close to the figures that their duty gave.
 
 Worst paths
 -----------
