@@ -68,9 +68,9 @@ r19's own tree:
      - +0.895
 
 A trial that sized cells down where setup had slack, after the repairs of
-the clock stage, saved 0.1 mW for 0.5 ns of slack and was dropped. The t1
-leaves on r19's netlist, routed, gave 103.9 mW at a sign-off of the power
-check alone (clock 19.2 mW), just over the target.
+the clock stage, saved 0.1 mW for 0.5 ns of slack and was dropped. The t1 leaves with the
+writer's padding on the ungated netlist, routed, gave 103.9 mW at a
+sign-off of the power check alone (clock 19.2 mW), just over the target.
 
 RTL
 ---
@@ -196,7 +196,8 @@ Power
 
 ``make power-breakdown`` on this run's sign-off folder, and on the folder
 of the routed trial with the ``buf_2`` leaves and the writer's padding on
-run r19's ungated netlist (sign-off's power and IR checks alone, 103.9 mW),
+the ungated netlist (r19's RTL with the sequencer's change of case V5;
+sign-off's power and IR checks alone, 103.9 mW),
 which separates the two kinds of change:
 
 .. list-table::
