@@ -410,11 +410,22 @@ scratch copy of the grade's configuration, on the GDS that signed off
 (SHA-256 3e9491f4...), was started after the sign-off and had not finished
 when this record was written.
 
+Released levels
+---------------
+
+The shared layout scripts gained settings that the other levels leave
+empty (the core's size, placement padding and regions, the clock tree's
+leaf cell) and the floorplan's rule for scan inputs, which only the
+six-lane grade applies. ``make levels`` rebuilt the five other levels in
+the working build folder, and their synthesized netlists and routed DEFs
+are release 1.4's, byte for byte (SHA-256 186ca5e0... base, 3f46391f...
+second stepping, ad3c1f60... grade, d1977e3b... grade's second stepping,
+649bbef8... compact derivative; netlists c3371c69..., 313d87ab...,
+64dcec5e...).
+
 Not done
 --------
 
 Release 1.5 (the clean run of all six levels with ``make -j2 signoff`` and
-``make -j2 release``) was not started in this run. The five other levels'
-routed DEFs were not rebuilt here, since their netlists are the same and
-the shared scripts only add settings that they leave empty; the release
-run will show it.
+``make -j2 release``) was not started in this run. The five other levels
+were not signed off again here.
