@@ -332,8 +332,10 @@ the other levels' synthesized netlists byte for byte as release 1.4's.
 Open:
 
 - Release 1.5, the clean run of all six levels with the new layout of the
-  six-lane grade and the byte-for-byte comparison of the five other levels'
-  routed DEFs with release 1.4's, has not been run.
+  six-lane grade (`make -j2 signoff` and `make -j2 release` from a clean
+  checkout), has not been run. In run r21 the five other levels, rebuilt
+  with the changed shared scripts, kept release 1.4's netlists and routed
+  DEFs, byte for byte.
 - The six-lane grade's worst 40 um placement bin is 68.3%, in the estimate
   channel below the channel store, 72.3% with the growth to routing
   (5.89%) counted, over the 70% aim. Padding the estimate unit as well
