@@ -276,6 +276,9 @@ which separates the two kinds of change:
      - 0.14
      - 0.14
 
+The whole breakdowns, with every clock gate's registers and duty and every
+SRAM's accesses, are in ``runs/r21/power_breakdown_r19.rst`` and
+``runs/r21/power_breakdown_r21.rst``, written by ``flow/power_breakdown.py``.
 11,048 of the 11,866 registers (93.1%) stand behind one of the 161 clock
 gates. The tree's leaves took 10.2 mW off the clock class; the RTL gates
 took 22.0 mW off the registers and another 4.9 mW off the tree, and cost
