@@ -410,8 +410,12 @@ The whole DRC deck
 
 ``signoff run --only drc`` with ``extra_rules`` and ``density`` on, in a
 scratch copy of the grade's configuration, on the GDS that signed off
-(SHA-256 3e9491f4...), was started after the sign-off and had not finished
-when this record was written.
+(SHA-256 3e9491f4...): the main and the extra rules (862 rules) found no
+marker, and only the density and filler-coverage rules fail (AFil.g, M1.j
+to M5.j, M1Fil.h to M5Fil.h, TM1.c, TM2.c), as on the other levels without
+fill (6,462 s). A first start of this run, made while the sign-off's
+results were read, stopped when the disk filled up with trial folders;
+those were removed and the run was started again from the beginning.
 
 Released levels
 ---------------

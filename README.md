@@ -227,7 +227,7 @@ in the release run r16, and the compact derivative's from run r17.
 | static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.046% (0.55 mV) at the chip's 544 feed points | 0.046% | 0.066% (0.79 mV) at the chip's 450 feed points | 0.053% (0.64 mV) at the chip's 770 feed points (r21) | r11, r14, r15, r17, r19, r21 |
 | power, sustained workload | | 54.5 mW | 54.5 mW | 77.7 mW | 77.6 mW | 80.2 mW | 77.5 mW (r21), target at most 103.1 mW; 114.6 mW in r19 | r11, r14, r15, r17, r19, r21 |
 | clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.129 ns slow, 0.047 ns fast; `hclk` 7 ps | the same tree | `core_clk` 0.120 ns slow, 0.048 ns fast; `hclk` 14 ps | `core_clk` 0.217 ns slow, 0.076 ns fast; `hclk` 45 ps (r21; 0.136 and 0.058 ns in r19) | r11, r14, r17, r19, r21, `make checks compact-checks l6-checks` |
-| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | none (main and extra rules in r17, on the GDS that signed off) | none (main rules in r21; main and extra rules in r19, on the GDS that signed off; r21's whole deck: see "What is closed and what is open") | r09 to r15, r17, r19, r21 |
+| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | none (main and extra rules in r17, on the GDS that signed off) | none (main and extra rules in r21, on the GDS that signed off; also in r19) | r09 to r15, r17, r19, r21 |
 | size | planned size corrected to the trial synthesis; the grades' ceilings 116,800 and 176,000 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 73,444 placed | 60,214 at the patched RTL's synthesis, 73,444 placed | 60,214 at synthesis, 73,586 placed | 84,853 at synthesis, 107,190 placed (ceiling 176,000) (r21) | r02, r11, r14, r15, r17, r19, r21 |
 
 The sign-off configurations run the kit's main DRC rules alone
@@ -237,7 +237,8 @@ r09 (3,518 s), the second stepping in r10, and the four-lane grade with its
 spare cells in r14 (5,886 s, on the same GDS as its sign-off), and the
 grade's second stepping in r15 (6,725 s, on the GDS that signed off), and
 the compact derivative in r17 (5,055 s, on the GDS that signed off), and
-the six-lane grade in r19 (9,276 s, on the GDS that signed off). The
+the six-lane grade in r19 (9,276 s, on the GDS that signed off) and again
+on its new layout in r21 (6,462 s, on the GDS that signed off). The
 density rules fail on a block without metal fill, which the chip adds, and
 are for reference only (r09).
 
