@@ -161,5 +161,6 @@ tool-versions:
 PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
 include tools/equiv_rtl.mk
+include tools/equiv_gated.mk
 
 .DEFAULT_GOAL := $(tools_default_goal)
