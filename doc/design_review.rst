@@ -1022,9 +1022,14 @@ review's.
      - none found
      - An equivalence run of the gated RTL against r19's at the block's outputs
        would prove these.
-     - No equivalence of the gated RTL against r19's was run; the
-       routed netlist is proved against the gated RTL, and the
-       testbenches compare every output. Open as a weakness.
+     - Run r23 ran it: release 1.4's RTL against the gated synthesized
+       netlist, registers free, from a reset. Compared at the SRAMs' own
+       pins, the check found the channel store's write data held in cycles
+       that don't write; with each SRAM compared at what it reads
+       (``make l6-equiv-gated``), no difference was found, but the checker
+       found no relation between the designs' registers within an hour and
+       ended undecided. The routed netlist is proved against the gated RTL,
+       and the testbenches compare every output. Open as a weakness.
    * - P14
      - Enable timing, checked. No new enable reads an input port. The beat gate
        takes the registered ``in_ready``, and ``in_valid`` stays on the data
@@ -1053,8 +1058,9 @@ review's.
        for that comparison.
      - none found
      - Repeat the comparison with r21 and name it in the run record.
-     - Repeated on the final RTL in run r21 (SHA-256 in the record);
-       release 1.5 repeats it for the routed DEFs.
+     - Repeated on the final RTL in run r21 (SHA-256 in the record); the
+       release 1.5 run r22 repeated it for the netlists and routed DEFs of
+       all five levels, byte for byte (SHA-256 in its record).
    * - P17
      - Breakdown method, checked. The tree's buffers are walked through buffers
        and clock gates to the register and SRAM clock pins and shared by pin

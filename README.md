@@ -341,7 +341,10 @@ Open:
   channel below the channel store, 72.3% with the growth to routing
   (5.89%) counted, over the 70% aim. Padding the estimate unit as well
   brought it to 65.0% there, but to 66.8% in the lanes, and broke four
-  limits after routing. The layout routes with no violation.
+  limits after routing; a placer density of 0.50 costs the lanes' setup
+  slack; and a placer run on to a lower density overflow (0.07, 0.05) left
+  the worst bin at 67.1% and 68.3% (run r23). The lane centre's worst bin,
+  67.1%, passes 70% with growth too. The layout routes with no violation.
 - The six-lane grade's `core_clk` arrivals at the registers spread 0.217
   ns at the slow corner (0.136 ns in r19), over the aim of about 150 ps,
   since each new clock gate has a subtree of its own. Sign-off's clock
@@ -349,10 +352,15 @@ Open:
   tried.
 - The six-lane grade's worst transition is 0.799 ns at the scan enable's
   tree, 1 ps inside the 0.8 ns limit at the slow corner.
-- No equivalence of the gated RTL against release 1.4's RTL was run (review
-  case P13): the testbenches compare every output, and the routed netlist
-  is proved against the gated RTL. Mutant 90, in the gated CORDIC, survives
-  and is argued equivalent at the ports in `tb/mutants.rst`, not proved.
+- The gated RTL is not proved equal to release 1.4's RTL (review case
+  P13). `make l6-equiv-gated` compares the gated netlist with release
+  1.4's six-lane RTL from a reset, with each SRAM compared at what it reads;
+  in run r23 the checker found no difference but no relation between the
+  designs' registers, and ended undecided within its hour (a listed miss).
+  The testbenches compare every output, and the routed netlist is proved
+  against the gated RTL. Mutant 90, in the gated CORDIC, survives and is
+  argued equivalent at the ports in `tb/mutants.rst`; a proof of it ended
+  undecided the same way (run r23).
 - The sign-off's testbench can't carry the pass checker, since sign-off
   refuses a bench that binds into the design; the project's six-lane
   testbenches all carry it.
