@@ -946,7 +946,7 @@ and its views carry that name (``make l6-handoff`` writes them into
      - 10 ``VDD``, 10 ``VSS``; 380 and 390
    * - power, sustained workload
      - 77.7 mW
-     - 77.5 mW (run r21; 114.6 mW in release 1.4's layout, run r19)
+     - 77.5 mW (run r21, release 1.5; 114.6 mW in release 1.4's layout, run r19)
 
 The nine SRAMs stand in three columns and three rows, every one R0 or MX:
 the sample banks 0 to 2 on the south core edge, banks 3 to 5 in the middle
@@ -964,7 +964,7 @@ move 281.76 um west. For example ``in_first`` stands at (0.36, 700.40) um,
 um. Release 1.4's layout of the grade (run r19) had the south pins 155.52 um
 further west, with ``core_clk`` at (1,106.72, 0.36) um, because its
 floorplan took the five ``scan_in`` pins for idle and left them out of the
-centred span. The layout of run r21 counts them, so all 14 south pins moved
+centred span. The layout of run r21, which release 1.5 carries, counts them, so all 14 south pins moved
 155.52 um east together, keeping their order and spacing; the chip's south
 wiring to the block must follow. ``ahb_htrans[0]``, which the slave never reads, keeps its place in the
 order at (355.52, 1,850.26) um, over posterior macro 0.

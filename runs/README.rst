@@ -220,3 +220,25 @@ Layout figures are at the slow corner unless the record says otherwise.
      - 0
      - 1,647,894
      - ``r21-six-lane-power.rst``
+   * - r22
+     - release 1.5: ``make -j2 signoff`` from a clean checkout, SIGNOFF PASS
+       on all six levels, own checks; ``make -j2 release``, SIGNOFF PASS on
+       each; five levels byte for byte as release 1.4
+     - +1.110, +1.110, +0.748, +0.748, +0.790, +0.785
+     - 0
+     - +0.041, +0.070, +0.070, +0.071, +0.073, +0.108
+     - 0
+     - 0
+     - 845,799, 846,000, 1,155,256, 1,155,256, 1,167,233 and 1,647,894
+     - ``r22-release.rst``
+   * - r23
+     - six-lane grade's open items beside the release: gated RTL against
+       release 1.4's (undecided), a proof of mutant 90 (undecided), the
+       placer's overflow for the worst bin (67.1% and 68.3%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r23-open-items.rst``

@@ -31,10 +31,23 @@ sustained workload since its power recovery (run r21).
 
 ![Routed layout of the six-lane grade after its power recovery, run r21](doc/images/prase_che_l6_routed.png)
 
-The six-lane grade's new layout of run r21 (power recovery, 77.5 mW) is
-signed off at commit 4364306 on `main` and is not yet part of a release:
-release 1.5, which will replace release 1.4's layout of the grade, has not
-been run. Release 1.4 stays buildable as below.
+**Release 1.5** is commit 5107623, with the six-lane grade's layout of run
+r21 (power recovery, 77.5 mW) in place of release 1.4's. From a clean
+checkout with an empty build folder, `make -j2 signoff` built all six
+levels to GDS, the sign-off command printed SIGNOFF PASS on each, and the
+project's own checks passed with their listed misses (run r22, 210
+minutes). `make -j2 release` then ran `signoff run --release` on each
+level, which printed SIGNOFF PASS on all six (107 minutes, exit 0). The
+run was not stopped or resumed. The five other levels kept release 1.4's
+netlists and routed layouts, byte for byte, and the six-lane grade's
+netlist and routed layout are those of run r21.
+
+    git checkout 5107623
+    make -j2 signoff    # every level to GDS, sign-off of each, own checks
+    make -j2 release    # signoff run --release on each level
+
+Release 1.4 carries the six-lane grade's first layout (run r19, 114.6 mW)
+and stays buildable as below.
 
 **Release 1.4** is commit df755fe, with the six-lane grade as a sixth
 level. From a clean checkout with an empty build folder, `make -j2 signoff`
@@ -143,8 +156,8 @@ gates stand where the placed registers need them, and every register has
 
 The six-lane grade `prase_che_l6` is **signed off** at the grade's limits
 with six lanes: `signoff run signoff/prase_che_l6.toml --record` printed
-SIGNOFF PASS on its layout of run r21 at commit 4364306 (release 1.4's
-layout, run r19, passed too), with the frozen outline held by the locked
+SIGNOFF PASS on its layout of run r21 at commit 4364306 and again in the
+release run r22 (release 1.5; release 1.4's layout, run r19, passed too), with the frozen outline held by the locked
 limits' goal. The project's own checks pass on it, with equivalence of its
 routed netlist to the patched RTL, free and register by register, and the
 spare reach per register. Run r21 cut its power on the sustained workload
@@ -174,7 +187,7 @@ testbench's function but miss their rate; see "What is closed and what is
 open".
 
 The six-lane grade beside the four-lane grade, from the sign-off runs r14,
-r19 (release 1.4) and r21 (commit 4364306):
+r19 (release 1.4) and r21 (commit 4364306, release 1.5):
 
 | Figure | Four-lane grade | Six-lane grade, r19 | Six-lane grade, r21 | r21 against the four-lane grade |
 |---|---|---|---|---|
@@ -328,15 +341,13 @@ the breakdown and the fixes (cases P1 to P18); the patched, locked,
 first-stepping and stepping testbenches, S1 and the short S1 at six lanes,
 coverage (99.1% and 96.9%) and mutants (93% and 75%) in the sign-off; the
 routed netlist's equivalence to the RTL, free and register by register;
-the other levels' synthesized netlists byte for byte as release 1.4's.
+the other levels' synthesized netlists byte for byte as release 1.4's;
+and release 1.5 (run r22), the clean run of all six levels with the
+grade's new layout, with the five other levels' netlists and routed DEFs
+byte for byte as release 1.4's.
 
 Open:
 
-- Release 1.5, the clean run of all six levels with the new layout of the
-  six-lane grade (`make -j2 signoff` and `make -j2 release` from a clean
-  checkout), has not been run. In run r21 the five other levels, rebuilt
-  with the changed shared scripts, kept release 1.4's netlists and routed
-  DEFs, byte for byte.
 - The six-lane grade's worst 40 um placement bin is 68.3%, in the estimate
   channel below the channel store, 72.3% with the growth to routing
   (5.89%) counted, over the 70% aim. Padding the estimate unit as well
