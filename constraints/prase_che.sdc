@@ -117,9 +117,9 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # clock crossings
 # Each crossing is bounded to about one period of its destination clock,
-# from its source registers to whatever the other clock captures. A toggle or
-# Gray count then reaches its synchronizer within a cycle, and a held bus has
-# settled long before the toggle that announces it has passed three stages.
+# from its source registers to whatever the other clock captures. A toggle
+# then reaches its synchronizer within a cycle, and a held bus has settled
+# long before the toggle that announces it has passed three stages.
 
 # hclk to core: descriptor request toggle and its held bus, report acknowledge
 set hclk_sources [get_cells {
@@ -136,7 +136,6 @@ set_false_path -hold -from $hclk_sources -to [get_clocks core_clk]
 # held word, engine busy, and the core reset seen by the fabric side
 set core_sources [get_cells {
   u_control/u_descriptor_crossing/acknowledge*
-  u_control/u_pop_crossing/count_gray*
   u_control/u_report_crossing/request*
   u_control/u_report_crossing/held*
   u_control/u_sequencer/engine_busy*
@@ -146,6 +145,17 @@ set core_sources [get_cells {
 set_max_delay $hclk_period -ignore_clock_latency -from $core_sources -to [get_clocks hclk]
 # The fabric side samples these asynchronously, so a hold check means nothing.
 set_false_path -hold -from $core_sources -to [get_clocks hclk]
+
+# core to hclk: pop count
+# Two pops can come two core cycles apart, a tag-ahead drop and the next
+# descriptor's take. Each bit of the Gray count must reach the synchronizer
+# before the next change is launched, or two pops can be read as three, so
+# these paths are bounded to three quarters of a core period.
+set pop_sources [get_cells u_control/u_pop_crossing/count_gray*]
+set_max_delay [expr {0.75 * $core_period}] -ignore_clock_latency -from $pop_sources -to [get_clocks hclk]
+# The fabric side samples the count asynchronously, so a hold check means
+# nothing.
+set_false_path -hold -from $pop_sources -to [get_clocks hclk]
 
 # hresetn into the core's reset synchronizer
 # The bound is the fabric's budget at the port, then one core period.
