@@ -50,26 +50,36 @@ check-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # the flow through global placement, its equivalence with the RTL, and the
-# early sign-off of the placed design
+# early sign-off of the placed design, for the base and for its second
+# stepping, whose ECO starts from the base's layout
 check-flow: place
 	$(MAKE) equiv NETLIST=$(PLACE_NETLIST)
 	$(MAKE) early
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(PLACE_DEF) --out build/signoff/check_eco_early
 
 early: $(PLACE_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACE_DEF)
 
 # the four-lane grade's testbench through the sign-off command, its
-# synthesis count by unit, and the stepping testbench on both steppings' RTL
+# synthesis count by unit, the stepping testbench on both steppings' RTL,
+# and the grade's placement, with its grid of spare islands and the
+# floorplan checks, and the early sign-off of the placed design
 check-grade:
 	$(SIGNOFF) run $(L4_CONFIG) --only lock,design,bench
 	$(MAKE) l4-cells-by-unit
 	$(MAKE) stepping-bench
+	$(MAKE) l4-place
+	$(SIGNOFF) run $(L4_CONFIG) --early build/prase_che_l4/place/prase_che_l4.def --out build/signoff/check_l4_early
 
 # the compact derivative through placement, with its floorplan checks and
-# the early sign-off of the placed design
+# the early sign-off of the placed design, and the early sign-off of the
+# grade's second stepping on its synthesized netlist. The stepping's layout
+# is an ECO of the routed grade, so CI has no placement of it, and the
+# derivative's synthesis is the stepping's: the same design file and script.
 check-compact:
 	$(MAKE) compact-place
 	$(SIGNOFF) run $(L4C_CONFIG) --early $(L4C_DIR)/place/prase_che_l4.def
+	$(SIGNOFF) run $(L4_ECO_CONFIG) --early $(L4C_DIR)/synth/prase_che_l4.v --out build/signoff/check_l4_eco_early
 
 # the six-lane grade's function checks at six lanes (its testbench through
 # the sign-off command, the locked testbench, the S1 test, the pass
