@@ -231,7 +231,7 @@ Groups arrive in order. For each:
    pass's first contributing group takes ``u = angle`` sign-extended from
    16 bits, and each later one ``u = u_prev + d``, where ``d`` is
    ``angle - u_prev`` in 16 bits, read as signed. In later iterations the
-   previous solve predicts ``V(t) = (32*f + 32*w*t + r*(t - tm)^2) >>> 13``,
+   previous solve predicts ``V(t) = P(t) >>> 13``,
    kept to 24 bits (the phasor generator's polynomial, carried mod
    ``2^37`` so that whole turns survive), and ``d`` is ``angle - V(t)`` in 16
    bits, read as signed. The group then contributes only when
@@ -265,8 +265,15 @@ summed over both halves:
 * ``w_a`` and ``w_b`` = the slopes over each half;
 * rate ``r = sat_16(trunc(32*(w_b - w_a) / T))`` when both are present and
   ``T >= 4``, else 0, in ``2^-28`` turn per symbol squared;
-* phase ``f = trunc((256*Su - w*St) / n)`` mod ``2^24`` when ``n >= 1``,
-  else 0, in ``2^-24`` turn;
+* phase ``f = trunc((256*Su - w*St) / n)`` mod ``2^24``, from 0 to
+  ``2^24 - 1``, when ``n >= 1``, else 0, in ``2^-24`` turn. It is read
+  unsigned. The quotient itself is below ``2^32`` in magnitude, because
+  ``|256*Su| < n*2^31`` and ``|w*St| < n*2^31``;
+* level ``m = trunc((2*tm*St - Stt) / n)`` when ``n >= 1``, else 0, in
+  whole symbols squared. The numerator is the sum of ``t*(2*tm - t)`` over
+  the contributing groups. No ``t`` exceeds ``T - 1 <= 2*tm``, so the sum is
+  never negative, it is below ``n*tm^2 <= 2^22``, and ``m`` lies from 0 to
+  ``tm^2 <= 16,384`` (15 bits);
 * amplitude ``a = usat_15(trunc(755*X / (16*Qs)))`` when ``Qs > 0``,
   else 0. The factor ``755/16`` is ``128/1.6468^2``, so that the rotated
   amplitude below comes out in the units of ``h``.
@@ -279,9 +286,18 @@ Phasor generator, in the E pass
 
 The fitted phase of symbol ``t``, in ``2^-29`` turn and mod ``2^29``, is::
 
-   P(t) = 32*f + 32*w*t + r*(t - tm)^2
+   P(t) = 32*f + 32*w*t + r*(t*(t - 2*tm) + m)
 
-The generator steps it with ``P(0) = 32*f + r*tm^2``,
+The line ``32*f + 32*w*t`` is fitted to the unwrapped phases, so its mean
+over the contributing groups is already theirs, rate term included. The
+rate term ``r*(t*(t - 2*tm) + m)`` is ``r*(t - tm)^2`` less
+``r*(tm^2 - m)``, which is its mean over the same groups to within ``r``
+(``2^-14`` turn), so adding it bends the line without moving that mean.
+For example, a window of 171 symbols with every group contributing has
+``tm = 85`` and ``m = 4,788``, and at ``r = 25,770`` the term's mean that is
+taken out is about 0.12 turn.
+
+The generator steps it with ``P(0) = 32*f + r*m``,
 ``D(0) = 32*w + r*(1 - 2*tm)``, ``P(t+1) = P(t) + D(t)`` and
 ``D(t+1) = D(t) + 2*r``, all mod ``2^29``, which is exact. The model
 channel of symbol ``t`` is the CORDIC rotation of ``(a, 0)`` by
@@ -864,7 +880,13 @@ The solve runs on a fixed schedule, so that ``solve_done`` comes 116 cycles
 after the pass's last group sum and the latency depends on the descriptor
 only. Its 106 cycles are enough because each shift-add path adds two terms
 a step, the slope and amplitude divider makes two quotient bits a cycle and
-the rate and phase divider four. The two paths and two dividers take 2,668
+the rate and phase divider four. The level ``m`` adds no cycle. The D path
+forms ``2*tm*St - Stt`` from the whole bank (seven digits of ``(T-1) >> 1``
+and one step) while the N path forms the phase's numerator, the slope and
+amplitude divider divides it by ``n`` in the eight cycles between the last
+slope and the amplitude, and ``r*m`` runs as two products of eight digits,
+the low ones on the D path and the high ones on the N path, beside the
+amplitude's division. The two paths and two dividers take 2,668
 cells and 13% of the area. The regression's own row also holds the selects
 that feed them from either bank, and the registers of the results and of
 the phasor's start values, which the E pass and the next M pass's

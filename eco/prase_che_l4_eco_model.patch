@@ -1,6 +1,6 @@
 --- a/model/prase_model.py
 +++ b/model/prase_model.py
-@@ -427,6 +427,8 @@
+@@ -436,6 +436,8 @@
      z_q = register(element.q * h_i - element.i * h_q, 29)
      l_i = sat(z_i >> shift, 8, "llr")
      l_q = 0 if bpsk else sat(z_q >> shift, 8, "llr")
@@ -11,7 +11,7 @@
      return (l_i, l_q), posterior, (z_i, z_q)
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -330,8 +330,8 @@
+@@ -357,8 +357,8 @@
      desc = pm.Descriptor(4, 12, 1, False, 2, 4, 0x33)
      beats = [pm.Beat(True, True, 0x33, 0xF, ((1000, 0),) * 4)]
      expected = pm.run([desc], beats)

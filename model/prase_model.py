@@ -346,6 +346,7 @@ class Fit:
     amplitude: int
     middle: int
     groups: int
+    level: int = 0
 
 
 def solve(stream):
@@ -362,12 +363,16 @@ def solve(stream):
 
     f = trunc_div(256 * whole.su - w * whole.st, whole.n) % (1 << 24) if whole.n >= 1 else 0
 
+    # mean of t*(2*tm - t) over the contributing groups, never negative
+    tm = stream.middle
+    level = register((2 * tm * whole.st - whole.stt) // whole.n, 15, signed=False) if whole.n >= 1 else 0
+
     if stream.energy > 0:
         a = usat(trunc_div(755 * stream.magnitude, 16 * stream.energy), 15, "amplitude")
     else:
         a = 0
 
-    return Fit(w, r, f, a, stream.middle, whole.n)
+    return Fit(w, r, f, a, stream.middle, whole.n, level)
 
 
 def window_offset(fit):
@@ -379,7 +384,7 @@ def window_offset(fit):
 def phasor(fit, symbols):
     mask = (1 << PHASE_BITS) - 1
     tm = fit.middle
-    phase = (32 * fit.phase + fit.rate * tm * tm) & mask
+    phase = (32 * fit.phase + fit.rate * fit.level) & mask
     step = (32 * fit.offset + fit.rate * (1 - 2 * tm)) & mask
     for _ in range(symbols):
         yield phase
@@ -389,12 +394,16 @@ def phasor(fit, symbols):
 
 def predicted_phase(fit, t):
     """The previous fit's phase of symbol t, unwrapped, in 2^-16 turn and 24 bits."""
-    whole = 32 * fit.phase + 32 * fit.offset * t + fit.rate * (t - fit.middle) ** 2
-    return wrap(whole >> (PHASE_BITS - 16), 24)
+    return wrap(polynomial(fit, t) >> (PHASE_BITS - 16), 24)
+
+
+def polynomial(fit, t):
+    """The fitted phase of symbol t in 2^-29 turn, whole turns kept."""
+    return 32 * fit.phase + 32 * fit.offset * t + fit.rate * (t * (t - 2 * fit.middle) + fit.level)
 
 
 def fitted_phase(fit, t):
-    return (32 * fit.phase + 32 * fit.offset * t + fit.rate * (t - fit.middle) ** 2) & ((1 << PHASE_BITS) - 1)
+    return polynomial(fit, t) & ((1 << PHASE_BITS) - 1)
 
 
 def cordic_rotate(amplitude, angle):

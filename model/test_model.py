@@ -178,10 +178,37 @@ def test_phasor_steps_match_formula():
     rng = random.Random(5)
     for _ in range(40):
         symbols = rng.randint(1, 256)
+        middle = symbols // 2
         fit = pm.Fit(rng.randint(-(1 << 23) + 1, (1 << 23) - 1), rng.randint(-32767, 32767),
-                     rng.randrange(1 << 24), rng.randrange(1 << 15), symbols // 2, 2)
+                     rng.randrange(1 << 24), rng.randrange(1 << 15), middle, 2, rng.randint(0, middle * middle))
         stepped = list(pm.phasor(fit, symbols))
         assert stepped == [pm.fitted_phase(fit, t) for t in range(symbols)]
+
+
+def test_polynomial_meets_the_fitted_phases():
+    # Phases on a parabola, as a Doppler rate gives them: over the
+    # contributing groups the polynomial's mean must be the phases' mean.
+    rng = random.Random(9)
+    for _ in range(40):
+        symbols = rng.randint(8, 256)
+        stream = pm.EstimateStream(symbols)
+        curve = rng.uniform(-6e-5, 6e-5)
+        slope = rng.uniform(-0.006, 0.006)
+        phases = {}
+        for t in range(symbols):
+            if rng.random() < 0.3:
+                continue
+            phases[t] = round(65536 * (slope * t + curve * (t - symbols / 2) ** 2))
+            half = stream.half_b if t >= stream.middle else stream.half_a
+            half.add(t, phases[t])
+        fit = pm.solve(stream)
+        assert fit.rate != 0
+        whole = stream.half_a + stream.half_b
+        assert 0 <= fit.level <= fit.middle ** 2
+        # f is taken mod one turn, so compare the means mod one turn
+        error = (sum(pm.polynomial(fit, t) for t in phases) - 8192 * whole.su) / whole.n
+        error = (error + (1 << 28)) % (1 << 29) - (1 << 28)
+        assert abs(error) <= 32 + abs(fit.rate), (symbols, fit, error)
 
 
 def test_model_channel():

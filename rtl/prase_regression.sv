@@ -8,8 +8,10 @@
 // of t. A second bank follows the first while t < tm and is then only moved
 // on, so it holds half a, and half b is the difference. After the pass's
 // last group a fixed schedule of 106 cycles runs the solve on two shift-add
-// paths and two restoring dividers. With SOLVE_GATE the solve's registers
-// run on a clock of their own, open only while solving.
+// paths and two restoring dividers. The same schedule forms the rate term's
+// level m, so that the fitted polynomial keeps the fitted line's mean over
+// the contributing groups. With SOLVE_GATE the solve's registers run on a
+// clock of their own, open only while solving.
 
 module prase_regression #(
   parameter bit SOLVE_GATE = 1'b0
@@ -176,14 +178,18 @@ module prase_regression #(
   localparam int K_SET_B = 17;
   localparam int K_SET_A = 50;
   localparam int K_NUMERATOR = 67;
+  localparam int K_LEVEL = 67;
   localparam int K_INJECT = 75;
   localparam int K_RATE_DIVIDE = 80;
+  localparam int K_LEVEL_DIVIDE = 80;
   localparam int K_RATE = 85;
   localparam int K_PRODUCT = 85;
   localparam int K_CURVE = 86;
   localparam int K_PHASE = 94;
   localparam int K_STEP = 95;
+  localparam int K_LEVEL_LOW = 95;
   localparam int K_AMPLITUDE_DIVIDE = 96;
+  localparam int K_START = 104;
   localparam int K_DONE = 105;
 
   logic       solving;
@@ -276,8 +282,30 @@ module prase_regression #(
   assign load_product = solving && (at(k, K_PRODUCT) || at(k, K_AMPLITUDE_DIVIDE));
   assign load_curve = solving && at(k, K_CURVE);
 
+  // The level m = trunc(R / n), R = sum of t*(2*tm - t), is formed from the
+  // whole bank, where d = T-1 - t: with c = (T-1) >> 1 and e = 1 for even T,
+  // R = 2*c*(W1 + e*n) + e*n - W2. Seven digits of c (k 68 to 74) and a
+  // last doubling step (75) leave R in sum_d, and the wide divider divides
+  // it by n (k 81 to 88). r*m then runs as two products of 8 digits each,
+  // the low digits on the D path (96 to 103) and the high ones on the N
+  // path (97 to 104).
+  logic [23:0] wide_quotient;
+  logic       load_level;
+  logic       level_step;
+  logic       level_end;
+  logic       load_low;
+  logic       even;
+  logic [7:0] last_symbol_index;
+
+  assign load_level = solving && at(k, K_LEVEL);
+  assign level_step = solving && between(k, K_LEVEL + 1, K_LEVEL + 7);
+  assign level_end = solving && at(k, K_LEVEL + 8);
+  assign load_low = solving && at(k, K_LEVEL_LOW);
+  assign even = !symbols[0];
+  assign last_symbol_index = 8'(symbols - 9'd1);
+
   logic rate_step;
-  assign rate_step = solving && between(k, K_CURVE + 1, K_CURVE + 8);
+  assign rate_step = solving && (between(k, K_CURVE + 1, K_CURVE + 8) || between(k, K_LEVEL_LOW + 1, K_LEVEL_LOW + 8));
 
   always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -287,21 +315,23 @@ module prase_regression #(
       if (load_w) digits_n <= 16'(whole.n);
       else if (load_b) digits_n <= 16'(whole.n - half.n);
       else if (load_a) digits_n <= 16'(half.n);
+      else if (load_level) digits_n <= {last_symbol_index[7:1], 9'b0};
       else if (load_curve) digits_n <= {tm, 8'b0};
-      else if ((set_step && !(set_b && !set_b_odd)) || rate_step) digits_n <= digits_n << 1;
+      else if (load_low) digits_n <= {wide_quotient[7:0], 8'b0};
+      else if ((set_step && !(set_b && !set_b_odd)) || rate_step || level_step) digits_n <= digits_n << 1;
 
       if (load_w) digits_v <= whole.w1;
       else if (load_b) digits_v <= whole.w1 - half.w1;
       else if (load_a) digits_v <= half.w1;
       else if (solving && at(k, K_NUMERATOR)) digits_v <= symbol_sum;
       else if (solving && at(k, K_PRODUCT)) digits_v <= {10'd755, 6'b0};
-      else if (solving && at(k, K_AMPLITUDE_DIVIDE)) digits_v <= {tm, 8'b0};
+      else if (solving && at(k, K_AMPLITUDE_DIVIDE)) digits_v <= {wide_quotient[15:8], 8'b0};
       else if ((set_step && !(set_b && !set_b_odd)) || numerator_step || product_step || curve_step)
         digits_v <= digits_v << 1;
     end
   end
 
-  // D path: D = n*W2 - W1*W1, then r*tm
+  // D path: D = n*W2 - W1*W1, then R, r*tm and r*m's low digits
   logic [31:0] sum_d;
   logic [31:0] term_d_n;
   logic [31:0] term_d_v;
@@ -312,15 +342,20 @@ module prase_regression #(
   always_comb begin
     logic [31:0] multiplicand;
     if (rate_step) multiplicand = 32'(rate);
+    else if (level_step) multiplicand = 32'(whole.w1);
     else multiplicand = 32'(from_half ? half.w2 : whole.w2);
-    term_d_n = digit_n ? (flip ? ~multiplicand : multiplicand) : '0;
+    if (level_end) term_d_n = even ? 32'(whole.n) : '0;
+    else term_d_n = digit_n ? (flip ? ~multiplicand : multiplicand) : '0;
     carry_d_n = digit_n && flip;
+
     multiplicand = 32'(from_half ? half.w1 : whole.w1);
-    term_d_v = (digit_v && set_step) ? (flip ? multiplicand : ~multiplicand) : '0;
-    carry_d_v = digit_v && set_step && !flip;
+    if (level_step) term_d_v = (digit_n && even) ? 32'(whole.n) : '0;
+    else if (level_end) term_d_v = ~32'(whole.w2);
+    else term_d_v = (digit_v && set_step) ? (flip ? multiplicand : ~multiplicand) : '0;
+    carry_d_v = (digit_v && set_step && !flip) || level_end;
   end
 
-  assign clear_d = load_w || load_b || load_a || load_curve;
+  assign clear_d = load_w || load_b || load_a || load_level || load_curve || load_low;
 
   prase_serial_multiplier #(
     .WIDTH (32)
@@ -328,7 +363,7 @@ module prase_regression #(
     .clk     (solve_clk),
     .rst_n   (rst_n),
     .clear   (clear_d),
-    .step    (set_step || rate_step),
+    .step    (set_step || rate_step || level_step || level_end),
     .double  (!set_b_odd),
     .term_a  (term_d_n),
     .carry_a (carry_d_n),
@@ -337,7 +372,7 @@ module prase_regression #(
     .sum     (sum_d)
   );
 
-  // N path: N = W1*Su - n*Wu, then 256*Su - w*St, 755*X and r*tm*tm
+  // N path: N = W1*Su - n*Wu, then 256*Su - w*St, 755*X and r*m's high digits
   logic [47:0] sum_n;
   logic [47:0] term_n_n;
   logic [47:0] term_n_v;
@@ -361,7 +396,7 @@ module prase_regression #(
     end else if (product_step) begin
       multiplicand = 48'(magnitude_sum);
     end else if (curve_step) begin
-      multiplicand = 48'(signed'(sum_d[23:0]));
+      multiplicand = 48'(rate);
     end else begin
       multiplicand = 48'(signed'(from_half ? half.su : whole.su));
       subtract = flip;
@@ -398,21 +433,34 @@ module prase_regression #(
   logic        wide_step;
   logic [55:0] wide_dividend;
   logic [29:0] wide_divisor;
-  logic [23:0] wide_quotient;
   logic        wide_overflow;
   logic        amplitude_load;
+  logic        level_load;
 
   assign slope_load = solving && (at(k, K_SET_B) || at(k, K_SET_A) || at(k, K_NUMERATOR));
   assign amplitude_load = solving && at(k, K_AMPLITUDE_DIVIDE);
-  assign wide_load = slope_load || amplitude_load;
+  assign level_load = solving && at(k, K_LEVEL_DIVIDE);
+  assign wide_load = slope_load || amplitude_load || level_load;
   assign wide_step = solving && (between(k, K_SET_B + 1, K_SET_B + 12) || between(k, K_SET_A + 1, K_SET_A + 12)
                                  || between(k, K_NUMERATOR + 1, K_NUMERATOR + 12)
+                                 || between(k, K_LEVEL_DIVIDE + 1, K_LEVEL_DIVIDE + 8)
                                  || between(k, K_AMPLITUDE_DIVIDE + 1, K_AMPLITUDE_DIVIDE + 8));
 
   // The amplitude divides trunc(755*X / 16) by Qs, which is the same as
-  // 755*X by 16*Qs.
-  assign wide_dividend = amplitude_load ? {4'b0, sum_n[46:4], 9'b0} : {sum_n_magnitude, 9'b0};
-  assign wide_divisor = amplitude_load ? 30'(energy_sum) : sum_d[29:0];
+  // 755*X by 16*Qs. R < 2^23 is placed 8 bits up, so that 8 steps leave
+  // m < 2^15 in the quotient's low 16 bits.
+  always_comb begin
+    if (amplitude_load) begin
+      wide_dividend = {4'b0, sum_n[46:4], 9'b0};
+      wide_divisor = 30'(energy_sum);
+    end else if (level_load) begin
+      wide_dividend = 56'({sum_d[22:0], 8'b0});
+      wide_divisor = 30'(whole.n);
+    end else begin
+      wide_dividend = {sum_n_magnitude, 9'b0};
+      wide_divisor = sum_d[29:0];
+    end
+  end
 
   prase_serial_divider #(
     .DIVIDEND_WIDTH (56),
@@ -553,8 +601,11 @@ module prase_regression #(
       if (at(k, K_STEP)) begin
         phase_step <= 31'(signed'({offset, 5'b0})) + 31'(rate) - {sum_d[29:0], 1'b0};
       end
+      if (at(k, K_START)) begin
+        phase_start <= 32'({phase_zero, 5'b0}) + sum_d;
+      end
       if (at(k, K_DONE)) begin
-        phase_start <= 32'({phase_zero, 5'b0}) + sum_n[31:0];
+        phase_start <= phase_start + {sum_n[23:0], 8'b0};
       end
     end
   end
