@@ -56,6 +56,7 @@ class Case:
     runs: list = field(default_factory=list)
     drops: list = field(default_factory=list)
     junk_tags: bool = False
+    keep_truth: bool = False
 
     def __post_init__(self):
         self.rng = random.Random(self.seed)
@@ -358,7 +359,52 @@ def saturation():
     return case
 
 
-CASES = {builder.__name__: builder for builder in (sustained, narrow, short, markers, nopilot, saturation)}
+def rate():
+    """Full windows whose Doppler rate spans the rate's range, with the truth for a judge."""
+    case = Case("rate", 17)
+    case.keep_truth = True
+    rng = case.rng
+    rates = (3221, -6442, 9663, 12885, -16106, 19327, 22548, 25770, -28991, 32212, 32767, -32767)
+    for index, r in enumerate(rates):
+        span = 1 + index % 3
+        bpsk = index % 4 == 1
+        amplitude = rng.uniform(400, 1200)
+        snr = rng.uniform(16, 24)
+        offset = rng.uniform(-0.006, 0.006)
+        curve = r / 2 ** 28
+        # The shift leaves a clean symbol's LLR at 48 to 95 (QPSK) or 64 to
+        # 127 (BPSK), so that its posterior sits at the clamp. A posterior
+        # below the clamp scales the fitted amplitude against the SNR's
+        # decisions, and out_snr would then read low whatever the rate.
+        clean = amplitude * amplitude * (1 if bpsk else math.sqrt(0.5))
+        shift = max(0, min(15, math.floor(math.log2(clean / (64 if bpsk else 48))) - 8))
+        desc = window_desc(2048, 12, 0xC0 + index, Channel(amplitude=amplitude), span=span, bpsk=bpsk,
+                           llr_shift=shift)
+        # The channel's phase is offset*t + (r/2)*(t - T/2)^2 turns, so the
+        # synthesis takes the rate's linear part into its offset.
+        channel = Channel(snr, offset - curve * desc.symbols / 2, curve, amplitude, rng.random())
+        case.window(desc, channel, label=f"r {r} x{span} {'BPSK' if bpsk else 'QPSK'}")
+    return case
+
+
+CASES = {builder.__name__: builder for builder in (sustained, narrow, short, markers, nopilot, saturation, rate)}
+
+
+# Truth of a judged case: every element's sent bits and every window's
+# channel, which the decided bits and out_snr are compared with
+
+def write_truth(case, folder):
+    elements, windows = [], []
+    for desc in case.descriptors:
+        truth = case.truth[desc.tag]
+        for sent in truth.bits:
+            # 8 marks a pilot, else bit 0 is the I bit and bit 1 the Q bit
+            elements.append(8 if sent is None else sum(bit << k for k, bit in enumerate(sent)))
+        snr = round(256 * 10 ** (truth.channel.snr_db / 10))
+        r = round(truth.channel.rate * 2 ** 28)
+        windows.append(f"{desc.tag:02x}{snr:04x}{r & 0xFFFF:04x}")
+    (folder / "bits.hex").write_text("".join(f"{value:x}\n" for value in elements))
+    (folder / "channel.hex").write_text("".join(line + "\n" for line in windows))
 
 
 # Summary
@@ -430,6 +476,8 @@ def generate(builder, out):
     for name in CASE_FILES:
         (folder / name).unlink(missing_ok=True)
     pm.write_case(folder, expected)
+    if case.keep_truth:
+        write_truth(case, folder)
     summary = summarize(case, expected)
 
     mismatches = pm.check_case(folder)
