@@ -9,6 +9,13 @@ synth = "build/prase_che/synth/prase_che.v"
 def = "build/prase_che_eco/final/prase_che.def"
 gds = "build/prase_che_eco/final/prase_che.gds"
 
+# the rate test: full windows across the Doppler rate's range, compared
+# with the model's outputs
+[[extra_bench]]
+top = "prase_che_rate_tb"
+files = ["tests/rate/prase_che_rate_tb.sv"]
+plusargs = ["+cases=tests/cases/rate/"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prase_che.sdc", "eco/prase_che_eco.sdc"]

@@ -9,6 +9,13 @@ synth = "build/prase_che_l4/synth/prase_che_l4.v"
 def = "build/prase_che_l4/final/prase_che_l4.def"
 gds = "build/prase_che_l4/final/prase_che_l4.gds"
 
+# the rate test: full windows across the Doppler rate's range, compared
+# with the model's outputs
+[[extra_bench]]
+top = "prase_che_l4_rate_tb"
+files = ["tests/rate/prase_che_l4_rate_tb.sv"]
+plusargs = ["+cases=tests/cases/rate/"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prase_che.sdc", "constraints/prase_che_l4.sdc"]

@@ -54,6 +54,15 @@
   longint cycle_limit = 0;
   int     error_count = 0;
 
+  // A difference from the model is counted apart from the faults, so
+  // that the run goes on and the judge sees every window.
+  int mismatch_count = 0;
+
+  function automatic void mismatch(string text);
+    mismatch_count++;
+    if (mismatch_count <= 10) $display("%0.3f ns: mismatch: %s", $realtime, text);
+  endfunction
+
   function automatic void fault(string text);
     error_count++;
     if (error_count <= 20) $display("%0.3f ns: fault: %s", $realtime, text);
@@ -77,13 +86,14 @@
   logic [31:0]  case_desc [$];
   logic [109:0] case_in [$];
   logic [73:0]  case_out [$];
+  logic [55:0]  case_res [$];
 
   function automatic bit read_case();
     logic [127:0] value;
     int fd;
     string line;
-    string name [3] = '{"desc.hex", "in.hex", "out.hex"};
-    for (int f = 0; f < 3; f++) begin
+    string name [4] = '{"desc.hex", "in.hex", "out.hex", "res.hex"};
+    for (int f = 0; f < 4; f++) begin
       fd = $fopen({case_dir, name[f]}, "r");
       if (fd == 0) begin
         fault({"cannot open ", case_dir, name[f]});
@@ -97,7 +107,8 @@
         end
         if (f == 0) case_desc.push_back(value[31:0]);
         else if (f == 1) case_in.push_back(value[109:0]);
-        else case_out.push_back(value[73:0]);
+        else if (f == 2) case_out.push_back(value[73:0]);
+        else case_res.push_back(value[55:0]);
       end
       $fclose(fd);
     end
@@ -122,8 +133,8 @@
     end
   end
 
-  // Output beats and window results go to the dump files in the case
-  // files' own format, for the judge.
+  // Output beats and window results are compared with the model's, and go
+  // to the dump files in the case files' own format, for the judge.
   int beats_out = 0;
   int windows_out = 0;
   int out_fd = 0;
@@ -134,10 +145,18 @@
     forever begin
       @(posedge core_clk);
       if (core_rst_n && out_valid) begin
-        $fdisplay(out_fd, "%019h", {out_first, out_last, out_tag, out_llr});
+        if (out_fd != 0) $fdisplay(out_fd, "%019h", {out_first, out_last, out_tag, out_llr});
+        if (beats_out >= case_out.size()) fault($sformatf("output beat %0d beyond the case", beats_out));
+        else if ({out_first, out_last, out_tag, out_llr} !== case_out[beats_out])
+          mismatch($sformatf("output beat %0d: %019h, model %019h", beats_out, {out_first, out_last, out_tag, out_llr},
+                          case_out[beats_out]));
         beats_out++;
         if (out_last) begin
-          $fdisplay(res_fd, "%014h", {out_tag, out_snr, out_rate, out_offset});
+          if (res_fd != 0) $fdisplay(res_fd, "%014h", {out_tag, out_snr, out_rate, out_offset});
+          if (windows_out >= case_res.size()) fault($sformatf("result %0d beyond the case", windows_out));
+          else if ({out_tag, out_snr, out_rate, out_offset} !== case_res[windows_out])
+            mismatch($sformatf("result %0d: %014h, model %014h", windows_out, {out_tag, out_snr, out_rate, out_offset},
+                            case_res[windows_out]));
           windows_out++;
         end
       end
@@ -194,7 +213,7 @@
   initial begin : main
     real period_ns;
     void'($value$plusargs("cases=%s", case_dir));
-    if (!$value$plusargs("dump=%s", dump_dir)) dump_dir = "";
+    void'($value$plusargs("dump=%s", dump_dir));
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     core_half_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     core_drive_ns = core_half_ns / 4.0;
@@ -203,11 +222,13 @@
       $display("BENCH FAIL (no case)");
       $finish;
     end
-    out_fd = $fopen({dump_dir, "out.hex"}, "w");
-    res_fd = $fopen({dump_dir, "res.hex"}, "w");
-    if (out_fd == 0 || res_fd == 0) begin
-      $display("BENCH FAIL (cannot write the dump in '%s')", dump_dir);
-      $finish;
+    if (dump_dir != "") begin
+      out_fd = $fopen({dump_dir, "out.hex"}, "w");
+      res_fd = $fopen({dump_dir, "res.hex"}, "w");
+      if (out_fd == 0 || res_fd == 0) begin
+        $display("BENCH FAIL (cannot write the dump in '%s')", dump_dir);
+        $finish;
+      end
     end
     cycle_limit = 20000 + 64'(case_in.size()) * 4 * 8 * 4;
     config_done = 1'b1;
@@ -223,13 +244,14 @@
     host();
     while (windows_out < case_desc.size() && core_cycle <= cycle_limit && error_count <= 20) @(posedge core_clk);
     repeat (64) @(posedge core_clk);
-    $fclose(out_fd);
-    $fclose(res_fd);
+    if (out_fd != 0) $fclose(out_fd);
+    if (res_fd != 0) $fclose(res_fd);
     if (core_cycle > cycle_limit) fault($sformatf("watchdog: %0d of %0d windows out after %0d cycles", windows_out,
                                                   case_desc.size(), core_cycle));
     if (beats_out != case_out.size()) fault($sformatf("%0d output beats, the case has %0d", beats_out, case_out.size()));
     $display("run rate: %0d windows, %0d beats out, %0d core cycles", windows_out, beats_out, core_cycle);
-    if (error_count == 0) $display("BENCH DONE");
-    else $display("BENCH FAIL (%0d faults)", error_count);
+    if (mismatch_count > 0) $display("run rate: %0d differences from the model", mismatch_count);
+    if (error_count == 0 && mismatch_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d faults, %0d differences from the model)", error_count, mismatch_count);
     $finish;
   end

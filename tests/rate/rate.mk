@@ -17,14 +17,17 @@ define rate_build
 	  -Mdir $(@D)/obj -o ../$(@F) > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 endef
 
-# $(call rate_run,binary,lanes): runs the case and judges the dump
+# $(call rate_run,binary,lanes): runs the case, compared with the model's
+# outputs, and judges the dump against the channel
 define rate_run
-	@mkdir -p $(RATE_DIR)/$(2)/dump; log=$(RATE_DIR)/$(2)/run.log; \
+	@mkdir -p $(RATE_DIR)/$(2)/dump; log=$(RATE_DIR)/$(2)/run.log; status=0; \
 	$(1) +cases=$(RATE_CASE)/ +dump=$(RATE_DIR)/$(2)/dump/ +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	grep -E '^run rate|fault' $$log | sed 's/^/  /'; \
-	[ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH DONE" ] || { echo "rate test at $(2) lanes: the run did not finish, log $$log"; exit 1; }; \
+	grep -E '^run rate|fault|mismatch' $$log | sed 's/^/  /'; \
+	[ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] \
+	  || { echo "rate test at $(2) lanes: the run failed or did not finish, log $$log"; status=1; }; \
 	$(PYTHON) tests/rate/judge_rate.py $(RATE_CASE) $(RATE_DIR)/$(2)/dump | tee $(RATE_DIR)/$(2)/judge.log; \
-	[ "$$(tail -n 1 $(RATE_DIR)/$(2)/judge.log)" = "RATE PASS" ]
+	[ "$$(tail -n 1 $(RATE_DIR)/$(2)/judge.log)" = "RATE PASS" ] || status=1; \
+	exit $$status
 endef
 
 $(RATE_DIR)/2/prase_che_rate_tb: $(RATE_SOURCES) tests/rate/prase_che_rate_tb.sv $(BENCH_RTL) $(BENCH_HEADERS) $(BENCH_MODELS)
