@@ -23,6 +23,7 @@ include flow/checks/checks.mk
 include flow/checks/eco.mk
 include eco/stepping.mk
 include tb/lanes6.mk
+include tests/resets/resets.mk
 include flow/breakdown.mk
 include flow/spare_sites.mk
 include flow/power.mk
