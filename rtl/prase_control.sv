@@ -165,6 +165,7 @@ module prase_control
     .drop_cause   (drop_cause),
     .drop_tag     (drop_tag),
     .desc_taken   (desc_taken),
+    .window_load  (window_load),
     .hclk         (hclk),
     .hresetn      (hresetn),
     .hclk_clear   (core_down_hclk),

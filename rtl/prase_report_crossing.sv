@@ -8,9 +8,12 @@
 // struck the held word during the capture clears it first.
 //
 // While hresetn is seen on the core side, the core end is held clear and
-// counts the windows that have taken their descriptors. Their results and
-// drops are not reported, because the fabric reset came after their
-// descriptors were committed.
+// marks every window that has taken its descriptor, the one loading and those
+// in the engine. The marked windows' results and drops are not reported,
+// because their descriptors were committed before the fabric reset. Windows
+// finish loading and leave the engine in order, and a marked window is older
+// than any unmarked one, so a flag for the loading window and a count of the
+// oldest engine windows hold the marks.
 
 module prase_report_crossing
   import prase_pkg::*;
@@ -25,6 +28,7 @@ module prase_report_crossing
   input  logic [2:0]  drop_cause,
   input  logic [7:0]  drop_tag,
   input  logic        desc_taken,
+  input  logic        window_load,
 
   // fabric end
   input  logic        hclk,
@@ -44,60 +48,71 @@ module prase_report_crossing
   logic        busy;
   logic [59:0] held;
   logic        lost;
-  logic [1:0]  open_windows;
-  logic [1:0]  open_next;
-  logic [1:0]  muted;
 
   // window accounting
-  logic drop_window;
-  logic drop_descriptor;
-  logic mute_result;
-  logic mute_drop;
-  logic send_result;
-  logic send_drop;
+  logic       drop_window;
+  logic       drop_descriptor;
+  logic       window_opens;
+  logic       mute_result;
+  logic       mute_drop;
+  logic       send_result;
+  logic       send_drop;
 
   assign drop_window = drop_valid && (drop_cause == DROP_MISSING_LAST
                                       || drop_cause == DROP_EARLY_LAST
                                       || drop_cause == DROP_SECOND_FIRST);
   assign drop_descriptor = drop_valid && drop_cause == DROP_TAG_AHEAD;
+  assign window_opens = desc_taken && !drop_descriptor;
 
-  assign mute_result = result_valid && muted != 2'd0;
-  assign mute_drop = drop_window && muted > {1'b0, mute_result};
+  // The loading window's mark is set throughout the clear, whether or not a
+  // window is loading, because only a window that opens later clears it and
+  // only an open window can be dropped or handed over.
+  logic loading_muted;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      loading_muted <= 1'b0;
+    end else if (core_clear) begin
+      loading_muted <= 1'b1;
+    end else if (window_opens) begin
+      loading_muted <= 1'b0;
+    end
+  end
+
+  // engine windows, held within 0 to 3 so that a stray result cannot wrap
+  logic [1:0] engine_windows;
+  logic [1:0] engine_muted;
+  logic [2:0] engine_in;
+  logic [1:0] engine_next;
+
+  assign engine_in = {1'b0, engine_windows} + {2'b0, window_load};
+
+  always_comb begin
+    if (engine_in <= {2'b0, result_valid}) begin
+      engine_next = 2'd0;
+    end else if (engine_in - {2'b0, result_valid} > 3'd3) begin
+      engine_next = 2'd3;
+    end else begin
+      engine_next = 2'(engine_in - {2'b0, result_valid});
+    end
+  end
+
+  assign mute_result = result_valid && engine_muted != 2'd0;
+  assign mute_drop = drop_window && loading_muted;
   assign send_result = result_valid && !mute_result && !core_clear;
   assign send_drop = drop_valid && !mute_drop && !core_clear;
 
-  // held within 0 to 3, so that a stray result cannot wrap the count
-  logic [2:0] open_in;
-  logic [2:0] open_out;
-
-  assign open_in = {1'b0, open_windows} + {2'b0, desc_taken && !drop_descriptor};
-  assign open_out = {2'b0, result_valid} + {2'b0, drop_window};
-
-  always_comb begin
-    if (open_in <= open_out) begin
-      open_next = 2'd0;
-    end else if (open_in - open_out > 3'd3) begin
-      open_next = 2'd3;
-    end else begin
-      open_next = 2'(open_in - open_out);
-    end
-  end
-
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      open_windows <= '0;
+      engine_windows <= '0;
+      engine_muted <= '0;
     end else begin
-      open_windows <= open_next;
-    end
-  end
-
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      muted <= '0;
-    end else if (core_clear) begin
-      muted <= open_next;
-    end else begin
-      muted <= muted - {1'b0, mute_result} - {1'b0, mute_drop};
+      engine_windows <= engine_next;
+      if (core_clear) begin
+        engine_muted <= engine_next;
+      end else begin
+        engine_muted <= engine_muted - {1'b0, mute_result} + {1'b0, window_load && loading_muted};
+      end
     end
   end
 
