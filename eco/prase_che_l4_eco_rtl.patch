@@ -1,6 +1,6 @@
 --- a/rtl/prase_ahb_slave.sv
 +++ b/rtl/prase_ahb_slave.sv
-@@ -54,6 +54,7 @@
+@@ -52,6 +52,7 @@
    localparam logic [2:0] REG_RES0 = 3'd4;
    localparam logic [2:0] REG_RES1 = 3'd5;
    localparam logic [2:0] REG_ERRINFO = 3'd6;
@@ -8,7 +8,7 @@
  
    typedef enum logic [2:0] {
      PHASE_IDLE,
-@@ -91,7 +92,7 @@
+@@ -89,7 +90,7 @@
    logic [2:0] address_reg;
  
    assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
@@ -17,7 +17,7 @@
    assign legal = known && ahb_hsize == 3'd2;
    assign address_reg = ahb_haddr[4:2];
  
-@@ -263,7 +264,7 @@
+@@ -258,7 +259,7 @@
      end else if (drop_arrives) begin
        err_tag <= arrived.tag;
        err_cause <= report[58:56];
@@ -26,7 +26,7 @@
      end
    end
  
-@@ -279,7 +280,7 @@
+@@ -274,7 +275,7 @@
        REG_RES0:    read_value = {res_rate, res_offset};
        REG_RES1:    read_value = res1;
        REG_ERRINFO: read_value = {8'd0, err_count, 5'd0, err_cause, err_tag};

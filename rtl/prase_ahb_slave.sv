@@ -2,11 +2,11 @@
 // Reads are answered without wait states from data registered in the address
 // phase. Register writes take effect at the end of the data phase, and the
 // read mux looks at the next register values, so a read right after a write
-// returns the written value. A DESC write is held in wait states until the
-// core has queued the descriptor, which the crossing's acknowledge shows, or
-// until the core is seen in reset, which makes it an ERROR. The descriptor
-// crosses from the write data, which the master holds through the wait
-// states, so DESC reads back only descriptors that were answered OKAY.
+// returns the written value. A DESC write is decided in its third data phase
+// cycle, or later while the previous commit is still crossing. The two cycles
+// before it let a core reset that fell before the address phase pass the
+// two-flop synchronizer to core_down, whichever edge its first flop resolved
+// on, so that such a write is refused.
 
 module prase_ahb_slave
   import prase_pkg::*;
@@ -27,15 +27,13 @@ module prase_ahb_slave
   output logic [31:0] ahb_hrdata,
   output logic        ahb_irq,
 
-  // core state, synchronized: core_down only once the core has been seen in
-  // reset, core_up only once it has been seen running
-  input  logic        core_up,
+  // core state, synchronized
   input  logic        core_down,
   input  logic        engine_busy,
 
   // descriptor commit
   output logic        desc_commit,
-  output descriptor_t desc_written,
+  output descriptor_t desc_last,
   input  logic        desc_busy,
   input  logic [1:0]  desc_pops,
 
@@ -58,8 +56,9 @@ module prase_ahb_slave
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_WRITE,
+    PHASE_DESC_FIRST,
+    PHASE_DESC_SECOND,
     PHASE_DESC,
-    PHASE_CROSS,
     PHASE_ERROR,
     PHASE_ERROR_LAST
   } phase_t;
@@ -72,7 +71,6 @@ module prase_ahb_slave
   logic [3:0]  ctrl;
   logic [3:0]  flags;
   logic [1:0]  credits;
-  descriptor_t desc_last;
   logic        core_down_last;
   logic [15:0] res_offset;
   logic [15:0] res_rate;
@@ -96,40 +94,37 @@ module prase_ahb_slave
   assign address_reg = ahb_haddr[4:2];
 
   // descriptor check
+  descriptor_t written;
   logic        too_many_groups;
-  logic        desc_refused;
-  logic        desc_queued;
+  logic        desc_error;
 
-  assign desc_written = descriptor_t'(ahb_hwdata);
+  assign written = descriptor_t'(ahb_hwdata);
 
   // ceil(L/tones) > 256
   always_comb begin
-    unique case (desc_written.tones)
+    unique case (written.tones)
       TONES_12: too_many_groups = 1'b0;
-      TONES_6:  too_many_groups = desc_written.length_m1 >= 11'd1536;
-      TONES_3:  too_many_groups = desc_written.length_m1 >= 11'd768;
-      default:  too_many_groups = desc_written.length_m1 >= 11'd256;
+      TONES_6:  too_many_groups = written.length_m1 >= 11'd1536;
+      TONES_3:  too_many_groups = written.length_m1 >= 11'd768;
+      default:  too_many_groups = written.length_m1 >= 11'd256;
     endcase
   end
 
-  assign desc_refused = credits == 2'd0 || too_many_groups || core_down;
-  assign desc_commit = phase == PHASE_DESC && !desc_refused;
-  assign desc_queued = phase == PHASE_CROSS && !core_down && !desc_busy;
+  assign desc_error = core_down || credits == 2'd0 || too_many_groups;
+  assign desc_commit = phase == PHASE_DESC && !desc_busy && !desc_error;
 
   // data phase sequence
   always_comb begin
     phase_next = PHASE_IDLE;
-    if (phase == PHASE_DESC) begin
-      if (desc_refused) begin
+    if (phase == PHASE_DESC_FIRST) begin
+      phase_next = PHASE_DESC_SECOND;
+    end else if (phase == PHASE_DESC_SECOND) begin
+      phase_next = PHASE_DESC;
+    end else if (phase == PHASE_DESC) begin
+      if (desc_busy) begin
+        phase_next = PHASE_DESC;
+      end else if (desc_error) begin
         phase_next = PHASE_ERROR;
-      end else begin
-        phase_next = PHASE_CROSS;
-      end
-    end else if (phase == PHASE_CROSS) begin
-      if (core_down) begin
-        phase_next = PHASE_ERROR;
-      end else if (desc_busy) begin
-        phase_next = PHASE_CROSS;
       end
     end else if (phase == PHASE_ERROR) begin
       phase_next = PHASE_ERROR_LAST;
@@ -137,7 +132,7 @@ module prase_ahb_slave
       if (!legal) begin
         phase_next = PHASE_ERROR;
       end else if (ahb_hwrite) begin
-        phase_next = address_reg == REG_DESC ? PHASE_DESC : PHASE_WRITE;
+        phase_next = address_reg == REG_DESC ? PHASE_DESC_FIRST : PHASE_WRITE;
       end
     end
   end
@@ -153,7 +148,7 @@ module prase_ahb_slave
       if (transfer) begin
         write_reg <= address_reg;
       end
-      ahb_hreadyout <= phase_next != PHASE_DESC && phase_next != PHASE_CROSS && phase_next != PHASE_ERROR;
+      ahb_hreadyout <= phase_next == PHASE_IDLE || phase_next == PHASE_WRITE || phase_next == PHASE_ERROR_LAST;
       ahb_hresp <= phase_next == PHASE_ERROR || phase_next == PHASE_ERROR_LAST;
     end
   end
@@ -216,12 +211,12 @@ module prase_ahb_slave
     end
   end
 
-  // last descriptor answered OKAY
+  // last committed descriptor, also the bus that crosses
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       desc_last <= '0;
-    end else if (desc_queued) begin
-      desc_last <= desc_written;
+    end else if (desc_commit) begin
+      desc_last <= written;
     end
   end
 
@@ -274,7 +269,7 @@ module prase_ahb_slave
     unique case (address_reg)
       REG_ID:      read_value = ID_VALUE;
       REG_CTRL:    read_value = {28'd0, ctrl_next};
-      REG_STATUS:  read_value = {24'd0, engine_busy, !core_up, credits, flags_next};
+      REG_STATUS:  read_value = {24'd0, engine_busy, core_down, credits, flags_next};
       REG_DESC:    read_value = desc_last;
       REG_RES0:    read_value = {res_rate, res_offset};
       REG_RES1:    read_value = res1;

@@ -57,8 +57,6 @@ module prase_control
 );
 
   // resets
-  logic core_up_hclk;
-  logic core_known_hclk;
   logic core_down_hclk;
   logic fabric_up_core;
   logic core_clear;
@@ -70,22 +68,15 @@ module prase_control
     .rst_n_sync (core_reset_n)
   );
 
-  // hresetn clears both bits. Until a sample of core_reset_n has passed the
-  // synchronizer, which the upper bit marks, STATUS shows the core in reset,
-  // but the crossings are not cleared and a DESC write is not refused, since
-  // the core may well be running.
   prase_sync #(
-    .STAGES(2),
-    .WIDTH(2)
+    .STAGES(2)
   ) u_core_reset_to_hclk (
     .clk   (hclk),
     .rst_n (hresetn),
     .clear (1'b0),
-    .d     ({1'b1, core_reset_n}),
-    .q     ({core_known_hclk, core_up_hclk})
+    .d     (~core_reset_n),
+    .q     (core_down_hclk)
   );
-
-  assign core_down_hclk = core_known_hclk && !core_up_hclk;
 
   prase_sync #(
     .STAGES(2)
@@ -115,7 +106,7 @@ module prase_control
 
   // descriptor path
   logic        desc_commit;
-  descriptor_t desc_written;
+  descriptor_t desc_last;
   logic        desc_busy;
   logic [1:0]  desc_pops;
   logic        desc_push;
@@ -127,7 +118,7 @@ module prase_control
     .hresetn      (hresetn),
     .hclk_clear   (core_down_hclk),
     .commit       (desc_commit),
-    .commit_desc  (desc_written),
+    .commit_desc  (desc_last),
     .busy         (desc_busy),
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
@@ -197,11 +188,10 @@ module prase_control
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_irq       (ahb_irq),
-    .core_up       (core_up_hclk),
     .core_down     (core_down_hclk),
     .engine_busy   (engine_busy_hclk),
     .desc_commit   (desc_commit),
-    .desc_written  (desc_written),
+    .desc_last     (desc_last),
     .desc_busy     (desc_busy),
     .desc_pops     (desc_pops),
     .report_valid  (report_valid),

@@ -1,10 +1,9 @@
 // Descriptor crossing from hclk to core_clk.
-// A commit flips the request toggle while the DESC write waits, and the bus
-// master holds the write data still until the acknowledge has returned. The
-// core detects the edge after three synchronizer flops, captures the held
-// bus, and returns the toggle as the acknowledge. The captured descriptor
-// waits three cycles before it is pushed, so that a hresetn that struck the
-// held bus during the capture clears it first.
+// A commit flips the request toggle while the slave holds the descriptor
+// register still. The core detects the edge after three synchronizer flops,
+// captures the held bus, and returns the toggle as the acknowledge. The
+// captured descriptor waits three cycles before it is pushed, so that a
+// hresetn that struck the held bus during the capture clears it first.
 
 module prase_descriptor_crossing
   import prase_pkg::*;

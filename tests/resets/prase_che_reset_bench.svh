@@ -610,8 +610,9 @@
     check_end();
   endtask
 
-  // STATUS read in every cycle from the release of hresetn, for the
-  // interface's figures, with the core running and with it held
+  // STATUS read in every cycle from the release of hresetn. The first two
+  // reads come before the synchronizer has sampled the core's reset and
+  // return the reset value; from the third CORE_RESET shows the core.
   task automatic show_status_after_release(bit core_running);
     string text;
     string what;
@@ -637,13 +638,13 @@
     for (int i = 0; i < 6; i++) text = {text, $sformatf(" %h", bus_ops[i].rdata[7:0])};
     $display("STATUS after hresetn, %s, read from the first cycle on:%s", what, text);
     for (int i = 0; i < 6; i++) begin
-      if (bus_ops[i].rdata[ST_REPUSH] !== 1'b0)
-        mismatch($sformatf("%s: REPUSH set in read %0d after a fabric reset", what, i));
-      if (!core_running && bus_ops[i].rdata[ST_CORE_RESET] !== 1'b1)
-        mismatch($sformatf("%s: CORE_RESET clear in read %0d", what, i));
+      expect_status(bus_ops[i].rdata, !core_running && i >= 2, 2, 0, $sformatf("%s, read %0d", what, i));
+      if (bus_ops[i].rdata[ST_BUSY] !== 1'b0) mismatch($sformatf("%s: BUSY set in read %0d", what, i));
     end
-    if (core_running && bus_ops[5].rdata[ST_CORE_RESET] !== 1'b0)
-      mismatch($sformatf("%s: CORE_RESET still set in read 5", what));
+    if (!core_running) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end
     check_end();
   endtask
 
