@@ -454,6 +454,36 @@
     check_end();
   endtask
 
+  // A runs when hresetn falls. The next window's first beat is ahead of the
+  // head descriptor, which is dropped (cause 5), and the window then takes
+  // the descriptor behind it. Only its own result is reported.
+  task automatic run_window_after_descriptor_drop();
+    string what;
+    what = "cause 5 drop before the first window after hresetn";
+    check_begin($sformatf("fault 1, %s", what));
+    reset_both();
+    wait_core_running(what);
+
+    reg_write(REG_DESC, DESC_A);
+    add_window(8'h4b, 9);
+    wait_beats(9);
+    repeat (20) @(posedge core_clk);
+    fabric_reset(9);
+
+    reg_write(REG_DESC, DESC_B);
+    reg_write(REG_DESC, DESC_C);
+    add_window(8'h4d, 3);
+
+    wait_window_out(8'h4d, what);
+    if (!last_out_cycle.exists(8'h4b)) begin
+      mismatch($sformatf("%s: A never left the east ports", what));
+    end else if (last_out_cycle[8'h4b] < fabric_reset_cycle) begin
+      mismatch($sformatf("%s: A ended before hresetn fell", what));
+    end
+    expect_reports({8'd0, 8'd1, 5'd0, 3'd5, 8'h4c}, 8'h4d, what);
+    check_end();
+  endtask
+
   // ---------------------------------------------------------------------
   // DESC writes and the core's reset
 
@@ -666,6 +696,7 @@
         run_drop_after_fabric_reset(3'(cause), 60);
       end
       run_drop_while_loaded_window_runs();
+      run_window_after_descriptor_drop();
     end
     if (only == "" || only == "fault2") begin
       foreach (LEADS[i]) run_desc_at_core_reset(LEADS[i]);

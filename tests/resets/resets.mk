@@ -38,7 +38,7 @@ reset-benches: $(RESET_BENCHES)
 # Every level runs every check at each hclk phase. A run fails on a CHECK
 # line that is not a PASS, on a missing check, or on any last line but
 # BENCH PASS.
-RESET_CHECK_COUNT = 23
+RESET_CHECK_COUNT = 24
 RESET_PHASES = 0.7 3.1 6.9 11.7 15.3 18.8
 
 reset-faults: $(RESET_BENCHES)
