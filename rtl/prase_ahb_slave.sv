@@ -2,9 +2,11 @@
 // Reads are answered without wait states from data registered in the address
 // phase. Register writes take effect at the end of the data phase, and the
 // read mux looks at the next register values, so a read right after a write
-// returns the written value. A DESC write always takes one wait state, since
-// whether it is committed depends on the write data, and more while the
-// previous commit is still crossing.
+// returns the written value. A DESC write is decided in its third data phase
+// cycle, or later while the previous commit is still crossing. The two cycles
+// before it let a core reset that fell before the address phase pass the
+// two-flop synchronizer to core_down, whichever edge its first flop resolved
+// on, so that such a write is refused.
 
 module prase_ahb_slave
   import prase_pkg::*;
@@ -54,6 +56,8 @@ module prase_ahb_slave
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_WRITE,
+    PHASE_DESC_FIRST,
+    PHASE_DESC_SECOND,
     PHASE_DESC,
     PHASE_ERROR,
     PHASE_ERROR_LAST
@@ -112,7 +116,11 @@ module prase_ahb_slave
   // data phase sequence
   always_comb begin
     phase_next = PHASE_IDLE;
-    if (phase == PHASE_DESC) begin
+    if (phase == PHASE_DESC_FIRST) begin
+      phase_next = PHASE_DESC_SECOND;
+    end else if (phase == PHASE_DESC_SECOND) begin
+      phase_next = PHASE_DESC;
+    end else if (phase == PHASE_DESC) begin
       if (desc_busy) begin
         phase_next = PHASE_DESC;
       end else if (desc_error) begin
@@ -124,7 +132,7 @@ module prase_ahb_slave
       if (!legal) begin
         phase_next = PHASE_ERROR;
       end else if (ahb_hwrite) begin
-        phase_next = address_reg == REG_DESC ? PHASE_DESC : PHASE_WRITE;
+        phase_next = address_reg == REG_DESC ? PHASE_DESC_FIRST : PHASE_WRITE;
       end
     end
   end
@@ -140,7 +148,7 @@ module prase_ahb_slave
       if (transfer) begin
         write_reg <= address_reg;
       end
-      ahb_hreadyout <= phase_next != PHASE_DESC && phase_next != PHASE_ERROR;
+      ahb_hreadyout <= phase_next == PHASE_IDLE || phase_next == PHASE_WRITE || phase_next == PHASE_ERROR_LAST;
       ahb_hresp <= phase_next == PHASE_ERROR || phase_next == PHASE_ERROR_LAST;
     end
   end
