@@ -68,11 +68,15 @@ module prase_control
     .rst_n_sync (core_reset_n)
   );
 
+  // The core's reset state is synchronized into hclk without a reset of its
+  // own, so that the fabric side sees it from the first cycle after hresetn.
+  // hresetn lasts at least 8 hclk cycles, so both stages hold the core's
+  // state by its release.
   prase_sync #(
     .STAGES(2)
   ) u_core_reset_to_hclk (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (1'b1),
     .clear (1'b0),
     .d     (~core_reset_n),
     .q     (core_down_hclk)

@@ -640,9 +640,8 @@
     check_end();
   endtask
 
-  // STATUS read in every cycle from the release of hresetn. The first two
-  // reads come before the synchronizer has sampled the core's reset and
-  // return the reset value; from the third CORE_RESET shows the core.
+  // STATUS read in every cycle from the release of hresetn: CORE_RESET
+  // shows the core's state from the first read on.
   task automatic show_status_after_release(bit core_running);
     string text;
     string what;
@@ -668,7 +667,7 @@
     for (int i = 0; i < 6; i++) text = {text, $sformatf(" %h", bus_ops[i].rdata[7:0])};
     $display("STATUS after hresetn, %s, read from the first cycle on:%s", what, text);
     for (int i = 0; i < 6; i++) begin
-      expect_status(bus_ops[i].rdata, !core_running && i >= 2, 2, 0, $sformatf("%s, read %0d", what, i));
+      expect_status(bus_ops[i].rdata, !core_running, 2, 0, $sformatf("%s, read %0d", what, i));
       if (bus_ops[i].rdata[ST_BUSY] !== 1'b0) mismatch($sformatf("%s: BUSY set in read %0d", what, i));
     end
     if (!core_running) begin
