@@ -18,6 +18,13 @@ top = "prase_che_l4_stepping_tb"
 files = ["tests/stepping/prase_che_l4_stepping_tb.sv"]
 plusargs = ["+stepping=2"]
 
+# the reset checks at the AHB port: reports after a fabric reset, and DESC
+# writes around the core's reset
+[[extra_bench]]
+top = "prase_che_l4_reset_tb"
+files = ["tests/resets/prase_che_l4_reset_tb.sv"]
+plusargs = ["+hclk_phase_ns=3.1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prase_che.sdc", "constraints/prase_che_l4.sdc"]

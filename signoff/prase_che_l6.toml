@@ -12,6 +12,13 @@ synth = "build/prase_che_l6/synth/prase_che_l6.v"
 def = "build/prase_che_l6/final/prase_che_l6.def"
 gds = "build/prase_che_l6/final/prase_che_l6.gds"
 
+# the reset checks at the AHB port: reports after a fabric reset, and DESC
+# writes around the core's reset
+[[extra_bench]]
+top = "prase_che_l6_reset_tb"
+files = ["tests/resets/prase_che_l6_reset_tb.sv"]
+plusargs = ["+hclk_phase_ns=3.1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prase_che.sdc", "constraints/prase_che_l4.sdc"]
