@@ -340,12 +340,18 @@ like that of any other sink.
      - by the fabric on an ``hclk`` edge, within the AHB budget
 
 Each reset also reaches the other domain through a two-flop synchronizer.
-Each must stay low for at least 160 ns (8 ``hclk`` and 20 ``core_clk``
+Each must stay low for at least 167 ns (8 ``hclk`` and 20 ``core_clk``
 cycles) with both clocks running. The interface document, section "Resets",
 says what each one clears. The chip can drive each copy's ``core_rst_n`` on
 its own to restart one tracker, since its registers keep their values and
-``REPUSH`` tells the software. ``hresetn`` normally comes with the fabric's
-reset and can be shared by the four copies. ``core_rst_n`` has no clocked
+``REPUSH`` tells the software. Asserting ``core_rst_n`` clears
+``in_ready`` and the ``out_`` ports at once, at any point of the
+``core_clk`` cycle, so they can change inside the setup window of the
+registers that sample them. A chip that resets one tracker alone must
+therefore reset that tracker's front end and decoder together with it, or
+keep them from sampling ``in_ready`` and the ``out_`` ports from the
+assertion until the reset is released. ``hresetn`` normally comes with the
+fabric's reset and can be shared by the four copies. ``core_rst_n`` has no clocked
 budget. The constraints tie it to ``core_clk`` only to bound its
 spread inside the block to one core period, and check no hold on it.
 

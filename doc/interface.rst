@@ -100,14 +100,16 @@ Ports
      - 16
      - ``core_clk``
      - window results, valid with ``out_last``, held until the next
-       window's last beat
+       window's last beat or until ``core_rst_n`` clears them to 0
    * - ``ahb_*``
      - in, out
      - AMBA 3 AHB-Lite
      - ``hclk``
      - 32-bit slave with a 12-bit address, and ``ahb_irq``
 
-Every output changes only on a rising edge of its clock, and none depends
+Every output changes only on a rising edge of its clock, with one
+exception: asserting ``core_rst_n`` clears ``in_ready`` and the ``out_``
+ports at once, at any point of the ``core_clk`` cycle. No output depends
 combinationally on an input.
 
 Window input
@@ -124,15 +126,26 @@ Each window needs a descriptor, pushed earlier through the ``DESC``
 register. The tracker holds up to two. The descriptor is taken when the
 window's first beat is accepted.
 
-``in_ready`` is 0 in these cases, and 1 otherwise:
+``in_ready`` is a register, and it is 0 in these cases:
 
 * the core is in reset (``core_rst_n`` low, or fewer than three
   ``core_clk`` edges since its release);
 * no window is open and no descriptor is pending;
-* the next beat is the window's last (by count) and the engine is still
-  processing the previous window;
+* the next beat would be the window's last by count (for a one-beat
+  window, its only beat), until the engine has finished the previous
+  window and the writer has written the rows of the earlier beats;
 * the writer's row buffer is full, which happens only with allocations of
-  fewer than 12 tones, where one beat makes up to four rows.
+  fewer than 12 tones, where one beat makes up to four rows;
+* for up to seven cycles after a first beat is accepted, and for one cycle
+  after a window's last beat is accepted;
+* while an accepted first beat waits for a descriptor (cause 5 below) or
+  for the engine (section "Latency and throughput").
+
+Otherwise it is 1. In one case it is 1 although no descriptor is pending:
+after a beat with ``in_last`` that comes before the count is complete
+(cause 2 below), it can read 1 for one cycle within the next four cycles.
+A beat taken then is discarded or, with ``in_first``, waits for a
+descriptor.
 
 Beats that arrive while no window is open and that don't carry
 ``in_first`` are accepted and discarded.
@@ -175,6 +188,9 @@ first beat is. So a lost tail costs exactly one window, and the pairing of
 windows and descriptors is restored by the tags after a missing window or
 descriptor.
 
+A drop is reported a few cycles after the beat that causes it, or, for a
+beat that completes the count, once the engine is free.
+
 Output
 ------
 
@@ -189,16 +205,29 @@ lowest slots. Unused slots carry LLR 0.
 ``out_first`` marks the window's first beat and ``out_last`` its last.
 The last beat comes up to 64 cycles after the one before it, because it
 waits for the SNR. ``out_offset``, ``out_rate`` and ``out_snr`` are valid
-with ``out_last`` and hold until the next window's last beat.
+with ``out_last`` and hold until the next window's last beat or a core
+reset.
 
 Latency and throughput
 ----------------------
 
 The window latency counts from the rising edge that accepts a window's last
-beat to the rising edge at which its first output beat has ``out_valid``.
-It depends only on the descriptor. For a full window of 2,048 elements,
-12 tones and four iterations it must be at most ``16384/LANES + 400``
-cycles, 4,496 with four lanes.
+beat to the rising edge that samples its first output beat, one edge after
+``out_valid`` rises. It depends only on the descriptor, except in two cases:
+
+* A one-beat window's beat can be accepted while the engine still runs the
+  window before it: when the beat ends the open window early (cause 3),
+  when it follows a tag-ahead drop of a longer window's descriptor
+  (cause 5), or when it is accepted with no descriptor pending after an
+  early last (section "Window input"). The beat waits in the writer until
+  the engine is free, so its latency also includes the rest of the running
+  window and can exceed the full window's limit below.
+* With the engine idle, a one-beat window whose beat ends the open window
+  early (cause 3) comes one cycle later than its descriptor alone gives.
+
+For a full window of 2,048 elements, 12 tones and four iterations the
+latency must be at most ``16384/LANES + 400`` cycles, 4,496 with four
+lanes.
 
 With full windows offered back to back, consecutive windows start (their
 last beats are accepted) at most ``16384/LANES + 904`` cycles apart, 5,000
@@ -210,8 +239,10 @@ Registers
 The slave answers 32-bit transfers (``ahb_hsize`` = 2) at word addresses.
 A transfer of another size, or to an address not listed, gets the two-cycle
 ERROR response and has no effect. Writes to read-only fields are ignored.
-Reads of write-only fields return the value shown. A transfer can start in
-the first ``hclk`` cycle after ``hresetn`` is released and is taken.
+Reads of write-only fields return the value shown. Bits not listed read 0
+and ignore writes. A transfer can start in the first ``hclk`` cycle after
+``hresetn`` is released and is taken, but a ``DESC`` write in the first
+[N hclk] cycles is answered ERROR (section "Descriptor").
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +270,9 @@ the first ``hclk`` cycle after ``hresetn`` is released and is taken.
      - [0] ``RESULT``, a result arrived (W1C); [1] ``ERROR``, a window or
        descriptor was dropped (W1C); [2] ``REPUSH``, the core was reset and
        the queue is empty (W1C); [3] ``OVERRUN``, a result arrived while
-       ``RESULT`` was set, or a report was lost (W1C); [5:4] ``CREDITS``,
+       ``RESULT`` was set, or a report was lost (W1C), in which case it is set
+       once the report that was in flight has crossed and been acknowledged,
+       without waiting for another report; [5:4] ``CREDITS``,
        free queue entries (RO); [6] ``CORE_RESET``, the core is in reset
        (RO); [7] ``BUSY``, the engine is processing a window (RO)
    * - 0x00C
@@ -257,16 +290,26 @@ the first ``hclk`` cycle after ``hresetn`` is released and is taken.
      - ``RES1``
      - RO
      - 0
-     - [15:0] SNR, [23:16] tag, [31:24] result count, as copied by the last
-       read of ``RES0``
+     - [15:0] SNR, [23:16] tag, [31:24] results that have reached ``RES0``
+       since the fabric reset, modulo 256, as copied by the last read of
+       ``RES0``
    * - 0x018
      - ``ERRINFO``
      - RO
      - 0
-     - [7:0] tag of the last drop, [10:8] its cause, [23:16] count of drops
+     - [7:0] the last drop's tag: the dropped window's ``in_tag`` (causes 1
+       to 4) or the dropped descriptor's tag (cause 5); [10:8] its cause;
+       [23:16] count of drops
 
 ``ahb_irq`` is 1 while any ``STATUS`` bit from 0 to 3 is set together with
 its ``CTRL`` enable. It is driven from a register.
+
+``BUSY`` and ``CORE_RESET`` reach ``hclk`` through two-flop synchronizers,
+so each follows the core up to three ``hclk`` cycles late. ``BUSY`` reads
+0 for the first two ``hclk`` cycles after ``hresetn`` is released.
+After ``hresetn`` is released, ``CORE_RESET`` reads 1 until the fabric
+side has seen the core running through its synchronizer, which takes the
+first [N hclk] cycles with the core running.
 
 Descriptor
 ~~~~~~~~~~
@@ -303,12 +346,17 @@ Descriptor
      - the window's expected ``in_tag``
 
 A write to ``DESC`` is answered with ERROR, and nothing is queued, when
-``CREDITS`` is 0, when ``CORE_RESET`` is 1, or when the descriptor needs
-more than 256 groups (``ceil(L/tones) > 256``). Otherwise the descriptor is
-committed. While the previous commit is still crossing to ``core_clk`` the
-write is held with ``ahb_hreadyout`` low, for at most 8 ``hclk`` cycles.
-``CREDITS`` falls by one at the commit and rises by one when the core takes
-the descriptor or drops it.
+``CREDITS`` is 0, when the descriptor needs more than 256 groups
+(``ceil(L/tones) > 256``), or when the write starts while ``CORE_RESET``
+reads 1: while ``core_rst_n`` is low, before the core's release has
+reached ``hclk``, and for the first [N hclk] cycles after ``hresetn`` is
+released. Otherwise the write is held with ``ahb_hreadyout`` low until the
+core has queued the descriptor, and is then answered OKAY, which commits
+it. If the core's reset is seen first, the write is answered ERROR and
+nothing is queued. Either answer comes within 8 wait states. ``CREDITS``
+falls by one at the commit and rises by one when the core takes the
+descriptor or drops it. A read of ``DESC`` returns the last committed
+descriptor.
 
 Where requests meet
 -------------------
@@ -325,16 +373,18 @@ Where requests meet
    * - A descriptor commit while a window runs
      - The running window keeps its own descriptor. The new one waits in
        the queue.
-   * - A ``DESC`` write while a previous commit is crossing
-     - Wait states, then the commit completes as usual.
+   * - ``core_rst_n`` asserted while a ``DESC`` write waits for the core
+     - ERROR, nothing queued.
    * - A read of ``RES0`` in the cycle a new result arrives
      - The read returns the previous result and copies its other fields to
        ``RES1``. The new result is in ``RES0`` from the next cycle.
    * - Reading ``RES0`` then ``RES1`` across a new result
      - ``RES1`` still returns the fields of the result that ``RES0``
        returned.
-   * - A W1C of ``RESULT`` in the cycle a new result sets it
-     - The bit stays set.
+   * - A W1C of ``RESULT`` and ``OVERRUN`` in the cycle a new result
+       arrives
+     - ``RESULT`` stays set, and ``OVERRUN`` is set if ``RESULT`` was set
+       before the write.
    * - A result arriving while ``RESULT`` is set
      - ``RES0`` is replaced and ``OVERRUN`` is set.
    * - ``core_rst_n`` asserted during a beat transfer
@@ -344,13 +394,21 @@ Where requests meet
    * - ``core_rst_n`` asserted while ``out_valid`` beats leave
      - ``out_valid`` falls at once. The window is lost and no result is
        reported.
-   * - A ``DESC`` write while ``core_rst_n`` is low, or before the release
-       has reached ``hclk``
+   * - A ``DESC`` write while ``core_rst_n`` is low, before the release
+       has reached ``hclk``, or in the first [N hclk] cycles after
+       ``hresetn`` is released
      - ERROR, nothing queued. ``CORE_RESET`` reads 1 over the same span.
-   * - ``hresetn`` asserted while a window runs
-     - The window completes on the ``out_`` ports. Its result is not
-       reported on AHB. Queued descriptors are flushed, so the next window
-       waits with ``in_ready`` low for a new descriptor.
+   * - ``hresetn`` asserted while windows run or load
+     - Each window completes on the ``out_`` ports. The reports (result or
+       drop) of the windows that the core is running or loading at the
+       reset are not made on AHB. Every later window's result and drop is
+       reported. Queued descriptors are flushed, so the next window waits
+       with ``in_ready`` low for a new descriptor.
+   * - A first beat accepted at one of the three ``core_clk`` rising edges
+       before ``hresetn`` falls or the three after it
+     - The window takes the queued descriptor, and is then loading at the
+       reset, or waits for a new descriptor. The outcome is free. An
+       earlier first beat takes the descriptor, and a later one waits.
    * - ``hresetn`` asserted while a commit crosses
      - The commit is lost, whatever phase it has reached. The core never
        takes a partly cleared descriptor.
@@ -359,18 +417,24 @@ Resets
 ------
 
 Both resets are asserted asynchronously. Each must stay low for at least
-8 ``hclk`` cycles and 20 ``core_clk`` cycles (160 ns), with both clocks
+8 ``hclk`` cycles and 20 ``core_clk`` cycles (167 ns), with both clocks
 running, so that every synchronizer in both domains sees it.
 
 After ``core_rst_n`` alone, the core domain returns to its reset state: no
-window, empty queue, both sample pairs free, ``in_ready`` and ``out_valid``
-0. The registers keep their values, ``CREDITS`` returns to 2, and
-``REPUSH`` is set when the release reaches ``hclk``.
+window, empty queue, both sample pairs free, ``in_ready`` and every
+``out_`` port 0 (``out_offset``, ``out_rate`` and ``out_snr`` included).
+The registers keep their values, ``CREDITS`` returns to 2, and ``REPUSH``
+is set when the release reaches ``hclk``. If ``core_rst_n`` stays high for
+less than four ``hclk`` cycles (80 ns) between two pulses, ``REPUSH`` may be
+set only once, after the second release.
 
 After ``hresetn`` alone, every register returns to its reset value and the
 queue is flushed. The core finishes the window that it is running and the
 window that it is loading, since both took their descriptors at their first
-beats, and then waits for a new descriptor.
+beats, but reports neither window's result or drop on AHB. It then waits
+for a new descriptor. A fabric reset alone does not set ``REPUSH``.
+
+After both resets, released in either order, ``REPUSH`` may read 0 or 1.
 
 In ``test_mode`` the reset synchronizers pass their reset input straight
 through.

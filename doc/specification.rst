@@ -550,7 +550,7 @@ taken from a cleared toggle.
      - each to the other domain
      - two-flop synchronizer, assertion and release
 
-The minimum reset length of 160 ns (8 ``hclk`` cycles, 20 ``core_clk``
+The minimum reset length of 167 ns (8 ``hclk`` cycles, 20 ``core_clk``
 cycles) covers the other domain's reset synchronizer (3 cycles at most), the
 clearing of its end, and the three-flop path back.
 
