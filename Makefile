@@ -47,9 +47,12 @@ ci:
 
 ci-parts: check-function check-flow check-grade check-compact check-l6
 
-# testbench, coverage and mutants on the RTL, through the sign-off command
+# testbench, coverage and mutants on the RTL, through the sign-off command,
+# the rate test against the channel and the reset checks at the AHB port
 check-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) rate-check
+	$(MAKE) reset-faults
 
 # the flow through global placement, its equivalence with the RTL, and the
 # early sign-off of the placed design, for the base and for its second

@@ -7,6 +7,6 @@ module prase_che_reset_tb;
 
   `include "prase_che_reset_bench.svh"
 
-  prase_che #(.LANES(LANES)) dut (.*);
+  prase_che dut (.*);
 
 endmodule
