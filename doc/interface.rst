@@ -241,8 +241,7 @@ A transfer of another size, or to an address not listed, gets the two-cycle
 ERROR response and has no effect. Writes to read-only fields are ignored.
 Reads of write-only fields return the value shown. Bits not listed read 0
 and ignore writes. A transfer can start in the first ``hclk`` cycle after
-``hresetn`` is released and is taken, but a ``DESC`` write in the first
-[N hclk] cycles is answered ERROR (section "Descriptor").
+``hresetn`` is released and is taken.
 
 .. list-table::
    :header-rows: 1
@@ -307,9 +306,8 @@ its ``CTRL`` enable. It is driven from a register.
 ``BUSY`` and ``CORE_RESET`` reach ``hclk`` through two-flop synchronizers,
 so each follows the core up to three ``hclk`` cycles late. ``BUSY`` reads
 0 for the first two ``hclk`` cycles after ``hresetn`` is released.
-After ``hresetn`` is released, ``CORE_RESET`` reads 1 until the fabric
-side has seen the core running through its synchronizer, which takes the
-first [N hclk] cycles with the core running.
+``hresetn`` does not clear the synchronizer of ``CORE_RESET``, so it shows
+the core's state from the first cycle after the release.
 
 Descriptor
 ~~~~~~~~~~
@@ -345,18 +343,17 @@ Descriptor
      - ``tag``
      - the window's expected ``in_tag``
 
-A write to ``DESC`` is answered with ERROR, and nothing is queued, when
-``CREDITS`` is 0, when the descriptor needs more than 256 groups
-(``ceil(L/tones) > 256``), or when the write starts while ``CORE_RESET``
-reads 1: while ``core_rst_n`` is low, before the core's release has
-reached ``hclk``, and for the first [N hclk] cycles after ``hresetn`` is
-released. Otherwise the write is held with ``ahb_hreadyout`` low until the
-core has queued the descriptor, and is then answered OKAY, which commits
-it. If the core's reset is seen first, the write is answered ERROR and
-nothing is queued. Either answer comes within 8 wait states. ``CREDITS``
-falls by one at the commit and rises by one when the core takes the
-descriptor or drops it. A read of ``DESC`` returns the last committed
-descriptor.
+A write to ``DESC`` is decided in the third cycle of its data phase, or
+later while the previous commit is still crossing. It is answered with
+ERROR, and nothing is queued, when ``CREDITS`` is 0, when the descriptor
+needs more than 256 groups (``ceil(L/tones) > 256``), or when the core is
+in reset: ``core_rst_n`` fell before the ``hclk`` edge that samples the
+write's address, or it is still low, or its release has not yet reached
+``hclk``. Otherwise the write is answered OKAY, which commits it. OKAY
+comes after 3 wait states, ERROR after 2 wait states and the two-cycle
+ERROR response, and either answer within 8 wait states. ``CREDITS`` falls
+by one at the commit and rises by one when the core takes the descriptor
+or drops it. A read of ``DESC`` returns the last committed descriptor.
 
 Where requests meet
 -------------------
@@ -394,10 +391,15 @@ Where requests meet
    * - ``core_rst_n`` asserted while ``out_valid`` beats leave
      - ``out_valid`` falls at once. The window is lost and no result is
        reported.
-   * - A ``DESC`` write while ``core_rst_n`` is low, before the release
-       has reached ``hclk``, or in the first [N hclk] cycles after
+   * - A ``DESC`` write while ``core_rst_n`` is low, or before the release
+       has reached ``hclk``, including a write in the first cycle after
        ``hresetn`` is released
      - ERROR, nothing queued. ``CORE_RESET`` reads 1 over the same span.
+   * - ``core_rst_n`` falls during a ``DESC`` write's data phase, after
+       the ``hclk`` edge that sampled its address
+     - The write may be answered OKAY or ERROR. A descriptor answered OKAY
+       is lost with the core's queue, and ``REPUSH`` is set once the
+       release has reached ``hclk``.
    * - ``hresetn`` asserted while windows run or load
      - Each window completes on the ``out_`` ports. The reports (result or
        drop) of the windows that the core is running or loading at the

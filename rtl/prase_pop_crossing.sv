@@ -1,7 +1,8 @@
 // Descriptor pop count from core_clk to hclk, as a 2-bit Gray counter.
 // At most two pops are outstanding (the queue depth), so the count never
-// laps the hclk copy, and pops are at least two core cycles apart, so every
-// sampled value is one of the counter's states.
+// laps the hclk copy. Pops are at least two core cycles apart and the
+// constraints bound the count's paths to the synchronizer to less than one
+// core period, so every sampled value is one of the counter's states.
 
 module prase_pop_crossing (
   // core end
