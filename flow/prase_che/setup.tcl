@@ -69,8 +69,9 @@ set utilization 0.52
 set aspect 1.6
 set core_margin 20.0
 set manufacturing_grid 0.005
-# core width and height in um where the outline is frozen; empty derives it
-set core_size {}
+# The outline was frozen with the first netlist by this rule (run r05), and
+# RTL changes since leave it, so the core is given.
+set core_size {2242.08 1387.26}
 
 # macros
 # Macros are found by their master, and the banks by the number in their

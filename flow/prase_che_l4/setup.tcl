@@ -4,6 +4,11 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] p
 
 set design prase_che_l4
 
+# outline
+# The grade's outline was frozen with its first netlist by the two-lane
+# block's rule (run r12), so the core is given.
+set core_size {2416.32 1496.88}
+
 # pins
 # The chip connects either grade the same way, so every pin keeps the
 # two-lane block's edge, order and spacing. PIN_ORDER_DEF names that
@@ -24,12 +29,13 @@ set macro_clock_reach 150.0
 set repair_free_pins {scan_en test_mode}
 
 # routing
-# With the spare islands in place, the global route after antenna repair
-# left one Metal4 gcell edge at 18 wires against 17, beside bank 2's halo
-# where the spine meets the middle row. Metal4 is 22% used over the core,
-# so the router keeps less of it back, and detailed routing fills that
-# edge with no violation.
-set route_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.10 Metal5 0.15}
+# The global route after timing and antenna repair left single gcell edges
+# one wire over the reserve, on Metal4 beside bank 2's halo where the spine
+# meets the middle row, and with Metal4 kept free, on Metal2 among lane 0's
+# and lane 1's clock nets. Metal2 and Metal4 are 27% and 18% used over the
+# core, so the router keeps 50% of Metal2 and none of Metal4 back, and the
+# route has no overflow.
+set route_adjustments {Metal2 0.50 Metal3 0.45 Metal4 0.0 Metal5 0.15}
 
 # spare cells
 # Every island holds the same gates. Islands stand on a grid of this pitch

@@ -9,8 +9,10 @@ set view_name prase_che_l4_compact
 
 # outline
 # The derivative is the grade's cost-down: 60% at the floorplan instead of
-# the first specification's 52%.
+# the first specification's 52%. Its outline was frozen with its first
+# netlist by that rule (run r17), so the core is given.
 set utilization 0.60
+set core_size {2251.68 1391.04}
 
 # channels
 set lane_channel_density 0.60
@@ -30,9 +32,10 @@ set place_density 0.56
 # stayed over with any of the adjustments below.
 set margin_blockage_layers {Metal2}
 # Metal2 and Metal3 are 27% and 32% used over the core, so the router keeps
-# less of both back than in the grade. These were set for that corner and
-# are kept.
-set route_adjustments {Metal2 0.50 Metal3 0.40 Metal4 0.10 Metal5 0.15}
+# less of both back than in the grade. Metal4 is kept back by 5%, as in the
+# grade: with 10% the repaired route left one spine edge south of the middle
+# row one wire over, among the clock trunks.
+set route_adjustments {Metal2 0.50 Metal3 0.40 Metal4 0.05 Metal5 0.15}
 
 # timing repair
 # The first routed layout kept 0.092 ns of hold at bank 3's A_DIN[2] on the
