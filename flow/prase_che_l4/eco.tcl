@@ -85,11 +85,12 @@ for {set bit 0} {$bit < 8} {incr bit} {
   lappend count_loads [[find_inst "$slave/err_count\\\[$bit\\\]\$_DFFE_PN0P_"] findITerm D]
 }
 # The enable's complement is the NAND of report_valid and the cause decode,
-# found by its name in the frozen netlist and checked by its driver.
-set enable_inverted [find_net $slave/_0045_]
+# found by its name in the grade's synthesized netlist and checked by its
+# driver.
+set enable_inverted [find_net $slave/_0056_]
 set enable_driver [driver_inst $enable_inverted]
 if {$enable_driver eq "" || ![string match sg13g2_nand2_* [[$enable_driver getMaster] getName]]} {
-  flow_fail "$slave/_0045_ is not driven by a NAND2"
+  flow_fail "$slave/_0056_ is not driven by a NAND2"
 }
 lassign [entry_pins $enable_inverted "$slave/err_count"] entries nets
 if {[llength $entries] < 2} {
@@ -123,30 +124,41 @@ foreach item $entries {
 # REVISION at 0x01C reads 1
 # Word address 7 was the one word below 0x020 that the legal decode left
 # out, through the term that is low there (address bits 4 to 2 all high),
-# which is found by its name in the frozen netlist. That input of the
-# decode is tied high, and the read data's bit 0 takes address 7 as a 1.
-set not_seven [find_net $slave/_0016_]
+# which is found by its name in the grade's synthesized netlist. It also
+# feeds the read data, so only its two loads in the legal decode, named
+# there as well, are tied high, and the read data's bit 0 takes address 7 as
+# a 1.
+set not_seven [find_net $slave/_0018_]
 set decode_pins {}
-foreach iterm [$not_seven getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend decode_pins $iterm
+foreach {gate pin} {_0565_ B _0583_ A} {
+  set iterm [[find_inst $slave/$gate] findITerm $pin]
+  set net [$iterm getNet]
+  # repair may have put a buffer between the term and the gate
+  set buffer [driver_inst $net]
+  if {$net ne $not_seven && !([string match sg13g2_buf_* [[$buffer getMaster] getName]]
+                               && [[$buffer findITerm A] getNet] eq $not_seven)} {
+    flow_fail "$slave/$gate/$pin is not driven by $slave/_0018_"
   }
+  lappend decode_pins $iterm
 }
-if {[llength $decode_pins] != 1} {
-  flow_fail "$slave/_0016_ has [llength $decode_pins] loads, not the legal decode alone"
-}
-set decode_pin [lindex $decode_pins 0]
+
 # A spare NAND2 whose inputs stay tied low gives the constant 1, so no
 # spare changes anything but its output's net.
-set high [nearest_free_spare sg13g2_nand2_1 [inst_point [$decode_pin getInst]]]
+set decode_insts {}
+foreach decode_pin $decode_pins {
+  lappend decode_insts [$decode_pin getInst]
+}
+set high [nearest_free_spare sg13g2_nand2_1 [inst_point [lindex $decode_insts 0]]]
 $high setDoNotTouch 0
 set high_net [odb::dbNet_create $block eco_revision_high]
 [output_iterm $high] connect $high_net
 touch_net $high_net
 $high setDoNotTouch 1
-lappend ::spares_used [list revision_high $high [list [$decode_pin getInst]]]
-move_pin $decode_pin $high_net
-note "revision: [[$decode_pin getInst] getName]/[[$decode_pin getMTerm] getName] to eco_revision_high"
+lappend ::spares_used [list revision_high $high $decode_insts]
+foreach decode_pin $decode_pins {
+  move_pin $decode_pin $high_net
+  note "revision: [[$decode_pin getInst] getName]/[[$decode_pin getMTerm] getName] to eco_revision_high"
+}
 
 set data_gate [driver_inst [pin_net "$slave/ahb_hrdata\\\[0\\\]\$_DFF_PN0_" D]]
 if {![string match sg13g2_a21oi_* [[$data_gate getMaster] getName]]} {
