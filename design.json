@@ -59,12 +59,13 @@
     }
   ],
   "bench": {
-    "top": "prase_che_tb",
+    "top": "prase_che_full_tb",
     "files": [
-      "tb/prase_che_tb.sv"
+      "tests/bench/prase_che_full_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb",
+      "tests/bench"
     ],
     "data": [
       "tests/cases"
@@ -80,7 +81,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=reset_lengths"
+      "+test=reset_lengths",
+      "+test=report_mute"
     ]
   },
   "spec": "doc/specification.rst",

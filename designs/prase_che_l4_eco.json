@@ -59,12 +59,13 @@
     }
   ],
   "bench": {
-    "top": "prase_che_l4_tb",
+    "top": "prase_che_l4_full_tb",
     "files": [
-      "build/prase_che_l4_eco/tb/prase_che_l4_tb.sv"
+      "tests/bench/prase_che_l4_full_tb.sv"
     ],
     "inc": [
-      "build/prase_che_l4_eco/tb"
+      "build/prase_che_l4_eco/tb",
+      "tests/bench"
     ],
     "data": [
       "build/prase_che_l4_eco/cases"
@@ -80,7 +81,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=reset_lengths"
+      "+test=reset_lengths",
+      "+test=report_mute"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,12 +62,13 @@
     }
   ],
   "bench": {
-    "top": "prase_che_l6_tb",
+    "top": "prase_che_l6_full_tb",
     "files": [
-      "tb/prase_che_l6_tb.sv"
+      "tests/bench/prase_che_l6_full_tb.sv"
     ],
     "inc": [
-      "build/prase_che_l4_eco/tb"
+      "build/prase_che_l4_eco/tb",
+      "tests/bench"
     ],
     "data": [
       "build/prase_che_l4_eco/cases"
@@ -83,7 +84,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=reset_lengths"
+      "+test=reset_lengths",
+      "+test=report_mute"
     ]
   },
   "spec": "doc/specification.rst",

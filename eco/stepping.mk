@@ -92,31 +92,34 @@ stepping-cases-diff-cases: $(STEPPING_CASES) eco/compare_cases.py $(wildcard tes
 	  else echo "$$name: NOT refused (exit $$result), log $$scratch/compare.log"; status=1; fi; \
 	done; exit $$status
 
-# the patched bench on the patched RTL
-STEPPING_BENCH = $(STEPPING_DIR)/tb/bench/prase_che_l4_tb
+# The patched bench on the patched RTL, under the design file's top, which
+# adds the runs of tests/bench. The patched body is the only one on the
+# include path.
+STEPPING_BENCH = $(STEPPING_DIR)/tb/bench/prase_che_l4_full_tb
 
-$(STEPPING_BENCH): $(STEPPING_RTL) $(STEPPING_TB) $(BENCH_MODELS) $(STEPPING_DESIGN)
+$(STEPPING_BENCH): $(STEPPING_RTL) $(STEPPING_TB) tests/bench/prase_che_l4_full_tb.sv $(BENCH_MORE_RUNS) $(BENCH_MODELS) \
+  $(STEPPING_DESIGN)
 	mkdir -p $(@D)
-	$(VERILATOR) $(STEPPING_FLAGS) -I$(STEPPING_DIR)/tb -I$(STEPPING_DIR)/rtl $(STEPPING_RTL_FILES) $(BENCH_MODELS) \
-	  $(STEPPING_DIR)/tb/prase_che_l4_tb.sv --top-module prase_che_l4_tb \
+	$(VERILATOR) $(STEPPING_FLAGS) -I$(STEPPING_DIR)/tb -Itests/bench -I$(STEPPING_DIR)/rtl $(STEPPING_RTL_FILES) \
+	  $(BENCH_MODELS) tests/bench/prase_che_l4_full_tb.sv --top-module prase_che_l4_full_tb \
 	  -Mdir $(@D)/obj -o ../$(@F) > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
 bench-l4-eco: $(STEPPING_BENCH) $(STEPPING_CASES)
 	$(call bench_runs,$(STEPPING_BENCH),$(STEPPING_DIR)/tb/bench,$(STEPPING_DESIGN))
 
-# The locked bench, unchanged, on the patched RTL and the stepping's cases.
-# Nine runs must pass. The registers run is a listed miss: it expects the
+# The locked bench, unchanged, with the runs of tests/bench, on the patched
+# RTL and the stepping's cases. Every run but one must pass. The registers run is a listed miss: it expects the
 # first stepping's ERROR at 0x01C, where the second stepping answers
 # REVISION, so it must fail with every mismatch line naming 0x01C. Any other
 # failure, or a registers run that passes, fails the target.
 LOCKED_DIR = $(STEPPING_DIR)/locked_run
 LOCKED_CASES ?= ../../cases
-LOCKED_BENCH = $(LOCKED_DIR)/prase_che_l4_tb
+LOCKED_BENCH = $(LOCKED_DIR)/prase_che_l4_full_tb
 
-$(LOCKED_BENCH): $(STEPPING_RTL) tb/prase_che_l4_tb.sv $(BENCH_BODY) $(BENCH_MODELS)
+$(LOCKED_BENCH): $(STEPPING_RTL) tests/bench/prase_che_l4_full_tb.sv $(BENCH_BODY) $(BENCH_MORE_RUNS) $(BENCH_MODELS)
 	mkdir -p $(@D)
-	$(VERILATOR) $(STEPPING_FLAGS) -Itb -I$(STEPPING_DIR)/rtl $(STEPPING_RTL_FILES) $(BENCH_MODELS) \
-	  tb/prase_che_l4_tb.sv --top-module prase_che_l4_tb \
+	$(VERILATOR) $(STEPPING_FLAGS) -Itb -Itests/bench -I$(STEPPING_DIR)/rtl $(STEPPING_RTL_FILES) $(BENCH_MODELS) \
+	  tests/bench/prase_che_l4_full_tb.sv --top-module prase_che_l4_full_tb \
 	  -Mdir $(@D)/obj -o ../$(@F) > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
 bench-l4-eco-locked: $(LOCKED_BENCH) $(STEPPING_CASES)
@@ -127,7 +130,7 @@ bench-l4-eco-locked: $(LOCKED_BENCH) $(STEPPING_CASES)
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  log=$(LOCKED_DIR)/logs/$$name.log; \
 	  start=$$(date +%s%N); \
-	  env -C $(LOCKED_DIR) ./prase_che_l4_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  env -C $(LOCKED_DIR) ./prase_che_l4_full_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  total=$$(( total + took )); \
 	  last=$$(grep -v "^- " $$log | tail -n 1); \

@@ -13,11 +13,12 @@ BENCH_MODELS = $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                tb/models/sg13g2_slgcp_1.v
 BENCH_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BENCH_DESIGN))
 BENCH_BODY = tb/prase_che_bench.svh tb/prase_che_runs.svh
+BENCH_MORE_RUNS = tests/bench/prase_che_more_runs.svh
 BENCH_FLAGS = --binary --timing -Wno-fatal -j $(BENCH_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -Itb -Irtl
 
-BENCH_MAIN = $(BENCH_DIR)/main/prase_che_tb
+BENCH_MAIN = $(BENCH_DIR)/main/prase_che_full_tb
 BENCH_LANES3 = $(BENCH_DIR)/lanes3/prase_che_lanes3_tb
-BENCH_L4 = $(BENCH_DIR)/l4/prase_che_l4_tb
+BENCH_L4 = $(BENCH_DIR)/l4/prase_che_l4_full_tb
 BENCH_L4_DESIGN = designs/prase_che_l4.json
 BENCH_L4_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BENCH_L4_DESIGN))
 BENCH_HEADERS = $(wildcard rtl/*.svh)
@@ -26,9 +27,11 @@ BENCH_HEADERS = $(wildcard rtl/*.svh)
 
 bench-build: $(BENCH_MAIN)
 
-$(BENCH_MAIN): tb/prase_che_tb.sv $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_HEADERS) $(BENCH_DESIGN)
+# the design files' bench tops: the locked body and the runs of tests/bench
+$(BENCH_MAIN): tests/bench/prase_che_full_tb.sv $(BENCH_BODY) $(BENCH_MORE_RUNS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_HEADERS) \
+  $(BENCH_DESIGN)
 	mkdir -p $(@D)
-	$(VERILATOR) $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) $< --top-module prase_che_tb \
+	$(VERILATOR) $(BENCH_FLAGS) -Itests/bench $(BENCH_RTL) $(BENCH_MODELS) $< --top-module prase_che_full_tb \
 	  -Mdir $(@D)/obj -o ../$(@F) > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
 $(BENCH_LANES3): tests/lanes/prase_che_lanes3_tb.sv $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_HEADERS) $(BENCH_DESIGN)
@@ -36,9 +39,10 @@ $(BENCH_LANES3): tests/lanes/prase_che_lanes3_tb.sv $(BENCH_BODY) $(BENCH_MODELS
 	$(VERILATOR) $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) $< --top-module prase_che_lanes3_tb \
 	  -Mdir $(@D)/obj -o ../$(@F) > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
-$(BENCH_L4): tb/prase_che_l4_tb.sv $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_L4_RTL) $(BENCH_HEADERS) $(BENCH_L4_DESIGN)
+$(BENCH_L4): tests/bench/prase_che_l4_full_tb.sv $(BENCH_BODY) $(BENCH_MORE_RUNS) $(BENCH_MODELS) $(BENCH_L4_RTL) \
+  $(BENCH_HEADERS) $(BENCH_L4_DESIGN)
 	mkdir -p $(@D)
-	$(VERILATOR) $(BENCH_FLAGS) $(BENCH_L4_RTL) $(BENCH_MODELS) $< --top-module prase_che_l4_tb \
+	$(VERILATOR) $(BENCH_FLAGS) -Itests/bench $(BENCH_L4_RTL) $(BENCH_MODELS) $< --top-module prase_che_l4_full_tb \
 	  -Mdir $(@D)/obj -o ../$(@F) > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
 # Every run of a design file, as sign-off runs them, with its time and last

@@ -6,12 +6,13 @@ lanes6_default_goal := $(.DEFAULT_GOAL)
 BENCH_L6_DIR = build/bench_l6
 BENCH_L6_DESIGN = designs/prase_che_l6.json
 BENCH_L6_RTL = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BENCH_L6_DESIGN)))
-BENCH_L6_RUN_COUNT = 10
+BENCH_L6_RUN_COUNT = 11
 
 # Every six-lane build here adds the pass checker to the design file's
 # bench files. Sign-off's own build of the bench leaves it out, since it
 # refuses a bench that binds into the design.
 BENCH_L6_CHECKS = tb/prase_pass_check.sv
+BENCH_L6_TOP = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_L6_DESIGN)))
 BENCH_L6_TB = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(BENCH_L6_DESIGN))) \
   $(BENCH_L6_CHECKS)
 
@@ -28,7 +29,7 @@ endef
 
 # Every run of the design file's list, run from a folder, with its time and
 # last line. A run fails on BENCH FAIL or on any last line but BENCH PASS,
-# the list must hold exactly ten runs, and the sustained run must report six
+# the list must hold exactly eleven runs, and the sustained run must report six
 # lanes. With "locked" the registers run is the listed miss of
 # bench-l4-eco-locked: it must fail, with every mismatch at 0x01C, where the
 # second stepping answers REVISION.
@@ -71,8 +72,8 @@ endef
 # own, so the top in tb/ takes the patched body, as the design file gives it.
 BENCH_L6 = $(BENCH_L6_DIR)/patched/prase_che_l6_tb
 
-$(BENCH_L6): $(STEPPING_RTL) $(STEPPING_TB) $(BENCH_L6_TB) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
-	$(call bench_l6_build,prase_che_l6_tb,-I$(STEPPING_DIR)/tb -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) $(BENCH_L6_TB))
+$(BENCH_L6): $(STEPPING_RTL) $(STEPPING_TB) $(BENCH_L6_TB) $(BENCH_MORE_RUNS) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,$(BENCH_L6_TOP),-I$(STEPPING_DIR)/tb -Itests/bench -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) $(BENCH_L6_TB))
 
 bench-l6: $(BENCH_L6) $(STEPPING_CASES)
 	$(call bench_l6_runs,$(BENCH_L6),.,$(BENCH_L6_DIR)/patched)
@@ -81,8 +82,8 @@ bench-l6: $(BENCH_L6) $(STEPPING_CASES)
 BENCH_L6_LOCKED_DIR = $(BENCH_L6_DIR)/locked
 BENCH_L6_LOCKED = $(BENCH_L6_LOCKED_DIR)/prase_che_l6_tb
 
-$(BENCH_L6_LOCKED): $(STEPPING_RTL) $(BENCH_L6_TB) $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
-	$(call bench_l6_build,prase_che_l6_tb,-Itb -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) $(BENCH_L6_TB))
+$(BENCH_L6_LOCKED): $(STEPPING_RTL) $(BENCH_L6_TB) $(BENCH_BODY) $(BENCH_MORE_RUNS) $(BENCH_MODELS) $(BENCH_L6_DESIGN)
+	$(call bench_l6_build,$(BENCH_L6_TOP),-Itb -Itests/bench -I$(STEPPING_DIR)/rtl,$(BENCH_L6_RTL) $(BENCH_L6_TB))
 
 bench-l6-locked: $(BENCH_L6_LOCKED) $(STEPPING_CASES)
 	mkdir -p $(BENCH_L6_LOCKED_DIR)/tests
@@ -96,7 +97,7 @@ BENCH_L6_FIRST = $(BENCH_L6_DIR)/first/prase_che_l6_tb
 BENCH_L6_FIRST_RTL = $(patsubst $(STEPPING_DIR)/%,%,$(BENCH_L6_RTL))
 
 $(BENCH_L6_FIRST): $(BENCH_L6_TB) $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_HEADERS) $(BENCH_L6_FIRST_RTL) $(BENCH_L6_DESIGN)
-	$(call bench_l6_build,prase_che_l6_tb,-Itb -Irtl,$(BENCH_L6_FIRST_RTL) $(BENCH_L6_TB))
+	$(call bench_l6_build,$(BENCH_L6_TOP),-Itb -Itests/bench -Irtl,$(BENCH_L6_FIRST_RTL) $(BENCH_L6_TB))
 
 bench-l6-first: $(BENCH_L6_FIRST)
 	$(call bench_l6_runs,$(BENCH_L6_FIRST),.,$(BENCH_L6_DIR)/first)
@@ -403,7 +404,7 @@ $(BENCH_MORE_DIR)/%/prase_che_l6_s1_tb: $(BENCH_MORE_DIR)/%/rtl/.patched $(BENCH
 
 $(BENCH_MORE_DIR)/%/prase_che_l6_tb: $(BENCH_MORE_DIR)/%/rtl/.patched $(STEPPING_TB) $(BENCH_L6_TB) $(BENCH_MODELS) \
   $(BENCH_L6_DESIGN)
-	$(call bench_l6_build,prase_che_l6_tb,-I$(STEPPING_DIR)/tb -I$(@D)/rtl,$(patsubst $(STEPPING_DIR)/rtl/%,$(@D)/rtl/%,$(BENCH_L6_RTL)) \
+	$(call bench_l6_build,$(BENCH_L6_TOP),-I$(STEPPING_DIR)/tb -Itests/bench -I$(@D)/rtl,$(patsubst $(STEPPING_DIR)/rtl/%,$(@D)/rtl/%,$(BENCH_L6_RTL)) \
 	  $(BENCH_L6_TB))
 
 .PRECIOUS: $(BENCH_MORE_DIR)/%/rtl/.patched $(BENCH_MORE_DIR)/%/prase_che_l6_s1_tb $(BENCH_MORE_DIR)/%/prase_che_l6_tb
