@@ -106,6 +106,9 @@ note_figures global_route
 repair_design_free $repair_free_pins $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$limits_after_timing} {
+  repair_design_free $repair_free_pins $slew_margin
+}
 global_connect
 detailed_placement
 check_placement

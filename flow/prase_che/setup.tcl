@@ -184,6 +184,9 @@ set slew_margin 20
 # test pins let go for the limit repairs, none in this block
 set repair_free_pins {}
 
+# limit repairs once more after the timing repairs, not in this block
+set limits_after_timing 0
+
 # spare cells, none in this block
 set spare_island {}
 set spare_sites grid

@@ -73,12 +73,26 @@ set clock_leaf_buffer sg13g2_buf_2
 # middle row, so these nets cross on Metal4 or in the east spine; the global
 # route of that trial had no overflow and setup came out 0.738 ns routed.
 set margin_blockage_layers {Metal2}
+# Bank 5's first data, mask and test pins sit at its south-west corner, in
+# the gcell row that the bank's edge cuts, where the east spine's wires also
+# turn. There the global route left two to six edges a wire or two over the
+# reserve, on Metal2 and Metal3, with any reserve from 40% to 55% on Metal2,
+# with routability-driven placement and with the clocks kept off Metal2.
+# Metal2 to Metal4 are 20% to 24% used over the core, so the router keeps
+# back 40% of Metal2, 30% of Metal3 and none of Metal4, and the route has no
+# overflow. Detailed routing then ends with no violation.
+set route_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.0 Metal5 0.15}
 
 # timing repair
 # Sign-off's extraction gives the SRAM data inputs about 50 ps less hold
 # than the router's (the compact derivative kept 0.039 ns of 0.092), so hold
 # is repaired to 0.15 ns.
 set hold_margin 0.15
+# The timing repairs rebuffer long nets, and with the smaller reserves one of
+# them, from out_rate[1]'s register round bank 5 to its pin, left its
+# inverter's input at 0.83 ns after routing, over the 0.8 ns limit. The limit
+# repairs run again after the timing repairs.
+set limits_after_timing 1
 
 # spare cells
 # Islands stand where the placed registers need them, as in the compact
