@@ -123,48 +123,44 @@ foreach item $entries {
 
 # REVISION at 0x01C reads 1
 # Word address 7 was the one word below 0x020 that the legal decode left
-# out, through the term that is low there (address bits 4 to 2 all high),
-# which is found by its name in the grade's synthesized netlist. It also
-# feeds the read data, so only its two loads in the legal decode, named
-# there as well, are tied high, and the read data's bit 0 takes address 7 as
-# a 1.
-set not_seven [find_net $slave/_0018_]
+# out, through the term that is high there (address bits 4 to 2 all high),
+# which is found by its name in the grade's synthesized netlist and checked
+# by its driver and its one load, the decode's OR. That input of the OR is
+# tied low, and the read data's bit 0 takes address 7 as a 1.
+set seven [find_net $slave/_0010_]
+set seven_driver [driver_inst $seven]
+if {$seven_driver eq "" || ![string match sg13g2_nor3_* [[$seven_driver getMaster] getName]]} {
+  flow_fail "$slave/_0010_ is not driven by a NOR3"
+}
 set decode_pins {}
-foreach {gate pin} {_0565_ B _0583_ A} {
-  set iterm [[find_inst $slave/$gate] findITerm $pin]
-  set net [$iterm getNet]
-  # repair may have put a buffer between the term and the gate
-  set buffer [driver_inst $net]
-  if {$net ne $not_seven && !([string match sg13g2_buf_* [[$buffer getMaster] getName]]
-                               && [[$buffer findITerm A] getNet] eq $not_seven)} {
-    flow_fail "$slave/$gate/$pin is not driven by $slave/_0018_"
+foreach iterm [$seven getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend decode_pins $iterm
   }
-  lappend decode_pins $iterm
 }
+if {[llength $decode_pins] != 1 || ![string match sg13g2_or4_* [[[[lindex $decode_pins 0] getInst] getMaster] getName]]} {
+  flow_fail "$slave/_0010_ does not feed the legal decode's OR alone"
+}
+set decode_pin [lindex $decode_pins 0]
 
-# A spare NAND2 whose inputs stay tied low gives the constant 1, so no
+# A spare AND2 whose inputs stay tied low gives the constant 0, so no
 # spare changes anything but its output's net.
-set decode_insts {}
-foreach decode_pin $decode_pins {
-  lappend decode_insts [$decode_pin getInst]
-}
-set high [nearest_free_spare sg13g2_nand2_1 [inst_point [lindex $decode_insts 0]]]
-$high setDoNotTouch 0
-set high_net [odb::dbNet_create $block eco_revision_high]
-[output_iterm $high] connect $high_net
-touch_net $high_net
-$high setDoNotTouch 1
-lappend ::spares_used [list revision_high $high $decode_insts]
-foreach decode_pin $decode_pins {
-  move_pin $decode_pin $high_net
-  note "revision: [[$decode_pin getInst] getName]/[[$decode_pin getMTerm] getName] to eco_revision_high"
-}
+set low [nearest_free_spare sg13g2_and2_1 [inst_point [$decode_pin getInst]]]
+$low setDoNotTouch 0
+set low_net [odb::dbNet_create $block eco_revision_low]
+[output_iterm $low] connect $low_net
+touch_net $low_net
+$low setDoNotTouch 1
+lappend ::spares_used [list revision_low $low [list [$decode_pin getInst]]]
+move_pin $decode_pin $low_net
+note "revision: [[$decode_pin getInst] getName]/[[$decode_pin getMTerm] getName] to eco_revision_low"
 
 set data_gate [driver_inst [pin_net "$slave/ahb_hrdata\\\[0\\\]\$_DFF_PN0_" D]]
 if {![string match sg13g2_a21oi_* [[$data_gate getMaster] getName]]} {
   flow_fail "ahb_hrdata\[0\] is not driven by an a21oi gate but by [[$data_gate getMaster] getName]"
 }
 set term_pin [$data_gate findITerm A2]
+set not_seven [spare_gate sg13g2_inv_1 [dict create A $seven] revision_not_seven [list $term_pin]]
 set term [spare_gate sg13g2_and2_1 [dict create A [$term_pin getNet] B $not_seven] revision_data [list $term_pin]]
 move_pin $term_pin $term
 note "revision: [$data_gate getName]/A2 to eco_revision_data"
