@@ -34,9 +34,10 @@ $(BENCH_MAIN): tests/bench/prase_che_full_tb.sv $(BENCH_BODY) $(BENCH_MORE_RUNS)
 	$(VERILATOR) $(BENCH_FLAGS) -Itests/bench $(BENCH_RTL) $(BENCH_MODELS) $< --top-module prase_che_full_tb \
 	  -Mdir $(@D)/obj -o ../$(@F) > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
-$(BENCH_LANES3): tests/lanes/prase_che_lanes3_tb.sv $(BENCH_BODY) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_HEADERS) $(BENCH_DESIGN)
+$(BENCH_LANES3): tests/lanes/prase_che_lanes3_tb.sv $(BENCH_BODY) $(BENCH_MORE_RUNS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_HEADERS) \
+  $(BENCH_DESIGN)
 	mkdir -p $(@D)
-	$(VERILATOR) $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) $< --top-module prase_che_lanes3_tb \
+	$(VERILATOR) $(BENCH_FLAGS) -Itests/bench $(BENCH_RTL) $(BENCH_MODELS) $< --top-module prase_che_lanes3_tb \
 	  -Mdir $(@D)/obj -o ../$(@F) > $(@D)/build.log 2>&1 || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
 $(BENCH_L4): tests/bench/prase_che_l4_full_tb.sv $(BENCH_BODY) $(BENCH_MORE_RUNS) $(BENCH_MODELS) $(BENCH_L4_RTL) \

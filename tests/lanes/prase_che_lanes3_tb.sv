@@ -6,6 +6,7 @@ module prase_che_lanes3_tb;
   localparam int LANES = 3;
 
   `include "prase_che_bench.svh"
+  `include "prase_che_more_runs.svh"
 
   prase_che #(
     .LANES(LANES)
