@@ -25,6 +25,7 @@ include eco/stepping.mk
 include tb/lanes6.mk
 include tests/rate/rate.mk
 include tests/resets/resets.mk
+include tests/first_pass/first_pass.mk
 include flow/breakdown.mk
 include flow/spare_sites.mk
 include flow/power.mk
