@@ -49,11 +49,13 @@ ci:
 ci-parts: check-function check-flow check-grade check-compact check-l6
 
 # testbench, coverage and mutants on the RTL, through the sign-off command,
-# the rate test against the channel and the reset checks at the AHB port
+# the rate test against the channel, the reset checks at the AHB port and the
+# first-pass test of both of the grade's steppings
 check-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) rate-check
 	$(MAKE) reset-faults
+	$(MAKE) first-pass-check
 
 # the flow through global placement, its equivalence with the RTL, and the
 # early sign-off of the placed design, for the base and for its second
