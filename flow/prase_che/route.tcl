@@ -105,10 +105,10 @@ note_figures global_route
 # repairs on global routes
 repair_design_free $repair_free_pins $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-if {$limits_after_timing} {
-  repair_design_free $repair_free_pins $slew_margin
+if {$limits_after_timing > 0} {
+  repair_design_free $repair_free_pins $limits_after_timing
 }
+repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement
 check_placement

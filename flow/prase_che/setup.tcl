@@ -184,7 +184,8 @@ set slew_margin 20
 # test pins let go for the limit repairs, none in this block
 set repair_free_pins {}
 
-# limit repairs once more after the timing repairs, not in this block
+# slew margin of the limit repairs run once more between the setup and the
+# hold repairs, in percent; 0 runs none, as in this block
 set limits_after_timing 0
 
 # spare cells, none in this block

@@ -91,8 +91,13 @@ set hold_margin 0.15
 # The timing repairs rebuffer long nets, and with the smaller reserves one of
 # them, from out_rate[1]'s register round bank 5 to its pin, left its
 # inverter's input at 0.83 ns after routing, over the 0.8 ns limit. The limit
-# repairs run again after the timing repairs.
-set limits_after_timing 1
+# repairs run again after the setup repair, before the hold repair, whose
+# buffers they would otherwise disturb. Sign-off's slow corner takes
+# the extraction's capacitance 1.12 times, and with this repair at the
+# first repairs' margin of 20% such nets, crossing the middle row in the
+# die's east margin, came to 0.845 ns at five inverter inputs, so it keeps
+# 35% of the limit free.
+set limits_after_timing 35
 
 # spare cells
 # Islands stand where the placed registers need them, as in the compact
