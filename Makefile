@@ -156,6 +156,7 @@ levels: $(SIGNOFF_INPUTS)
 	$(MAKE) eco-gds eco-handoff $(L4_VARS)
 	$(MAKE) compact-level-inputs
 	$(MAKE) l6-level-inputs
+	$(MAKE) l6-eco-gds l6-eco-handoff
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: levels
 	$(SIGNOFF) run signoff/$*.toml
@@ -263,8 +264,29 @@ l6-%: $(FLOORPLAN_DB) stepping-inputs
 
 l6-checks:
 	$(MAKE) l6-grade-checks
+	$(MAKE) l6-eco-checks
 	$(MAKE) l6-spare-reach
 	$(MAKE) s1-l6-bad-power
+
+# The grade signs off after a slew ECO on its routed layout, the two-lane
+# block's ECO stage (make l6-eco, l6-eco-gds, l6-eco-handoff). Its netlist is
+# proved against the RTL, free and register by register, and against the
+# routed netlist register by register; the scan chains shift, and no
+# register, SRAM or clock cell moved.
+L6_ECO_DIR = build/prase_che_l6_eco
+L6_ECO_NETLIST = $(L6_ECO_DIR)/final/prase_che_l6.v
+
+.PHONY: l6-eco-checks
+
+l6-eco-checks:
+	$(MAKE) l6-eco-gds
+	$(MAKE) equiv $(L6_VARS) NETLIST=$(L6_ECO_NETLIST) EQUIV_NAME=eco
+	$(MAKE) equiv-paired $(L6_VARS) NETLIST=$(L6_ECO_NETLIST) EQUIV_NAME=eco
+	$(MAKE) equiv-rtl $(L6_VARS) NETLIST=$(L6_ECO_NETLIST) EQUIV_NAME=eco
+	$(MAKE) scan-shift $(L6_VARS) SCAN_NETLIST=$(L6_ECO_NETLIST) SCAN_NAME=eco
+	$(MAKE) layout-figures $(L6_VARS) FIGURES_DEF=$(L6_ECO_DIR)/final/prase_che_l6.def \
+	  FIGURES_SPEF=$(L6_ECO_DIR)/final/prase_che_l6.spef FIGURES_NAME=eco
+	$(MAKE) eco-frozen $(L6_VARS)
 
 # the release bars on every level
 $(addprefix release-,$(SIGNOFF_LEVELS)): release-%: levels

@@ -7,10 +7,11 @@ include = ["signoff/prase_che_l6.limits.toml", "signoff/prase_che.common.toml",
 # which make writes from eco/
 design = "designs/prase_che_l6.json"
 
+# the routed grade after its slew ECO
 [files]
 synth = "build/prase_che_l6/synth/prase_che_l6.v"
-def = "build/prase_che_l6/final/prase_che_l6.def"
-gds = "build/prase_che_l6/final/prase_che_l6.gds"
+def = "build/prase_che_l6_eco/final/prase_che_l6.def"
+gds = "build/prase_che_l6_eco/final/prase_che_l6.gds"
 
 # the reset checks at the AHB port: reports after a fabric reset, and DESC
 # writes around the core's reset
