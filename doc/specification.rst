@@ -886,8 +886,9 @@ and one step) while the N path forms the phase's numerator, the slope and
 amplitude divider divides it by ``n`` in the eight cycles between the last
 slope and the amplitude, and ``r*m`` runs as two products of eight digits,
 the low ones on the D path and the high ones on the N path, beside the
-amplitude's division. The two paths and two dividers take 2,668
-cells and 13% of the area. The regression's own row also holds the selects
+amplitude's division. The two paths and two dividers take 2,677
+cells and 13% of the area (the four-lane grade's synthesis in run r24,
+``make l4-estimate-breakdown``). The regression's own row also holds the selects
 that feed them from either bank, and the registers of the results and of
 the phasor's start values, which the E pass and the next M pass's
 prediction read. The phasor generator steps its phase exactly mod
