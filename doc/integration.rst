@@ -923,8 +923,9 @@ the grade's second stepping's, taken as RTL, so software and the decoder
 treat it as that stepping (section "Second stepping of the grade") and
 ``REVISION`` at 0x01C reads 1. Its ports, clocks, resets, modes and port
 budgets are the grade's. The chip instantiates the module ``prase_che_l6``,
-and its views carry that name (``make l6-handoff`` writes them into
-``build/prase_che_l6/handoff``).
+and its views carry that name. The signed-off layout is the routed grade
+after a slew ECO, and ``make l6-eco-handoff`` writes its views into
+``build/prase_che_l6_eco/handoff``.
 
 .. list-table::
    :header-rows: 1

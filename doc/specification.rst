@@ -570,6 +570,20 @@ The minimum reset length of 167 ns (8 ``hclk`` cycles, 20 ``core_clk``
 cycles) covers the other domain's reset synchronizer (3 cycles at most), the
 clearing of its end, and the three-flop path back.
 
+The core reset's synchronizer into ``hclk`` is not cleared by ``hresetn``,
+so the fabric side knows the core's state from the first cycle after a
+fabric reset. A ``DESC`` write is decided in the third cycle of its data
+phase, by which time a core reset that fell before its address phase has
+passed that synchronizer. While the core sees ``hresetn``, the report
+crossing marks the windows that have taken their descriptors (the one
+loading and those in the engine), and only their reports are dropped; the
+marked windows are the oldest, so a flag for the loading window and a count
+of the engine's marked windows hold the marks. The pop count's bits are
+bounded to three quarters of a core period from the count register to the
+synchronizer, because two pops can come two core cycles apart (a tag-ahead
+drop and the next descriptor's take), and each change must reach the
+synchronizer before the next one leaves.
+
 Test
 ~~~~
 
