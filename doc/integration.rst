@@ -952,8 +952,8 @@ after a slew ECO, and ``make l6-eco-handoff`` writes its views into
      - 9 ``VDD``, 8 ``VSS``; 288 and 256
      - 10 ``VDD``, 10 ``VSS``; 380 and 390
    * - power, sustained workload
-     - 77.7 mW
-     - 77.5 mW (run r21, release 1.5; 114.6 mW in release 1.4's layout, run r19)
+     - 78.0 mW (run r24)
+     - 76.1 mW (run r24; 77.5 mW in run r21, release 1.5; 114.6 mW in release 1.4's layout, run r19)
 
 The nine SRAMs stand in three columns and three rows, every one R0 or MX:
 the sample banks 0 to 2 on the south core edge, banks 3 to 5 in the middle
@@ -971,7 +971,7 @@ move 281.76 um west. For example ``in_first`` stands at (0.36, 700.40) um,
 um. Release 1.4's layout of the grade (run r19) had the south pins 155.52 um
 further west, with ``core_clk`` at (1,106.72, 0.36) um, because its
 floorplan took the five ``scan_in`` pins for idle and left them out of the
-centred span. The layout of run r21, which release 1.5 carries, counts them, so all 14 south pins moved
+centred span. The layouts since run r21 count them, so all 14 south pins moved
 155.52 um east together, keeping their order and spacing; the chip's south
 wiring to the block must follow. ``ahb_htrans[0]``, which the slave never reads, keeps its place in the
 order at (355.52, 1,850.26) um, over posterior macro 0.
@@ -1014,7 +1014,7 @@ What the chip must do differently:
   the chip with the six-lane grade's views.
 * Feed the block from its 770 feed points, with the chip's TopMetal2 straps
   on their 180 um period from the die's bottom edge.
-* Budget 77.5 mW for the block on the sustained workload (run r21). The
+* Budget 76.1 mW for the block on the sustained workload (run r24). The
   block now gates the clock of most of its registers with 161 clock gates,
   so its current follows the work: the lanes, the estimate unit and the
   output stage draw little between windows and passes.

@@ -242,3 +242,15 @@ Layout figures are at the slow corner unless the record says otherwise.
      -
      -
      - ``r23-open-items.rst``
+   * - r24
+     - RTL mends (reports after a fabric reset, the rate term of the phase
+       fit, DESC writes in core reset), the pop count's bound, a new layout
+       of every level at its frozen outline, the six-lane grade with a slew
+       ECO; SIGNOFF PASS on all six levels with --record, own checks
+     - +1.161, +1.161, +0.850, +0.850, +0.778, +0.713
+     - 0
+     - +0.065, +0.059, +0.069, +0.069, +0.063, +0.078
+     - 0
+     - 0
+     - 841,276, 841,689, 1,153,089, 1,153,089, 1,170,811 and 1,653,956
+     - ``r24-rtl-mends.rst``

@@ -6,11 +6,11 @@ resource elements, alternates M passes (least-squares channel per group,
 offset and Doppler-rate fit) and E passes (derotation, soft posteriors)
 over it, and sends 8-bit LLRs with the window's frequency offset, Doppler
 rate and SNR to the decoder. It is one hard block in IHP SG13G2 at 120 MHz,
-with two processing lanes, six SRAMs and an AHB-Lite control port, 43,520
-cells at synthesis and 50,983 placed on a 3.26 mm2 die. The chip carries
+with two processing lanes, six SRAMs and an AHB-Lite control port, 43,842
+cells at synthesis and 51,055 placed on a 3.26 mm2 die. The chip carries
 four of them. A four-lane speed grade, `prase_che_l4`, builds the same RTL
 with four lanes for the carriers' higher loads: one window per 4,770 cycles
-against the two-lane block's 8,866, 60,186 cells at synthesis and 73,444
+against the two-lane block's 8,866, 60,609 cells at synthesis and 72,473
 placed on a 3.78 mm2 die, 1,463 of them spare cells. Its second stepping,
 `prase_che_l4_eco`, made in metal alone on those spares, sends a pilot
 element's LLR pair as (0, 0), holds the drop count at 255 and adds a
@@ -19,17 +19,33 @@ the grade's cost-down die: the second stepping's function, taken as RTL,
 on a 3.28 mm2 die at 60% utilization, 13.1% less die than the grade. The
 six-lane grade, `prase_che_l6`, is the top speed grade: the second
 stepping's function on six lanes, with a third sample bank per window and a
-second posterior macro, one window per 3,581 cycles, 84,853 cells at
-synthesis and 107,190 placed on a 5.48 mm2 die, at 77.5 mW on the
-sustained workload since its power recovery (run r21).
+second posterior macro, one window per 3,581 cycles, 84,939 cells at
+synthesis and 108,066 placed on a 5.48 mm2 die, at 76.1 mW on the
+sustained workload (run r24).
 
-![Routed layout of the base stepping, run r09](doc/images/prase_che_routed.png)
+![Routed layout of the base stepping, run r24](doc/images/prase_che_routed.png)
 
-![Routed layout of the four-lane grade with its spare cells, run r14](doc/images/prase_che_l4_routed.png)
+![Routed layout of the four-lane grade with its spare cells, run r24](doc/images/prase_che_l4_routed.png)
 
-![Routed layout of the compact derivative, run r17](doc/images/prase_che_l4_compact_routed.png)
+![Routed layout of the compact derivative, run r24](doc/images/prase_che_l4_compact_routed.png)
 
-![Routed layout of the six-lane grade after its power recovery, run r21](doc/images/prase_che_l6_routed.png)
+![Routed layout of the six-lane grade, run r24](doc/images/prase_che_l6_routed.png)
+
+**The current layouts** (run r24) carry three mends of the RTL since
+release 1.5: the reports of the windows that a fabric reset finds running
+or loading are muted exactly, and no later window's drop in their place;
+the fitted phase no longer counts the Doppler-rate term twice, which lost
+the channel at high rates; and a `DESC` write that starts while the core is
+in reset is refused (interface document, "Where requests meet";
+specification, "Solve, in the gap"). The pop count's crossing is bounded to
+three quarters of a core period. Every level was laid out again from its
+new netlist at its frozen outline, and the second steppings were made again
+on their new bases; the six-lane grade signs off after a slew ECO on its
+routed layout. `signoff run --record` printed SIGNOFF PASS on all six
+levels, with their figures in `runs/signoff.csv`, and the project's own
+checks passed with their listed misses (`runs/r24-rtl-mends.rst`). No release has been made of this
+state: releases 1.0 to 1.5 below carry the RTL before the mends, and their
+layouts and the scripts that made them stay at their commits.
 
 **Release 1.5** is commit 5107623, with the six-lane grade's layout of run
 r21 (power recovery, 77.5 mW) in place of release 1.4's. From a clean
@@ -105,15 +121,17 @@ The block is flat, so the sign-off command's timing is already flat timing.
 
 To rebuild release 1.0, check out 8b45c78 and run the same two targets.
 
-The RTL is frozen, and so is the outline that 52% and 1.6:1 give on the
-frozen netlist: a die of 2,282.08 x 1,427.26 um and a core of
-2,242.08 x 1,387.26 um (`doc/specification.rst`, "Floorplan").
+The outline is frozen at the one that 52% and 1.6:1 gave on the first
+netlist: a die of 2,282.08 x 1,427.26 um and a core of 2,242.08 x 1,387.26
+um (`doc/specification.rst`, "Floorplan"). The layout scripts give that
+core, so that RTL changes keep the outline; every level does the same with
+its own.
 
 The four-lane grade `prase_che_l4` is **signed off** at its own limits,
 those of the second stepping (60 ps hold uncertainty, 0.8 ns maximum
 transition): `signoff run signoff/prase_che_l4.toml` printed SIGNOFF PASS
-on its layout with spare cells (run r14) and again in the release run r16,
-and the project's own checks pass on it. Its top module
+on its layout with spare cells (run r14), again in the release run r16 and
+on its new layout of run r24, and the project's own checks pass on it. Its top module
 `rtl/prase_che_l4.sv` shares the two-lane top's ports and body and sets
 four lanes, so its netlist, LEF and GDS carry their own name. Its outline
 is fixed: 52% and 1.6:1 on its scan-inserted netlist give a die of
@@ -128,18 +146,18 @@ setting `spare_island` in `flow/prase_che/setup.tcl`, with a new layout and
 sign-off.
 
 The grade's second stepping `prase_che_l4_eco` is **signed off**: SIGNOFF
-PASS in run r15 and in the release run r16. Its functional change is a
+PASS in run r15, in the release run r16 and on the new grade in run r24. Its functional change is a
 patch in `eco/` that make applies to copies of the RTL, the model and the
-testbench. The ECO maps it onto 19 spare gates of the routed grade and
-routes 62 nets again; no cell is added, removed, moved or resized, and the
+testbench. The ECO maps it onto 20 spare gates of the routed grade and
+routes 63 nets again (run r24); no cell is added, removed, moved or resized, and the
 outline, pins, feed points and clock tree are the grade's
 (`runs/r15-grade-second-stepping.rst`, `doc/integration.rst`, "Second
 stepping of the grade").
 
 The compact derivative `prase_che_l4_compact` is **signed off** at the
 grade's limits: `signoff run signoff/prase_che_l4_compact.toml` printed
-SIGNOFF PASS on its layout (run r17), and the project's own checks pass on
-it, with equivalence of its routed netlist to the patched RTL, free and
+SIGNOFF PASS on its layout (run r17) and on its new layout of run r24, and
+the project's own checks pass on it, with equivalence of its routed netlist to the patched RTL, free and
 register by register, and the spare reach per register. It departs from
 the 52% rule of the steppings and the grade by design: 60% and 1.6:1 on its
 scan-inserted netlist give a die of **2,291.68 x 1,431.04 um** (3.280 mm2)
@@ -150,18 +168,22 @@ reads 1, and laid out by the grade's stages with its own settings
 (`flow/prase_che_l4_compact/setup.tcl`, `make compact-TARGET`). Its pins
 keep the grade's edges, order and spacing. Its views carry the file name
 `prase_che_l4_compact`, and the cell in them is `prase_che_l4`
-(`doc/integration.rst`, "Compact derivative"). Its 238 islands of spare
-gates stand where the placed registers need them, and every register has
-6 or more spare logic gates within 100 um.
+(`doc/integration.rst`, "Compact derivative"). Its 240 islands of spare
+gates (run r24) stand where the placed registers need them, and every
+register has 6 or more spare logic gates within 100 um.
 
 The six-lane grade `prase_che_l6` is **signed off** at the grade's limits
 with six lanes: `signoff run signoff/prase_che_l6.toml --record` printed
-SIGNOFF PASS on its layout of run r21 at commit 4364306 and again in the
-release run r22 (release 1.5; release 1.4's layout, run r19, passed too), with the frozen outline held by the locked
-limits' goal. The project's own checks pass on it, with equivalence of its
+SIGNOFF PASS on its layout of run r24, as on the layouts of run r21
+(release 1.5) and run r19 (release 1.4), with the frozen outline held by
+the locked limits' goal. Since run r24 the signed-off layout is the routed
+grade after a slew ECO, the two-lane block's ECO stage (`make l6-eco`,
+`make l6-eco-gds`, `make l6-eco-handoff`): four inverters on long nets
+across the middle row resized and nothing added; the legalization moved one
+flip-flop beside them by a site. The project's own checks pass on it, with equivalence of its
 routed netlist to the patched RTL, free and register by register, and the
 spare reach per register. Run r21 cut its power on the sustained workload
-from 114.6 to 77.5 mW, under the target of 103.1 mW: 161 clock gates, 132
+from 114.6 to 77.5 mW, under the target of 103.1 mW (76.1 mW in run r24): 161 clock gates, 132
 of them added where the breakdown by unit and the activity of the
 sustained run showed registers clocked without use (lanes by pass kind, the
 estimate unit's stages, the output stage, the writer, the accumulator), and
@@ -171,47 +193,50 @@ the six-lane grade"; `make power-breakdown`). Its top module
 (rows of six slots in three banks a window, two posterior macros, the
 output's repacking into beats of four, and the estimate unit at one group a
 cycle) sits behind `LANES` and the top's define of rows of six, so the
-five other levels keep their netlists and routed layouts, byte for byte.
+six-lane logic is absent from the other levels' netlists.
 It is built from the second stepping's patched RTL, so `REVISION` reads 1.
-Its outline is fixed at its RTL freeze: 52% and 1.6:1 on its scan-inserted
+Its outline is fixed at its first RTL freeze: 52% and 1.6:1 on its scan-inserted
 netlist give a die of **2,960.80 x 1,850.62 um** (5.479 mm2) and a core of
 2,920.80 x 1,810.62 um (`doc/specification.rst`, "Six-lane grade"). Its
 nine SRAMs stand in three columns and three rows, and its pins keep the
 grade's edges, order and spacing (`doc/integration.rst`, "Six-lane
 grade"), except that the south pins moved 155.52 um east together when the
-scan inputs joined their span. Its 349 islands of spare gates stand where
-the placed registers need them, 1.93% of the synthesized cell area, and
-every register has 6 or more spare logic gates within 100 um. Full windows of every allocation meet
+scan inputs joined their span. Its 351 islands of spare gates (run r24) stand
+where the placed registers need them, 1.94% of the synthesized cell area,
+and every register has 6 or more spare logic gates within 100 um. Full windows of every allocation meet
 the six-lane budgets (`make s1-l6`). Five lanes build and pass the
 testbench's function but miss their rate; see "What is closed and what is
 open".
 
-The six-lane grade beside the four-lane grade, from the sign-off runs r14,
-r19 (release 1.4) and r21 (commit 4364306, release 1.5):
+The six-lane grade beside the four-lane grade, from the sign-off runs of
+run r24:
 
-| Figure | Four-lane grade | Six-lane grade, r19 | Six-lane grade, r21 | r21 against the four-lane grade |
-|---|---|---|---|---|
-| window spacing, full window | 4,770 cycles | 3,581 cycles | 3,581 cycles | 1.33 times the throughput |
-| latency, full window | 4,254 cycles | 3,065 cycles | 3,065 cycles | -28% |
-| die | 3,775,069 um2 | 5,479,316 um2 | 5,479,316 um2 | +45.1% |
-| cells at synthesis | 60,186 | 85,395 | 84,853 | +41.0% |
-| cell area, routed | 1,155,256 um2 | 1,661,796 um2 | 1,647,894 um2 | +42.6% |
-| SRAMs | 6 | 9 | 9 | |
-| power, sustained workload | 77.7 mW | 114.6 mW | 77.5 mW | -0.2% |
-| energy per full window | 3.09 uJ | 3.42 uJ | 2.31 uJ | -25% |
-| setup slack, core clock | +0.748 ns | +0.723 ns | +0.785 ns | |
-| hold slack | +0.070 ns | +0.120 ns | +0.108 ns | |
+| Figure | Four-lane grade | Six-lane grade | Six-lane against four-lane |
+|---|---|---|---|
+| window spacing, full window | 4,770 cycles | 3,581 cycles | 1.33 times the throughput |
+| latency, full window | 4,254 cycles | 3,065 cycles | -28.0% |
+| die | 3,775,069 um2 | 5,479,316 um2 | +45.1% |
+| cells at synthesis | 60,609 | 84,939 | +40.1% |
+| cell area, routed | 1,153,089 um2 | 1,653,956 um2 | +43.4% |
+| SRAMs | 6 | 9 | |
+| power, sustained workload | 78.0 mW | 76.1 mW | -2.4% |
+| energy per full window | 3.21 uJ | 2.38 uJ | -25.9% |
+| setup slack, core clock | +0.850 ns | +0.713 ns | |
+| hold slack | +0.069 ns | +0.078 ns | |
 
-Area recovered against the grade, from the sign-off runs r14 and r17:
+The six-lane grade's earlier layouts, for reference: 114.6 mW in run r19
+(release 1.4) and 77.5 mW in run r21 (release 1.5), before the RTL mends.
+
+Area recovered against the grade, from the sign-off runs of run r24:
 
 | Figure | Four-lane grade | Compact derivative | Change |
 |---|---|---|---|
 | die | 3,775,069 um2 | 3,279,486 um2 | -13.1% |
-| cell area, routed | 1,155,256 um2 | 1,167,233 um2 | +1.0% |
-| wire length | 3.720 m | 3.711 m | -0.2% |
-| power, sustained workload | 77.7 mW | 80.2 mW | +3.2% |
-| setup slack, core clock | +0.748 ns | +0.790 ns | |
-| hold slack | +0.070 ns | +0.073 ns | |
+| cell area, routed | 1,153,089 um2 | 1,170,811 um2 | +1.5% |
+| wire length | 3.680 m | 3.653 m | -0.7% |
+| power, sustained workload | 78.0 mW | 82.2 mW | +5.5% |
+| setup slack, core clock | +0.850 ns | +0.778 ns | |
+| hold slack | +0.069 ns | +0.063 ns | |
 
 ## Targets and results
 
@@ -219,33 +244,33 @@ Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV and extracted parasitics, hold at the fast
 corner (1.32 V, -40 C), both modes.
 
-The two steppings' figures are from run r11 (release 1.0), the grade's
-from run r14 and its second stepping's from run r15, all signed off again
-in the release run r16, and the compact derivative's from run r17.
+All figures are from the sign-off runs of run r24 on the current layouts,
+with the project's own checks for the hold buffers, spare cells and skew.
+The figures of the released layouts stand in the run records r11 to r22.
 
-| Target | Limit | Base stepping | Second stepping | Four-lane grade | Grade, second stepping | Compact derivative | Six-lane grade | Run |
-|---|---|---|---|---|---|---|---|---|
-| window spacing, full windows | 16384/LANES + 904 = 9,096 (two lanes), 5,000 (four), 3,635 (six) cycles | 8,866 (ratio 0.975) | the same netlist function | 4,770 (ratio 0.954) | 4,770 | 4,770 (the stepping's function) | 3,581 (ratio 0.985); narrow allocations at most 2,977 (`make s1-l6`, r21) | testbench `sustained`, r11, r14, r15, r17, r19, r21 |
-| window latency | 16384/LANES + 400 = 8,592 (two lanes), 4,496 (four), 3,131 (six) cycles | 7,839 (ratio 0.912) | the same | 4,254 (ratio 0.946) | 4,254 | 4,254 | 3,065 (ratio 0.979); narrow at most 2,465 | testbench `sustained`, r11, r14, r15, r17, r19, r21 |
-| core clock setup | 8.333 ns, 250 ps uncertainty | +1.110 ns | +1.110 ns | +0.748 ns | +0.748 ns | +0.790 ns | +0.785 ns (r21; +0.723 ns in r19) | r11, r14, r15, r17, r19, r21 |
-| AHB clock setup | 20 ns, 600 ps uncertainty | met | met | met | met | met | met | r11, r14, r15, r17, r19, r21 |
-| hold, both corners and modes | 40 ps (base), 60 ps (others) | +0.041 ns | +0.070 ns | +0.070 ns | +0.071 ns | +0.073 ns | +0.108 ns (r21; +0.120 ns in r19) | r11, r14, r15, r17, r19, r21 |
-| maximum transition | 1.2 ns (base), 0.8 ns (others) | 1.030 ns worst | 0.753 ns worst | 0.591 ns worst | 0.591 ns worst | 0.578 ns worst | 0.799 ns worst, at the scan enable's tree (r21; 0.710 ns in r19) | r11, r14, r15, r17, r19, r21 |
-| hold buffers | under 10% of cell area | 0.55% (377 cells, 4,625 um2) | 0.57% (408 cells, 4,855 um2) | 0.87% (890 cells, 9,999 um2) | 0.87% | 1.69% (1,966 cells, 19,695 um2) | 1.99% (3,324 cells, 32,759 um2) (r21; 1.68% in r19) | r11, r14, r15, r17, r19, r21, `make checks eco-checks l4-grade-checks l4-eco-checks compact-checks l6-checks` |
-| ECO budget | at most 1,000 cells added or resized, 3% moved (hold ECO); metal only (functional ECO) | | 32 added, 6 resized, 0 moved | | 0 added, removed, resized or moved; 19 spares used, 62 nets rerouted |  |   | r11, r15, r19 |
-| spare cells | about 50 logic gates within 100 um of each unit's registers; for the derivative also spare logic gates within 100 um of every register, and at most about 2% of cell area | none | none | 1,463 cells, 1.41% of cell area; 48 to 420 logic gates per unit | 1,136 gates left | 1,904 cells in 238 islands, 1.85% of the synthesized cell area; 61 to 612 logic gates per unit, 6 or more within 100 um of every register | 2,792 cells in 349 islands, 1.93% of the synthesized cell area; 60 or more logic gates per unit, 6 or more within 100 um of every register (r21) | r14, r17, r19, r21, `make grade-spare-reach compact-spare-reach l6-spare-reach` |
-| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | met | met | met | met | met | r11, r14, r15, r17, r19, r21 |
-| outline | 1.6:1, 52% (60% for the derivative) | die 1.599:1, 51.96% at the floorplan, 54.3% routed | the same outline, 54.3% | die 1.598:1, 51.95% at the floorplan, 55.3% routed | the grade's outline, 55.3% | die 1.601:1, 60.06% at the floorplan (the derivative's rule), 64.2% routed | die 1.600:1, 52.00% at the floorplan in r19, the frozen outline given since (51.89% in r21), 55.6% routed; the locked goal holds the die area (r21) | r11, r14, r15, r17, r19, r21 |
-| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | the same | the same | the same | the same | the same | r11, r14, r15, r17, r19, r21 |
-| static IR drop | 3% per rail | 0.055% (0.66 mV) at the chip's 442 feed points | 0.055% | 0.046% (0.55 mV) at the chip's 544 feed points | 0.046% | 0.066% (0.79 mV) at the chip's 450 feed points | 0.053% (0.64 mV) at the chip's 770 feed points (r21) | r11, r14, r15, r17, r19, r21 |
-| power, sustained workload | | 54.5 mW | 54.5 mW | 77.7 mW | 77.6 mW | 80.2 mW | 77.5 mW (r21), target at most 103.1 mW; 114.6 mW in r19 | r11, r14, r15, r17, r19, r21 |
-| clock skew at the registers, routed | about 150 ps | `core_clk` 0.129 ns slow, 0.059 ns fast; `hclk` 12 ps | the same tree | `core_clk` 0.129 ns slow, 0.047 ns fast; `hclk` 7 ps | the same tree | `core_clk` 0.120 ns slow, 0.048 ns fast; `hclk` 14 ps | `core_clk` 0.217 ns slow, 0.076 ns fast; `hclk` 45 ps (r21; 0.136 and 0.058 ns in r19) | r11, r14, r17, r19, r21, `make checks compact-checks l6-checks` |
-| DRC, LVS | no marker | none (main rules in r11; main and extra rules in r09) | none (main rules in r11; main and extra rules in r10) | none (main and extra rules in r14, on the GDS that signed off) | none (main and extra rules in r15) | none (main and extra rules in r17, on the GDS that signed off) | none (main and extra rules in r21, on the GDS that signed off; also in r19) | r09 to r15, r17, r19, r21 |
-| size | planned size corrected to the trial synthesis; the grades' ceilings 116,800 and 176,000 | 43,520 cells (`doc/specification.rst`, "Lanes") | 43,520 at synthesis, 51,015 placed | 60,186 at synthesis, 73,444 placed | 60,214 at the patched RTL's synthesis, 73,444 placed | 60,214 at synthesis, 73,586 placed | 84,853 at synthesis, 107,190 placed (ceiling 176,000) (r21) | r02, r11, r14, r15, r17, r19, r21 |
+| Target | Limit | Base stepping | Second stepping | Four-lane grade | Grade, second stepping | Compact derivative | Six-lane grade |
+|---|---|---|---|---|---|---|---|
+| window spacing, full windows | 16384/LANES + 904 = 9,096 (two lanes), 5,000 (four), 3,635 (six) cycles | 8,866 (ratio 0.975) | the same netlist function | 4,770 (ratio 0.954) | 4,770 | 4,770 (the stepping's function) | 3,581 (ratio 0.985); narrow allocations within the budgets (`make s1-l6`) |
+| window latency | 16384/LANES + 400 = 8,592 (two lanes), 4,496 (four), 3,131 (six) cycles | 7,839 (ratio 0.912) | the same | 4,254 (ratio 0.946) | 4,254 | 4,254 | 3,065 (ratio 0.979) |
+| core clock setup | 8.333 ns, 250 ps uncertainty | +1.161 ns | +1.161 ns | +0.850 ns | +0.850 ns | +0.778 ns | +0.713 ns |
+| AHB clock setup | 20 ns, 600 ps uncertainty | met | met | met | met | met | met |
+| hold, both corners and modes | 40 ps (base), 60 ps (others) | +0.065 ns | +0.059 ns | +0.069 ns | +0.069 ns | +0.063 ns | +0.078 ns |
+| maximum transition, slow corner | 1.2 ns (base), 0.8 ns (others) | 1.043 ns worst | 0.721 ns worst | 0.600 ns worst | 0.712 ns worst | 0.776 ns worst | 0.799 ns worst |
+| hold buffers | under 10% of cell area | 0.56% (376 cells, 4,748 um2) | 0.61% (433 cells, 5,167 um2) | 0.69% (707 cells, 7,949 um2) | 0.69% | 1.22% (1,413 cells, 14,256 um2) | 2.31% (3,858 cells, 38,204 um2) |
+| ECO budget | at most 1,000 cells added or resized, 3% moved (hold ECO); metal only (functional ECO) |  | 57 added, 6 resized, 0 moved |  | 0 added, removed, resized or moved; 20 spares used, 63 nets rerouted |  | slew ECO: 4 inverters resized, 12 nets rerouted, none added; legalization moved one flip-flop a site |
+| spare cells | about 50 logic gates within 100 um of each unit's registers; for the derivative and the six-lane grade also 6 within 100 um of every register, and at most about 2% of cell area | none | none | 1,463 cells, 1.41% of cell area; 48 to 348 logic gates per unit (`make grade-spare-reach`, listed misses) | 1,135 gates left | 1,920 cells in 240 islands, 1.86% of the synthesized cell area; 6 or more logic gates within 100 um of every register | 2,808 cells in 351 islands, 1.94% of the synthesized cell area; 50 or more logic gates per unit, 6 or more within 100 um of every register |
+| port budgets | in 3.3 ns, out 3.75 ns, AHB 10 ns | met, `sdc` passes | met | met | met | met | met |
+| outline | 1.6:1, 52% (60% for the derivative), frozen | die 2,282.08 x 1,427.26 um, 54.2% routed | the same outline, 54.2% | die 2,456.32 x 1,536.88 um, 55.2% routed | the grade's outline, 55.2% | die 2,291.68 x 1,431.04 um, 64.3% routed | die 2,960.80 x 1,850.62 um, 55.7% routed; the locked goal holds the die area |
+| layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check and `routing` | the same | the same | the same | the same | the same |
+| static IR drop | 3% per rail | 0.078% (0.94 mV) | 0.078% (0.94 mV) | 0.053% (0.63 mV) | 0.053% (0.63 mV) | 0.054% (0.65 mV) | 0.058% (0.70 mV) |
+| power, sustained workload | six-lane grade at most 103.1 mW | 52.0 mW | 52.0 mW | 78.0 mW | 77.9 mW | 82.2 mW | 76.1 mW |
+| clock skew at the registers, routed | about 150 ps | `core_clk` 0.109 ns slow, 0.054 ns fast; `hclk` 8 ps | the same tree | `core_clk` 0.122 ns slow, 0.046 ns fast; `hclk` 8 ps | the same tree | `core_clk` 0.157 ns slow, 0.051 ns fast; `hclk` 10 ps | `core_clk` 0.216 ns slow, 0.093 ns fast; `hclk` 25 ps |
+| DRC, LVS | no marker | none (main rules) | none (main rules) | none (main rules) | none (main rules) | none (main rules) | none (main rules) |
+| size | the grades' ceilings 116,800 and 176,000 | 43,842 at synthesis, 51,055 placed | 43,842 at synthesis, 51,112 placed | 60,609 at synthesis, 72,473 placed | 60,544 at the patched RTL's synthesis, 72,473 placed | 60,544 at synthesis, 73,397 placed | 84,939 at synthesis, 108,066 placed |
 
 The sign-off configurations run the kit's main DRC rules alone
 (`[decks] extra_rules = false`), as a release of this size does. The
-final databases passed a run with the extra rules as well: the base in
+released layouts passed a run with the extra rules as well: the base in
 r09 (3,518 s), the second stepping in r10, and the four-lane grade with its
 spare cells in r14 (5,886 s, on the same GDS as its sign-off), and the
 grade's second stepping in r15 (6,725 s, on the GDS that signed off), and
@@ -253,21 +278,22 @@ the compact derivative in r17 (5,055 s, on the GDS that signed off), and
 the six-lane grade in r19 (9,276 s, on the GDS that signed off) and again
 on its new layout in r21 (6,462 s, on the GDS that signed off). The
 density rules fail on a block without metal fill, which the chip adds, and
-are for reference only (r09).
+are for reference only (r09). The layouts of run r24 have not had that run.
 
 `signoff/pending` holds five rows, all the project's own: the locked
 testbench's `registers` run on the second stepping's function (the grade's
 second stepping, the compact derivative and the six-lane grade), the
 grade's spare reach per register and in logic gates beside the AHB slave,
-the six-lane grade's worst placement bin, the five-lane rate, and the
-six-lane grade's clock skew at the registers. Each is explained under "What
-is closed and what is open".
+the five-lane rate, the six-lane grade's clock skew at the registers, and
+the proof of the six-lane grade's gated RTL against release 1.4's. Each is
+explained under "What is closed and what is open".
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (`doc/`), the
 bit-exact reference model and its cases, the whole RTL at full size, a
-self-checking testbench of ten runs with coverage and mutants, constraints
+self-checking testbench of eleven runs (the locked ten and
+`report_mute`) with coverage and mutants, constraints
 for both modes, the flow from synthesis to GDS with its ECO stage and the
 hand-off views of both steppings, and the project's own checks (no unknown
 control output after reset, a scan shift through all five chains, hold-buffer
@@ -288,7 +314,7 @@ off.
 
 Closed for the grade's second stepping: the three changes as patches to
 copies of the RTL, model and testbench; its cases, which differ from the
-locked ones only in pilot pairs; the patched testbench's ten runs, a
+locked ones only in pilot pairs; the patched testbench's eleven runs, a
 testbench of its own (305 drops, `REVISION` on both steppings) seen to fail
 on the other stepping's RTL; coverage and mutants with no new survivor; a
 review of the spare plan and the change (cases E1 to E9); the metal-only
@@ -316,7 +342,7 @@ grade") with review cases S1 to S4 of the six-lane grade in
 three banks a window, the writer's packing of three beats into two rows,
 two posterior macros, the output's repacking with the port-bound last E
 pass, and the estimate unit at one group a cycle); the patched testbench's
-ten runs at six lanes, the locked testbench with its listed miss, the
+eleven runs at six lanes, the locked testbench with its listed miss, the
 stepping testbench, coverage and mutants at six lanes; the S1 test of full
 windows of 12, 6, 3 and 1 tones, seen to fail on a build that keeps the
 grade's group rate; the trial synthesis by unit and its proof against the
@@ -346,23 +372,49 @@ and release 1.5 (run r22), the clean run of all six levels with the
 grade's new layout, with the five other levels' netlists and routed DEFs
 byte for byte as release 1.4's.
 
+Closed in run r24: the three RTL mends with a test of each that fails on
+the unmended RTL (`make reset-faults`, `make rate-check`, the testbench's
+`report_mute` run), the specification's numerics, the model and the cases
+changed together for the rate term, the pop count's crossing bound, CI's
+early sign-off of every level, a new layout of every level at its frozen
+outline with its sign-off and own checks (the six-lane grade's after a
+slew ECO on its routed layout), the second steppings made again on their
+new bases (the two-lane hold and transition ECO, and the grade's
+metal ECO re-derived on the new grade's netlist and proved equal to the
+patched RTL), and the six-lane grade's worst placement bin, 65.7% placed
+and 69.7% with the growth to routing (6.1%) counted, under the 70% aim.
+
 Open:
 
-- The six-lane grade's worst 40 um placement bin is 68.3%, in the estimate
-  channel below the channel store, 72.3% with the growth to routing
-  (5.89%) counted, over the 70% aim. Padding the estimate unit as well
-  brought it to 65.0% there, but to 66.8% in the lanes, and broke four
-  limits after routing; a placer density of 0.50 costs the lanes' setup
-  slack; and a placer run on to a lower density overflow (0.07, 0.05) left
-  the worst bin at 67.1% and 68.3% (run r23). The lane centre's worst bin,
-  67.1%, passes 70% with growth too. The layout routes with no violation.
-- The six-lane grade's `core_clk` arrivals at the registers spread 0.217
-  ns at the slow corner (0.136 ns in r19), over the aim of about 150 ps,
-  since each new clock gate has a subtree of its own. Sign-off's clock
-  checks pass and setup slack rose to +0.785 ns; a tighter bound was not
+- The six-lane grade's `core_clk` arrivals at the registers spread 0.216
+  ns at the slow corner and 0.093 ns at the fast one (run r24; 0.217 ns in
+  r21, 0.136 ns in r19), over the aim of about 150 ps, since each clock
+  gate has a subtree of its own. The compact derivative's spread is 0.157
+  ns, at the aim. Sign-off's clock checks pass; a tighter bound was not
   tried.
-- The six-lane grade's worst transition is 0.799 ns at the scan enable's
-  tree, 1 ps inside the 0.8 ns limit at the slow corner.
+- The six-lane grade's worst transition at the slow corner is 0.799 ns,
+  1 ps inside the 0.8 ns limit (run r24), at an inverter of the timing
+  repair's buffering beside the east margin that the slew ECO's 10% margin
+  left as it was.
+- A core reset that falls during a `DESC` write's data phase, after the
+  edge that sampled its address, can still be answered OKAY, and the
+  descriptor is then lost with the core's queue; `REPUSH` tells the host
+  to commit it again (interface document, "Where requests meet").
+- The rate term's correction moves only the fitted polynomial's mean onto
+  the fitted phases. Where the contributing groups are not symmetric about
+  the window's middle, the offset still takes up some of the rate term.
+  The rate test's windows decide every bit and read the SNR within 0.2 dB.
+- `out_snr` can read low with no rate at all: a window at 21 dB and an
+  amplitude of 900 read 14.2 dB with the other cases' `llr_shift`. The rate
+  test's windows choose `llr_shift` so that this does not arise. The SNR's
+  numerics are the specification's, unchanged by the mends, and the cause
+  was not traced.
+- The first-pass test writes its cases into the build folder at run time
+  from its generator, and it is not a sign-off bench, so the sign-off still
+  counts the grade's second stepping's energy mutant as a survivor
+  (`tb/mutants.rst`).
+- The whole DRC deck with the extra rules was not run on run r24's
+  layouts; the sign-off runs the kit's main rules.
 - The gated RTL is not proved equal to release 1.4's RTL (review case
   P13). `make l6-equiv-gated` compares the gated netlist with release
   1.4's six-lane RTL from a reset, with each SRAM compared at what it reads;
@@ -382,8 +434,8 @@ Open:
   testbench top is `tests/lanes/prase_che_lanes5_tb.sv`). The plan's
   realignment register, which would pack six slots into five lanes, is not
   built. Three lanes still run at the two-lane rate.
-- The locked testbench, reading the stepping's cases, passes nine of its
-  ten runs on the patched RTL. Its `registers` run expects the first
+- The locked testbench, reading the stepping's cases, passes ten of its
+  eleven runs on the patched RTL. Its `registers` run expects the first
   stepping's ERROR at 0x01C and fails there, twice, by design of the
   stepping; `make bench-l4-eco-locked` accepts exactly that miss. The
   stepping signs off with a copy of the locked bench patched in that one
@@ -392,7 +444,7 @@ Open:
   sign-off's gate simulation ran the patched testbench on it. The compact
   derivative has the same RTL and the same miss, and signs off the same
   way, and so does the six-lane grade (`make bench-l6-locked`).
-- The grade's spare plan is weak per register: 5,444 registers have fewer
+- The grade's spare plan is weak per register: 5,447 registers have fewer
   than one island's 12 logic gates within 100 um (lane 3's `decision_llr`
   group lies 166 um from the nearest island), and the AHB slave reaches 48
   logic gates plus 12 buffers, under the aim of about 50 logic gates. `make
@@ -455,16 +507,20 @@ The test command, which continuous integration runs:
     make ci
 
 It runs the sign-off command's function checks (testbench, coverage and
-mutants), the
-flow through global placement with its own checks, the equivalence proof of
-the placed netlist against the RTL, the early sign-off of the placed
-design, the four-lane grade's testbench through the sign-off command
+mutants), the rate test judged against the channel (`make rate-check`),
+the reset checks at the AHB port (`make reset-faults`) and the first-pass
+test (`make first-pass-check`); the flow through global placement with its
+own checks, the equivalence proof of the placed netlist against the RTL,
+and the early sign-off of the placed design for the base and its second
+stepping; the four-lane grade's testbench through the sign-off command
 with its synthesis count by unit, the stepping testbench on both of the
-grade's steppings, the compact derivative through placement with its
-floorplan checks and early sign-off, and the six-lane grade's testbench
-through the sign-off command, its locked testbench and S1 test, and its
-placement with the floorplan checks and early sign-off. The parts run two
-at a time. Other targets: `make model` (reference model and cases),
+grade's steppings, and the grade's placement with its floorplan checks and
+early sign-off; the compact derivative through placement with its
+floorplan checks and early sign-off, and the early sign-off of the grade's
+second stepping on its synthesized netlist; and the six-lane grade's
+testbench through the sign-off command, its locked testbench and S1 test,
+and its placement with the floorplan checks and early sign-off. The parts
+run two at a time. Other targets: `make model` (reference model and cases),
 `make bench` (the testbench alone), `make synth`, `make place`,
 `make layout-images`, `make routed-image`, `make gds handoff` (GDS,
 netlist, SPEF, LEF, Liberty at each corner and SDC by mode in
@@ -487,7 +543,8 @@ on the compact derivative as `make compact-TARGET` (`make compact-gds`,
 `make compact-handoff`, `make compact-checks`, `make compact-unit-zones`),
 in `build/prase_che_l4_compact`, and on the six-lane grade as
 `make l6-TARGET` (`make l6-gds`, `make l6-handoff`, `make l6-checks`), in
-`build/prase_che_l6`. The six-lane testbenches: `make bench-l6`,
+`build/prase_che_l6`, with its signed-off layout and views after the slew
+ECO in `build/prase_che_l6_eco` (`make l6-eco-gds l6-eco-handoff`). The six-lane testbenches: `make bench-l6`,
 `make bench-l6-locked`, `make bench-l6-first` (the locked testbench on the
 unpatched RTL), `make stepping-bench-l6`, `make s1-l6`, `make s1-l6-short`
 (windows with short last groups), `make s1-l6-bad`, `make s1-l6-bad-pass`
