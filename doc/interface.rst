@@ -141,11 +141,11 @@ window's first beat is accepted.
 * while an accepted first beat waits for a descriptor (cause 5 below) or
   for the engine (section "Latency and throughput").
 
-Otherwise it is 1. In one case it is 1 although no descriptor is pending:
+Otherwise it is 1. In one case it is 1 where the list above gives 0:
 after a beat with ``in_last`` that comes before the count is complete
-(cause 2 below), it can read 1 for one cycle within the next four cycles.
-A beat taken then is discarded or, with ``in_first``, waits for a
-descriptor.
+(cause 2 below), it can read 1 for one cycle within the next four cycles,
+whatever is pending. A beat taken then is discarded, waits for a
+descriptor, or, as a one-beat window's beat, waits for the engine.
 
 Beats that arrive while no window is open and that don't carry
 ``in_first`` are accepted and discarded.
@@ -218,8 +218,8 @@ beat to the rising edge that samples its first output beat, one edge after
 * A one-beat window's beat can be accepted while the engine still runs the
   window before it: when the beat ends the open window early (cause 3),
   when it follows a tag-ahead drop of a longer window's descriptor
-  (cause 5), or when it is accepted with no descriptor pending after an
-  early last (section "Window input"). The beat waits in the writer until
+  (cause 5), or when it is accepted in that cycle after an early last
+  (section "Window input"). The beat waits in the writer until
   the engine is free, so its latency also includes the rest of the running
   window and can exceed the full window's limit below.
 * With the engine idle, a one-beat window whose beat ends the open window
@@ -350,7 +350,7 @@ needs more than 256 groups (``ceil(L/tones) > 256``), or when the core is
 in reset: ``core_rst_n`` fell before the ``hclk`` edge that samples the
 write's address, or it is still low, or its release has not yet reached
 ``hclk``. Otherwise the write is answered OKAY, which commits it. OKAY
-comes after 3 wait states, ERROR after 2 wait states and the two-cycle
+comes after 3 wait states, ERROR after 3 wait states and the two-cycle
 ERROR response, and either answer within 8 wait states. ``CREDITS`` falls
 by one at the commit and rises by one when the core takes the descriptor
 or drops it. A read of ``DESC`` returns the last committed descriptor.
@@ -370,8 +370,6 @@ Where requests meet
    * - A descriptor commit while a window runs
      - The running window keeps its own descriptor. The new one waits in
        the queue.
-   * - ``core_rst_n`` asserted while a ``DESC`` write waits for the core
-     - ERROR, nothing queued.
    * - A read of ``RES0`` in the cycle a new result arrives
      - The read returns the previous result and copies its other fields to
        ``RES1``. The new result is in ``RES0`` from the next cycle.
@@ -394,7 +392,8 @@ Where requests meet
    * - A ``DESC`` write while ``core_rst_n`` is low, or before the release
        has reached ``hclk``, including a write in the first cycle after
        ``hresetn`` is released
-     - ERROR, nothing queued. ``CORE_RESET`` reads 1 over the same span.
+     - ERROR, nothing queued. ``CORE_RESET`` reads 1 over the same span,
+       from at most three ``hclk`` cycles after ``core_rst_n`` falls.
    * - ``core_rst_n`` falls during a ``DESC`` write's data phase, after
        the ``hclk`` edge that sampled its address
      - The write may be answered OKAY or ERROR. A descriptor answered OKAY
@@ -412,8 +411,14 @@ Where requests meet
        reset, or waits for a new descriptor. The outcome is free. An
        earlier first beat takes the descriptor, and a later one waits.
    * - ``hresetn`` asserted while a commit crosses
-     - The commit is lost, whatever phase it has reached. The core never
-       takes a partly cleared descriptor.
+     - The commit is lost, whatever phase it has reached, except as in the
+       next row. The core never takes a partly cleared descriptor.
+   * - ``hresetn`` asserted while a commit crosses and a first beat waits
+       for that descriptor
+     - Up to one core cycle after the write's OKAY the commit is lost and
+       the beat waits; from four core cycles after it the beat takes the
+       descriptor and its window is loading at the reset; in between the
+       outcome is free.
 
 Resets
 ------
