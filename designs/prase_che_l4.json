@@ -82,7 +82,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_lengths",
-      "+test=report_mute"
+      "+test=report_mute",
+      "+test=rate_bound"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 import prase_model as pm  # noqa: E402
 
-CASES = ("sustained", "narrow", "short", "markers", "nopilot", "saturation")
+CASES = ("sustained", "narrow", "short", "markers", "nopilot", "saturation", "rate_bound")
 SAME_FILES = ("count.hex", "desc.hex", "in.hex", "res.hex", "drop.hex")
 
 

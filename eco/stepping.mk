@@ -14,7 +14,7 @@ STEPPING_MODEL = $(STEPPING_DIR)/model/.patched
 STEPPING_TB = $(STEPPING_DIR)/tb/.patched
 STEPPING_CASES = $(STEPPING_DIR)/cases/.generated
 STEPPING_RTL_FILES = $(addprefix $(STEPPING_DIR)/,$(BENCH_L4_RTL))
-STEPPING_CASE_NAMES = sustained narrow short markers nopilot saturation
+STEPPING_CASE_NAMES = sustained narrow short markers nopilot saturation rate_bound
 
 # Verilator as tb/bench.mk runs it, with the include folders given per build
 STEPPING_FLAGS = $(filter-out -Itb -Irtl,$(BENCH_FLAGS))
@@ -67,7 +67,7 @@ $(STEPPING_CASES): $(STEPPING_MODEL)
 	mkdir -p $(STEPPING_DIR)/cases
 	$(PYTHON) $(STEPPING_DIR)/model/make_cases.py --out $(STEPPING_DIR)/cases $(STEPPING_CASE_NAMES) \
 	  > $(STEPPING_DIR)/model/make_cases.log
-	grep -h '^[a-z]*: ' $(STEPPING_DIR)/model/make_cases.log
+	grep -h '^[a-z_]*: ' $(STEPPING_DIR)/model/make_cases.log
 	touch $@
 
 stepping-cases: $(STEPPING_CASES)

@@ -387,7 +387,65 @@ def rate():
     return case
 
 
-CASES = {builder.__name__: builder for builder in (sustained, narrow, short, markers, nopilot, saturation, rate)}
+# The rate's clamp is reached when 32*|w_b - w_a| / T reaches 2^15, that is
+# when trunc(|w_b - w_a| / 1024) reaches T. Each window below is meant to
+# land at a given value of that quotient (T for the clamp's first span of
+# 1,024 slope units, T - 1 just under it), with |w_b - w_a| aimed at a
+# given distance from 1024*T; the quantized ramps land within 70 units of
+# it, and the builder checks the quotient that each window reaches. The rate
+# divider compares that quotient, its dividend's top, with T, and the first
+# four windows hold the two equal.
+# (symbols T, sign of w_b - w_a, aimed distance of |w_b - w_a| from 1024*T)
+RATE_BOUND_WINDOWS = ((256, 1, 765), (256, -1, 700), (128, 1, 890), (32, -1, 990), (256, 1, -200))
+
+
+def half_slopes(desc, elements):
+    """The last pass's half-window slopes w_a and w_b, as the model's solve sees them."""
+    seen = []
+    solve = pm.solve
+
+    def recording(stream):
+        seen.append((pm.line_fit(stream.half_a), pm.line_fit(stream.half_b)))
+        return solve(stream)
+
+    pm.solve = recording
+    try:
+        run = pm.run_window(desc, elements)
+    finally:
+        pm.solve = solve
+    return seen[-1], run.result
+
+
+def rate_bound():
+    """Pilot-only phase ramps whose slope difference puts the rate at the edge of its clamp."""
+    case = Case("rate_bound", 18)
+    for index, (symbols, sign, distance) in enumerate(RATE_BOUND_WINDOWS):
+        # One pilot a symbol at full amplitude, its phase falling in the
+        # first half of the window and rising in the second (or the other
+        # way round), so that w_b - w_a is sign*(1024*T + distance) in the
+        # fit's units of 2^-24 turn a symbol.
+        turns = sign * (1024 * symbols + distance) / 2 ** 24
+        middle = symbols // 2
+        elements = []
+        for t in range(symbols):
+            y = 2000 * cmath.exp(2j * math.pi * (0.1 + turns / 2 * abs(t - (middle - 0.5))))
+            elements.append(pm.Element(quantize(y.real), quantize(y.imag), True))
+        desc = pm.Descriptor(symbols, 1, 1, False, 1, 0, 0xD0 + index)
+        (w_a, w_b), result = half_slopes(desc, elements)
+        reached = abs(w_b - w_a) // 1024
+        meant = symbols if distance >= 0 else symbols - 1
+        if w_a is None or w_b is None or reached != meant or (w_b > w_a) != (sign > 0):
+            raise SystemExit(f"rate_bound window {index}: w_a {w_a}, w_b {w_b}, trunc(|w_b - w_a| / 1024) "
+                             f"{reached}, meant {meant} of sign {sign}")
+        rate = sign * 32767 if distance >= 0 else pm.trunc_div(32 * (w_b - w_a), symbols)
+        if result.rate != rate:
+            raise SystemExit(f"rate_bound window {index}: rate {result.rate}, meant {rate}")
+        case.crafted(desc, elements, label=f"w_b - w_a {w_b - w_a} over {symbols} symbols")
+    return case
+
+
+CASES = {builder.__name__: builder for builder in (sustained, narrow, short, markers, nopilot, saturation, rate,
+                                                   rate_bound)}
 
 
 # Truth of a judged case: every element's sent bits and every window's

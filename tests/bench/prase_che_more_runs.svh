@@ -189,6 +189,48 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // rate at the edge of its clamp
+
+  // The windows of tests/cases/rate_bound put trunc(|w_b - w_a| / 1024), the
+  // top of the rate divider's dividend, equal to the symbol count T (and
+  // one window at T - 1), where the rate must read +-32767 or the quotient
+  // just under it. The checking body keeps its case folders in six named
+  // slots; each run is a simulation of its own and this one loads no other
+  // case, so the saturation case's slot reads the rate_bound folder. The
+  // windows are streamed once with random input gaps, and every output beat
+  // and result is compared with the model's.
+  //
+  // The solve's other divides can't show that bound at an output. When a
+  // dividend's top equals the divisor D, the remainder starts at D and each
+  // step adds the dividend bit shifted in, so every quotient bit is 1, which
+  // is the value that the slope, amplitude and SNR read when they saturate,
+  // as long as D plus the bits shifted in stays below 2^30 (2^35 for the
+  // SNR). The slope's D = n*Stt - St^2 is at most 256^2*(256^2 - 1)/12 <
+  // 2^29, the amplitude's energy at most 256*2^19 = 2^27, and the SNR's
+  // noise below 2^35/257 when the top equals it, since P < 2^35. The level
+  // divide doesn't read the flag, and the phase divide's top never reaches n.
+  task automatic run_rate_bound();
+    if (case_loaded[CASE_SATURATION]) begin
+      mismatch("rate_bound: the saturation slot is already loaded");
+      return;
+    end
+    case_names[CASE_SATURATION] = "rate_bound";
+    if (!load_case(CASE_SATURATION, 1'b1)) return;
+    cycle_limit = core_cycle + 2 * case_bound(CASE_SATURATION);
+    in_gap_percent = 15 + (seed * 13) % 30;
+    host_random_gap = 1'b1;
+    host_poll_gap = 8;
+    $display("rate_bound: %0d windows, in_valid low in %0d%% of cycles", case_windows[CASE_SATURATION],
+             in_gap_percent);
+    queue_case(CASE_SATURATION);
+    host_start();
+    wait_outputs("rate_bound");
+    wait_reports("rate_bound");
+    take_drops(1'b0);
+    if (exp_drop_q.size() > 0) mismatch($sformatf("%0d drops never reported", exp_drop_q.size()));
+  endtask
+
+  // ---------------------------------------------------------------------
   // selection
 
   initial begin
@@ -196,6 +238,15 @@
     if (test_name == "report_mute") begin
       run_known = 1'b1;
       run_report_mute();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "rate_bound") begin
+      run_known = 1'b1;
+      run_rate_bound();
       run_done = 1'b1;
     end
   end
