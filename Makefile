@@ -49,10 +49,12 @@ ci:
 ci-parts: check-function check-flow check-grade check-compact check-l6
 
 # testbench, coverage and mutants on the RTL, through the sign-off command,
-# the rate test against the channel, the reset checks at the AHB port and the
-# first-pass test of both of the grade's steppings
+# the testbench's refusal of its listed faults, the rate test against the
+# channel, the reset checks at the AHB port and the first-pass test of both
+# of the grade's steppings
 check-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) bench-faults
 	$(MAKE) rate-check
 	$(MAKE) reset-faults
 	$(MAKE) first-pass-check

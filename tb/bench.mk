@@ -76,3 +76,35 @@ bench-lanes3: $(BENCH_LANES3)
 # the four-lane grade's runs
 bench-l4: $(BENCH_L4)
 	$(call bench_runs,$(BENCH_L4),$(BENCH_DIR)/l4,$(BENCH_L4_DESIGN))
+
+# Faults that a run of the design's bench must refuse: each
+# tests/cases/bench_faults/NAME.patch spoils a copy of the two-lane RTL, and
+# the run given for it below must end on BENCH FAIL with mismatches in the
+# window results. A patch that no longer applies exactly fails too.
+BENCH_FAULT_RUNS = divider_overflow_equal:rate_bound
+BENCH_FAULT_DIR = $(BENCH_DIR)/faults
+
+.PHONY: bench-faults
+
+bench-faults: $(BENCH_MODELS) $(BENCH_BODY) $(BENCH_MORE_RUNS) $(BENCH_HEADERS) tests/bench/prase_che_full_tb.sv
+	@status=0; for pair in $(BENCH_FAULT_RUNS); do \
+	  name=$${pair%%:*}; run=$${pair#*:}; scratch=$(BENCH_FAULT_DIR)/$$name; \
+	  rm -rf $$scratch; mkdir -p $$scratch; \
+	  cp --parents $(BENCH_RTL) $(BENCH_HEADERS) $$scratch/; \
+	  if ! patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $$scratch \
+	       -i $(abspath tests/cases/bench_faults)/$$name.patch > $$scratch/patch.log 2>&1 \
+	     || grep -qE 'offset|fuzz|Reversed' $$scratch/patch.log; then \
+	    cat $$scratch/patch.log; echo "$$name: the patch does not apply exactly"; status=1; continue; fi; \
+	  if ! $(VERILATOR) $(filter-out -Irtl,$(BENCH_FLAGS)) -I$$scratch/rtl -Itests/bench \
+	       $(addprefix $$scratch/,$(BENCH_RTL)) $(BENCH_MODELS) tests/bench/prase_che_full_tb.sv \
+	       --top-module prase_che_full_tb -Mdir $$scratch/obj -o ../prase_che_full_tb > $$scratch/build.log 2>&1; then \
+	    grep -m 20 '%Error' $$scratch/build.log; echo "$$name: the bench does not build"; status=1; continue; fi; \
+	  log=$$scratch/$$run.log; \
+	  $$scratch/prase_che_full_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  results=$$(grep -cE '^[0-9.]+ ns: mismatch: .*(result|rate)' $$log); \
+	  grep -E '^[0-9.]+ ns: mismatch: ' $$log | head -n 5 | sed 's/^[0-9.]* ns: /  /'; \
+	  if grep -q '^BENCH FAIL' $$log && [ "$$results" -gt 0 ]; then \
+	    echo "$$name: run $$run refused it as expected, $$results result mismatch lines"; \
+	  else \
+	    echo "$$name: run $$run did NOT refuse it, log $$log"; status=1; fi; \
+	done; exit $$status
