@@ -254,3 +254,13 @@ Layout figures are at the slow corner unless the record says otherwise.
      - 0
      - 841,276, 841,689, 1,153,089, 1,153,089, 1,170,811 and 1,653,956
      - ``r24-rtl-mends.rst``
+   * - r25
+     - the testbench's ``rate_bound`` run (rate at the edge of its clamp)
+       and ``make bench-faults``; function checks of every level, no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r25-rate-bound.rst``

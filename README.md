@@ -45,7 +45,12 @@ routed layout. `signoff run --record` printed SIGNOFF PASS on all six
 levels, with their figures in `runs/signoff.csv`, and the project's own
 checks passed with their listed misses (`runs/r24-rtl-mends.rst`). No release has been made of this
 state: releases 1.0 to 1.5 below carry the RTL before the mends, and their
-layouts and the scripts that made them stay at their commits.
+layouts and the scripts that made them stay at their commits. Since run r24
+the design's testbench has a twelfth run, `rate_bound`, which holds the
+Doppler rate at the edge of its clamp; the RTL and the layouts are those of
+run r24, whose sign-off ran the testbench before that run was added. The
+function checks of every level's sign-off configuration pass with it (run
+r25, `runs/r25-rate-bound.rst`).
 
 **Release 1.5** is commit 5107623, with the six-lane grade's layout of run
 r21 (power recovery, 77.5 mW) in place of release 1.4's. From a clean
@@ -292,8 +297,9 @@ explained under "What is closed and what is open".
 
 Closed: the specification, interface and integration notes (`doc/`), the
 bit-exact reference model and its cases, the whole RTL at full size, a
-self-checking testbench of eleven runs (the locked ten and
-`report_mute`) with coverage and mutants, constraints
+self-checking testbench of twelve runs (the locked ten, `report_mute` and
+`rate_bound`) with coverage and mutants, the testbench's refusal of a
+listed RTL fault (`make bench-faults`), constraints
 for both modes, the flow from synthesis to GDS with its ECO stage and the
 hand-off views of both steppings, and the project's own checks (no unknown
 control output after reset, a scan shift through all five chains, hold-buffer
@@ -507,7 +513,8 @@ The test command, which continuous integration runs:
     make ci
 
 It runs the sign-off command's function checks (testbench, coverage and
-mutants), the rate test judged against the channel (`make rate-check`),
+mutants), the testbench's refusal of the listed RTL faults (`make
+bench-faults`), the rate test judged against the channel (`make rate-check`),
 the reset checks at the AHB port (`make reset-faults`) and the first-pass
 test (`make first-pass-check`); the flow through global placement with its
 own checks, the equivalence proof of the placed netlist against the RTL,
