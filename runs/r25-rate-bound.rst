@@ -98,7 +98,11 @@ case byte for byte. The run also passes in ``make bench-l4-eco`` (the
 second stepping's patched bench, all twelve runs pass) and in ``make
 bench-lanes3`` (three lanes; ``rate_bound`` passes, and ``sustained``
 fails its spacing check, the listed miss of three lanes at the two-lane
-rate).
+rate). The locked testbench on the second stepping's RTL and cases passes
+eleven of its twelve runs at four lanes (``make bench-l4-eco-locked``) and
+at six (``make bench-l6-locked``), with the listed miss of the
+``registers`` run at 0x01C in both; ``tb/lanes6.mk`` now expects twelve
+runs in the six-lane design file.
 
 Function checks of the sign-off configurations (``signoff run CONFIG
 --only lock,design,bench,coverage,mutants``, each into its own folder):

@@ -6,7 +6,7 @@ lanes6_default_goal := $(.DEFAULT_GOAL)
 BENCH_L6_DIR = build/bench_l6
 BENCH_L6_DESIGN = designs/prase_che_l6.json
 BENCH_L6_RTL = $(if $(wildcard $(BENCH_L6_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BENCH_L6_DESIGN)))
-BENCH_L6_RUN_COUNT = 11
+BENCH_L6_RUN_COUNT = 12
 
 # Every six-lane build here adds the pass checker to the design file's
 # bench files. Sign-off's own build of the bench leaves it out, since it
@@ -29,7 +29,7 @@ endef
 
 # Every run of the design file's list, run from a folder, with its time and
 # last line. A run fails on BENCH FAIL or on any last line but BENCH PASS,
-# the list must hold exactly eleven runs, and the sustained run must report six
+# the list must hold exactly twelve runs, and the sustained run must report six
 # lanes. With "locked" the registers run is the listed miss of
 # bench-l4-eco-locked: it must fail, with every mismatch at 0x01C, where the
 # second stepping answers REVISION.

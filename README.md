@@ -320,7 +320,7 @@ off.
 
 Closed for the grade's second stepping: the three changes as patches to
 copies of the RTL, model and testbench; its cases, which differ from the
-locked ones only in pilot pairs; the patched testbench's eleven runs, a
+locked ones only in pilot pairs; the patched testbench's twelve runs, a
 testbench of its own (305 drops, `REVISION` on both steppings) seen to fail
 on the other stepping's RTL; coverage and mutants with no new survivor; a
 review of the spare plan and the change (cases E1 to E9); the metal-only
@@ -348,7 +348,7 @@ grade") with review cases S1 to S4 of the six-lane grade in
 three banks a window, the writer's packing of three beats into two rows,
 two posterior macros, the output's repacking with the port-bound last E
 pass, and the estimate unit at one group a cycle); the patched testbench's
-eleven runs at six lanes, the locked testbench with its listed miss, the
+twelve runs at six lanes, the locked testbench with its listed miss, the
 stepping testbench, coverage and mutants at six lanes; the S1 test of full
 windows of 12, 6, 3 and 1 tones, seen to fail on a build that keeps the
 grade's group rate; the trial synthesis by unit and its proof against the
@@ -440,8 +440,8 @@ Open:
   testbench top is `tests/lanes/prase_che_lanes5_tb.sv`). The plan's
   realignment register, which would pack six slots into five lanes, is not
   built. Three lanes still run at the two-lane rate.
-- The locked testbench, reading the stepping's cases, passes ten of its
-  eleven runs on the patched RTL. Its `registers` run expects the first
+- The locked testbench, reading the stepping's cases, passes eleven of its
+  twelve runs on the patched RTL. Its `registers` run expects the first
   stepping's ERROR at 0x01C and fails there, twice, by design of the
   stepping; `make bench-l4-eco-locked` accepts exactly that miss. The
   stepping signs off with a copy of the locked bench patched in that one
